@@ -252,7 +252,9 @@ reset             clears                             minimum low        outcome 
                                                                         channels are not disturbed
 ================  =================================  =================  ============================================
 
-The minimum length covers the reset synchronizer (3 cycles), the FIFO pointer
+Both clocks of a channel must run during a reset and until ``ready`` rises: a
+channel whose link clock is stopped stays not ready. The minimum length covers
+the reset synchronizer (3 cycles), the FIFO pointer
 handshake (request, acknowledge and clear through two-stage synchronizers, 3
 cycles of each clock each way), at the slowest link clock of 2 ns: about 18 ns,
 taken up to 32 ns.
@@ -280,8 +282,10 @@ Rate switch
 Each channel's link side runs on the output of its glitch-free rate mux. A
 change of ``chI_rate_half`` (asynchronous) starts a switch:
 
-1. The controller sends nothing, flits or credits, from the change of
-   ``chI_rate_half`` until ``chI_rate_now`` equals it.
+1. The controller sends nothing, flits or credits, while ``chI_rate_now``
+   differs from ``chI_rate_half``. After a link reset the mux starts at full
+   rate and switches by itself if ``chI_rate_half`` is 1, and ``chI_ready``
+   stays low until the switch has ended.
 2. The block drives ``chI_tx_valid`` and ``chI_rx_credit`` low from one link
    cycle before the old clock stops. Credits and flits that were due are held,
    not lost.
@@ -297,33 +301,38 @@ Where requests meet
 
 The bank that owns a line is the ordering point for it. For requests that meet:
 
-======================================  =========================================================
-case                                    outcome
-======================================  =========================================================
-two READs of one line, any hosts        both are answered with the line's data; order is free
-READ and WRITE of one line, other host  a READ that reaches the bank after the WRITE waits until
-                                        the WRITE completes and returns new data; one that reached
-                                        it before returns old data
-READ after own WR_CMP                   returns the new data
-two WRITEs of one line                  completed in the order in which they reached the bank; the
-                                        remote line holds the last one's data
-WRITE while a miss to the line is       the fill still answers its READ but is not installed, and
-in flight                               its requester is snooped behind the fill data
-SNOOP and data to one host, one line    the snoop is presented after data that the bank sent before
-                                        it, and never while the requester's fill is still in flight
-snoop-filter set full on a READ         a victim entry is chosen, its hosts are snooped, and a WRITE
-                                        to the victim's line waits for those answers too
-lookups to one set in every cycle       accepted one per cycle per bank, the second taking the
-                                        entry merged by the first
-READ of an unmapped page                ERR_CMP; nothing is cached
-WRITE of an unmapped page               the NIC and host copies are invalidated as usual, no PUT
-                                        leaves, and the answer is ERR_CMP
-READ or WRITE during a remap            old or new mapping until the CFG_RSP, new after it
-requests to one bank from several       one lookup per cycle, round-robin between channels; the
-channels                                order between different lines is free
-a READ that misses while the miss       waits at the bank until the fill is installed, then hits
-registers hold its line
-======================================  =========================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - case
+     - outcome
+   * - two READs of one line, any hosts
+     - both are answered with the line's data; order is free
+   * - READ and WRITE of one line, other host
+     - a READ that reaches the bank after the WRITE waits until the WRITE completes and returns new data; one that reached it before returns old data
+   * - READ after own WR_CMP
+     - returns the new data
+   * - two WRITEs of one line
+     - completed in the order in which they reached the bank; the remote line holds the last one's data
+   * - WRITE while a miss to the line is in flight
+     - the fill still answers its READ but is not installed, and its requester is snooped behind the fill data
+   * - SNOOP and data to one host, one line
+     - the snoop is presented after data that the bank sent before it, and never while the requester's fill is still in flight
+   * - snoop-filter set full on a READ
+     - a victim entry is chosen, its hosts are snooped, and a WRITE to the victim's line waits for those answers too
+   * - lookups to one set in every cycle
+     - accepted one per cycle per bank, the second taking the entry merged by the first
+   * - READ of an unmapped page
+     - ERR_CMP; nothing is cached
+   * - WRITE of an unmapped page
+     - the NIC and host copies are invalidated as usual, no PUT leaves, and the answer is ERR_CMP
+   * - READ or WRITE during a remap
+     - old or new mapping until the CFG_RSP, new after it
+   * - requests to one bank from several channels
+     - one lookup per cycle, round-robin between channels; the order between different lines is free
+   * - a READ that misses while the miss registers hold its line
+     - waits at the bank until that fill has been handled, then is looked up again: it hits if the fill was installed, and misses again (or waits for the WRITE) if it was not
 
 The NIC cache holds clean lines only and every host holds shared copies only,
 so a WRITE always leaves as a PUT and is answered only after every snoop that
