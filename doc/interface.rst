@@ -294,7 +294,10 @@ change of ``chI_rate_half`` (asynchronous) starts a switch:
    for a few cycles of each clock and never has a phase shorter than 500 ps.
 4. ``chI_rate_now`` changes in the new clock's domain, and traffic resumes.
 
-A request that changes back before the switch has ended takes effect after it.
+The controller holds ``chI_rate_half`` steady until ``chI_rate_now`` equals
+it. A request that changes back before then is still served, by a second
+switch after the first, but the controller cannot tell the two switches apart
+at the pins and may send into a stopped clock.
 
 Where requests meet
 -------------------
