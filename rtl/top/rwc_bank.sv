@@ -1,0 +1,1199 @@
+// One cache bank: 128 sets of two ways, its snoop filter (256 sets of two
+// entries) and the ordering of every line it owns. A lookup reads the tag
+// and snoop-filter words in L0, compares tags and corrects the snoop-filter
+// word in L1 while the first half is read, and merges the snoop-filter
+// entry in L2 while the second half is read. Changed entries go back to the
+// macro through a two-entry write-back buffer. Lookups that must wait for a
+// write, a miss or a table entry are parked and replayed; fills take three
+// lookup slots and write the tag and both halves.
+module rwc_bank #(
+    parameter int BANK = 0
+) (
+    input  logic         clk,
+    input  logic         rst_n,
+    input  logic         scan_en,
+
+    input  logic         req_valid,
+    output logic         req_ready,
+    input  logic [1:0]   req_op,
+    input  logic [1:0]   req_chan,
+    input  logic [4:0]   req_id,
+    input  logic [29:0]  req_line,
+
+    input  logic         snp_rsp_valid,
+    input  logic [1:0]   snp_rsp_chan,
+    input  logic [29:0]  snp_rsp_line,
+    input  logic [3:0]   lnk_up,
+
+    output logic         miss_valid,
+    input  logic         miss_ready,
+    output logic [1:0]   miss_chan,
+    output logic [4:0]   miss_id,
+    output logic [29:0]  miss_line,
+
+    input  logic         fill_valid,
+    output logic         fill_ready,
+    input  logic         fill_beat,
+    input  logic [1:0]   fill_chan,
+    input  logic [4:0]   fill_id,
+    input  logic [29:0]  fill_line,
+    input  logic         fill_install,
+    input  logic         fill_error,
+    input  logic [255:0] fill_data,
+
+    output logic [29:0]  hold_line,
+    input  logic [3:0]   hold_mask,
+    output logic         wr_line_valid,
+    output logic [29:0]  wr_line,
+
+    input  logic         ack_valid,
+    input  logic [1:0]   ack_chan,
+    input  logic [4:0]   ack_id,
+    input  logic         ack_error,
+
+    output logic         out_valid,
+    input  logic         out_ready,
+    output logic [1:0]   out_chan,
+    output logic [2:0]   out_type,
+    output logic [4:0]   out_id,
+    output logic [255:0] out_data,
+
+    output logic         inval_done,
+    output logic         init_done,
+    output logic         err_corrected,
+    output logic         err_uncorrectable,
+    input  logic [1:0]   inject_mode,
+    output logic         inject_taken
+);
+
+    localparam logic [1:0] BANK_ID = BANK[1:0];
+    localparam logic [1:0] OP_READ = 2'd0;
+    localparam logic [1:0] OP_WRITE = 2'd1;
+    localparam logic [2:0] TYPE_WR_CMP = 3'd2;
+    localparam logic [2:0] TYPE_ERR_CMP = 3'd3;
+    localparam logic [2:0] TYPE_SNOOP = 3'd4;
+    localparam logic [2:0] SLOTS = 3'd3;
+
+    // Lines inside the bank drop the bank bits: line[27:0] is address
+    // line[29:2], so the cache set is [6:0], the cache tag [27:7], the
+    // snoop-filter set [7:0] and the snoop-filter tag [27:8].
+
+    // ------------------------------------------------------------------
+    // Declarations
+    // ------------------------------------------------------------------
+
+    logic         init_q;
+    logic [7:0]   sweep_addr;
+    logic         sweep;
+    logic [3:0]   link_q;
+
+    // input skid and lookup register (L0)
+    logic         skid_valid;
+    logic [1:0]   skid_op;
+    logic [1:0]   skid_chan;
+    logic [4:0]   skid_id;
+    logic [27:0]  skid_line;
+    logic         l0_valid;
+    logic         l0_replay;
+    logic [1:0]   l0_slot;
+    logic [1:0]   l0_op;
+    logic [1:0]   l0_chan;
+    logic [4:0]   l0_id;
+    logic [27:0]  l0_line;
+
+    // tag compare stage (L1)
+    logic         l1_valid;
+    logic         l1_replay;
+    logic [1:0]   l1_slot;
+    logic         l1_may_park;
+    logic [1:0]   l1_op;
+    logic [1:0]   l1_chan;
+    logic [4:0]   l1_id;
+    logic [27:0]  l1_line;
+
+    // merge stage (L2)
+    logic         l2_valid;
+    logic         l2_replay;
+    logic [1:0]   l2_slot;
+    logic         l2_may_park;
+    logic [1:0]   l2_op;
+    logic [1:0]   l2_chan;
+    logic [4:0]   l2_id;
+    logic [27:0]  l2_line;
+    logic         l2_hit;
+    logic         l2_way;
+    logic [51:0]  l2_entries;
+    logic         l2_fixed;
+    logic         l2_forward;
+    logic         l2_err_c;
+    logic         l2_err_u;
+
+    // merged word (L3) and the second half of a hit
+    logic         m_valid;
+    logic [7:0]   m_set;
+    logic [51:0]  m_entries;
+    logic         m_changed;
+    logic         m_target;
+    logic         l3_second;
+    logic [1:0]   l3_slot;
+
+    // fill sequence
+    logic         fill_step1;
+    logic         fill_step2;
+    logic         fill_step3;
+    logic         fill_second;
+    logic         fill_busy;
+    logic         fill_go;
+    logic         fill_take;
+    logic         fill_found;
+    logic [1:0]   fill_index;
+    logic         fill_way;
+    logic         fill_put;
+    logic         fill_put_q;
+    logic [7:0]   fill_addr;
+    logic [7:0]   fill_addr_q;
+    logic         fill_error_q;
+    logic [1:0]   fill_slot_q;
+    logic [3:0]   fill_match;
+    logic [31:0]  fill_way_word;
+    logic [63:0]  fill_tag_word;
+
+    // miss table
+    logic [3:0]   mt_valid;
+    logic [3:0]   mt_sent;
+    logic [3:0]   mt_no_install;
+    logic [1:0]   mt_chan [4];
+    logic [4:0]   mt_id [4];
+    logic [27:0]  mt_line [4];
+    logic [3:0]   mt_clk;
+    logic [3:0]   mt_alloc_at;
+    logic [3:0]   mt_freed;
+    logic [2:0]   mt_free_count;
+    logic         mt_full;
+    logic         mt_present_q;
+    logic [1:0]   mt_present_index_q;
+    logic         mt_pick_valid;
+    logic [1:0]   mt_pick;
+    logic [1:0]   mt_out;
+
+    // macros
+    logic         tag_ce;
+    logic         tag_we;
+    logic [6:0]   tag_addr;
+    logic [63:0]  tag_wdata;
+    logic [63:0]  tag_rdata;
+    logic         sf_ce;
+    logic         sf_we;
+    logic [7:0]   sf_addr;
+    logic [63:0]  sf_wdata;
+    logic [63:0]  sf_rdata;
+    logic         first_ce;
+    logic         first_we;
+    logic [7:0]   first_addr;
+    logic [255:0] first_rdata;
+    logic         second_ce;
+    logic         second_we;
+    logic [7:0]   second_addr;
+    logic [255:0] second_rdata;
+
+    // lookup decision
+    logic         l0_read;
+    logic         l0_wr;
+    logic         l1_read;
+    logic         l1_wr;
+    logic         l2_read;
+    logic         l2_wr;
+    logic         tag_busy;
+    logic         wb_force;
+    logic         l0_block;
+    logic         sf_read;
+    logic         wb_drain;
+    logic [3:0]   hz_write;
+    logic [3:0]   hz_miss;
+    logic [3:0]   hz_slot;
+    logic         same_l1;
+    logic         same_l2;
+    logic         hz_pipe1;
+    logic         hz_pipe2;
+    logic         hz_write_full;
+    logic         hazard;
+    logic [1:0]   writes_ahead;
+    logic [1:0]   reads_ahead;
+    logic [1:0]   misses_ahead;
+    logic [1:0]   hits_ahead;
+    logic [1:0]   parks_ahead;
+    logic [2:0]   slots_committed;
+    logic         slot_short;
+    logic         victim_short;
+    logic         miss_short;
+    logic         may_park;
+    logic         park_short;
+    logic         hold;
+    logic         l0_park;
+    logic         l0_advance;
+    logic         l0_free;
+    logic         new_ok;
+    logic         take_replay;
+    logic         take_skid;
+    logic         take_port;
+    logic         port_push;
+    logic         l0_load;
+    logic [1:0]   link_now_slot;
+
+    // tag compare
+    logic [31:0]  way0;
+    logic [31:0]  way1;
+    logic         hit0;
+    logic         hit1;
+    logic         tag_hit;
+
+    // snoop-filter read and forwarding
+    logic [25:0]  sf_fixed0;
+    logic [25:0]  sf_fixed1;
+    logic         sf_corr0;
+    logic         sf_corr1;
+    logic         sf_bad0;
+    logic         sf_bad1;
+    logic [51:0]  sf_from_macro;
+    logic         fwd_m;
+    logic [1:0]   fwd_wb;
+    logic         fwd_l2;
+    logic         use_macro;
+    logic [51:0]  l1_entries;
+
+    // merge
+    logic [51:0]  sf_current;
+    logic [51:0]  merged;
+    logic         merge_changed;
+    logic         merge_target;
+    logic [3:0]   snoop_mask;
+    logic         victim;
+    logic [19:0]  victim_tag;
+    logic [3:0]   victim_presence;
+    logic         victim_way;
+    logic [3:0]   l2_mt_match;
+    logic         l2_cancel;
+    logic         l2_hit_push;
+    logic         l2_miss_alloc;
+    logic         l2_wr_alloc;
+    logic         l2_victim_alloc;
+    logic [3:0]   l2_victim_match;
+
+    // write-back buffer
+    logic [1:0]   wb_valid;
+    logic [15:0]  wb_sets;
+    logic [103:0] wb_datas;
+    logic         wb_full;
+    logic         wb_insert_match;
+    logic [7:0]   wb_drain_set;
+    logic [51:0]  wb_drain_data;
+    logic         wb_drain_target;
+    logic [5:0]   check0;
+    logic [5:0]   check1;
+    logic [1:0]   inject_flip;
+    logic         inject_fire;
+    logic         inject_wait;
+
+    // snoop and write tables
+    logic         rsp_q_valid;
+    logic [1:0]   rsp_q_chan;
+    logic [27:0]  rsp_q_line;
+    logic         ack_q_valid;
+    logic [1:0]   ack_q_chan;
+    logic [4:0]   ack_q_id;
+    logic         ack_q_error;
+    logic         ack_taken;
+    logic         ack_done;
+    logic         ack_done_error;
+    logic [27:0]  snoop_head_line;
+    logic [3:0]   hold_local;
+    logic         snoop_req;
+    logic [1:0]   snoop_chan;
+    logic         snoop_grant;
+    logic         done_req;
+    logic         done_error;
+    logic [1:0]   done_chan;
+    logic [4:0]   done_id;
+    logic         done_grant;
+    logic [3:0]   w_valid;
+    logic [111:0] w_lines;
+    logic [3:0]   w_freed;
+    logic [2:0]   w_free_count;
+    logic [111:0] v_lines;
+    logic [2:0]   v_free_count;
+
+    // replay
+    logic [3:0]   rp_valid;
+    logic [111:0] rp_lines;
+    logic [2:0]   rp_free_count;
+    logic         rp_pick_valid;
+    logic [1:0]   rp_pick_slot;
+    logic [1:0]   rp_pick_op;
+    logic [1:0]   rp_pick_chan;
+    logic [4:0]   rp_pick_id;
+    logic [27:0]  rp_pick_line;
+    logic [1:0]   rp_new_slot;
+
+    // response queue
+    logic         resp_line_push;
+    logic [1:0]   resp_line_slot;
+    logic [1:0]   slots_used;
+    logic         other_room;
+    logic         snoop_room;
+    logic         other_turn;
+    logic         forced_push;
+
+    logic [1:0]   load_op;
+    logic [1:0]   load_chan;
+    logic [4:0]   load_id;
+    logic [27:0]  load_line;
+    logic         l0_clk;
+    logic         l1_clk;
+    logic         l2_clk;
+    logic         m_clk;
+    logic         skid_clk;
+
+    // ------------------------------------------------------------------
+    // Reset sweep and link state
+    // ------------------------------------------------------------------
+
+    assign sweep = !init_q;
+    assign init_done = init_q;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            init_q <= 1'b0;
+            sweep_addr <= 8'd0;
+            link_q <= 4'b0000;
+        end else begin
+            if (sweep) begin
+                sweep_addr <= sweep_addr + 8'd1;
+            end
+            if (sweep && (sweep_addr == 8'd255)) begin
+                init_q <= 1'b1;
+            end
+            link_q <= lnk_up;
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // L0: hazards, reservations and the lookup decision
+    // ------------------------------------------------------------------
+
+    assign l0_read = l0_op == OP_READ;
+    assign l0_wr = !l0_read;
+    assign l1_read = l1_op == OP_READ;
+    assign l1_wr = !l1_read;
+    assign l2_read = l2_op == OP_READ;
+    assign l2_wr = !l2_read;
+
+    // The tag macro is taken by a write's invalidation in L1 and by the
+    // three fill steps; the snoop-filter macro by a forced write-back.
+    assign fill_busy = fill_step1 || fill_step2 || fill_step3;
+    assign tag_busy = l1_valid && l1_wr;
+    assign wb_force = m_valid && m_changed && wb_full && !wb_insert_match;
+    assign l0_block = fill_busy || tag_busy || wb_force || sweep;
+    assign sf_read = l0_valid && !l0_block;
+    assign wb_drain = !sweep && (wb_valid != 2'b00) && !sf_read;
+
+    for (genvar k = 0; k < 4; k++) begin : g_hazard
+        assign hz_write[k] = w_valid[k] && (w_lines[28*k +: 28] == l0_line);
+        assign hz_miss[k] = mt_valid[k] && (mt_line[k] == l0_line) && l0_read;
+        assign hz_slot[k] = rp_valid[k] && (rp_lines[28*k +: 28] == l0_line) && !l0_replay;
+    end
+
+    assign same_l1 = l1_valid && (l1_line == l0_line);
+    assign same_l2 = l2_valid && (l2_line == l0_line);
+    assign hz_pipe1 = same_l1 && (l1_wr || l0_wr);
+    assign hz_pipe2 = same_l2 && (l2_wr || l0_wr);
+    assign writes_ahead = {1'b0, l1_valid && l1_wr} + {1'b0, l2_valid && l2_wr};
+    assign hz_write_full = l0_wr && ({1'b0, w_free_count} < {2'b00, writes_ahead} + 3'd1);
+    assign hazard = (hz_write != 4'b0000) || (hz_miss != 4'b0000) || (hz_slot != 4'b0000)
+                    || hz_pipe1 || hz_pipe2 || hz_write_full;
+
+    // A read reserves a data slot and a victim entry. A new read that could
+    // find its line missing behind an earlier read, or find the miss table
+    // full, also reserves a replay slot, because it would park in L2.
+    assign reads_ahead = {1'b0, l1_valid && l1_read} + {1'b0, l2_valid && l2_read};
+    assign misses_ahead = {1'b0, l1_valid && l1_read} + {1'b0, l2_valid && l2_read && !l2_hit};
+    assign hits_ahead = {1'b0, l1_valid && l1_read} + {1'b0, l2_valid && l2_read && l2_hit};
+    assign parks_ahead = {1'b0, l1_valid && l1_may_park} + {1'b0, l2_valid && l2_may_park};
+    assign slots_committed = {1'b0, slots_used} + {1'b0, hits_ahead} + {2'b00, fill_busy};
+    assign slot_short = slots_committed >= SLOTS;
+    assign victim_short = v_free_count < ({1'b0, reads_ahead} + 3'd1);
+    assign miss_short = mt_free_count < ({1'b0, misses_ahead} + 3'd1);
+    assign may_park = l0_read && !l0_replay
+                      && ((same_l1 && l1_read) || (same_l2 && l2_read && !l2_hit) || miss_short);
+    assign park_short = rp_free_count < ({1'b0, parks_ahead} + 3'd1);
+    assign hold = l0_block || (l0_read && (slot_short || victim_short || (may_park && park_short)));
+
+    assign l0_park = l0_valid && !sweep && hazard && (l0_replay || !park_short);
+    assign l0_advance = l0_valid && !hazard && !hold;
+    assign l0_free = !l0_valid || l0_park || l0_advance;
+
+    // A new request enters L0 only while the replay buffer can still take
+    // it, so a parked lookup is never stuck behind one that cannot park.
+    assign new_ok = ({1'b0, rp_free_count}
+                     >= {2'b00, parks_ahead} + 4'd1 + {3'b000, (l0_park || (l0_advance && may_park)) && !l0_replay});
+    assign take_replay = l0_free && rp_pick_valid && !sweep;
+    assign take_skid = l0_free && !rp_pick_valid && skid_valid && new_ok && !sweep;
+    assign take_port = l0_free && !rp_pick_valid && !skid_valid && port_push && new_ok;
+    assign l0_load = take_replay || take_skid || take_port;
+
+    assign req_ready = !skid_valid && init_q;
+    assign port_push = req_valid && req_ready;
+
+    always_comb begin
+        if (take_replay) begin
+            load_op = rp_pick_op;
+            load_chan = rp_pick_chan;
+            load_id = rp_pick_id;
+            load_line = rp_pick_line;
+        end else if (take_skid) begin
+            load_op = skid_op;
+            load_chan = skid_chan;
+            load_id = skid_id;
+            load_line = skid_line;
+        end else begin
+            load_op = req_op;
+            load_chan = req_chan;
+            load_id = req_id;
+            load_line = req_line[29:2];
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            skid_valid <= 1'b0;
+            l0_valid <= 1'b0;
+            l0_replay <= 1'b0;
+            l0_slot <= 2'd0;
+        end else begin
+            if (take_skid) begin
+                skid_valid <= port_push;
+            end else if (port_push && !take_port) begin
+                skid_valid <= 1'b1;
+            end
+            l0_valid <= (l0_valid && !l0_free) || l0_load;
+            if (l0_load) begin
+                l0_replay <= take_replay;
+                l0_slot <= rp_pick_slot;
+            end
+        end
+    end
+
+    rwc_clk_gate u_cg_skid (
+        .clk(clk),
+        .en(port_push && !take_port),
+        .scan_en(scan_en),
+        .gclk(skid_clk)
+    );
+
+    always_ff @(posedge skid_clk) begin
+        skid_op <= req_op;
+        skid_chan <= req_chan;
+        skid_id <= req_id;
+        skid_line <= req_line[29:2];
+    end
+
+    rwc_clk_gate u_cg_l0 (
+        .clk(clk),
+        .en(l0_load),
+        .scan_en(scan_en),
+        .gclk(l0_clk)
+    );
+
+    always_ff @(posedge l0_clk) begin
+        l0_op <= load_op;
+        l0_chan <= load_chan;
+        l0_id <= load_id;
+        l0_line <= load_line;
+    end
+
+    // ------------------------------------------------------------------
+    // L1: tag compare, first-half read, snoop-filter correction
+    // ------------------------------------------------------------------
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            l1_valid <= 1'b0;
+        end else begin
+            l1_valid <= l0_advance;
+        end
+    end
+
+    rwc_clk_gate u_cg_l1 (
+        .clk(clk),
+        .en(l0_advance),
+        .scan_en(scan_en),
+        .gclk(l1_clk)
+    );
+
+    always_ff @(posedge l1_clk) begin
+        l1_replay <= l0_replay;
+        l1_slot <= l0_slot;
+        l1_may_park <= may_park;
+        l1_op <= l0_op;
+        l1_chan <= l0_chan;
+        l1_id <= l0_id;
+        l1_line <= l0_line;
+    end
+
+    // Tag word: way 0 in [31:0], way 1 in [63:32], each {valid[21],
+    // tag[20:0]}; bit 22 names the way that the next fill of a full set
+    // replaces.
+    assign way0 = tag_rdata[31:0];
+    assign way1 = tag_rdata[63:32];
+    assign hit0 = way0[21] && (way0[20:0] == l1_line[27:7]);
+    assign hit1 = way1[21] && (way1[20:0] == l1_line[27:7]);
+    assign tag_hit = hit0 || hit1;
+
+    rwc_secded_dec u_dec0 (
+        .word(sf_rdata[31:0]),
+        .data(sf_fixed0),
+        .corrected(sf_corr0),
+        .uncorrectable(sf_bad0)
+    );
+
+    rwc_secded_dec u_dec1 (
+        .word(sf_rdata[63:32]),
+        .data(sf_fixed1),
+        .corrected(sf_corr1),
+        .uncorrectable(sf_bad1)
+    );
+
+    // An uncorrectable entry is dropped: it reads as invalid
+    assign sf_from_macro = {sf_bad1 ? 26'd0 : sf_fixed1, sf_bad0 ? 26'd0 : sf_fixed0};
+
+    // Newer copies of the set than the macro read: the merged word of the
+    // lookup two ahead, then the write-back buffer. The lookup one ahead is
+    // forwarded in L2. Errors count only when the macro word is used.
+    assign fwd_m = m_valid && (m_set == l1_line[7:0]);
+    assign fwd_wb[0] = wb_valid[0] && (wb_sets[7:0] == l1_line[7:0]);
+    assign fwd_wb[1] = wb_valid[1] && (wb_sets[15:8] == l1_line[7:0]);
+    assign fwd_l2 = l2_valid && (l2_line[7:0] == l1_line[7:0]);
+    assign use_macro = !fwd_m && (fwd_wb == 2'b00) && !fwd_l2;
+
+    always_comb begin
+        if (fwd_m) begin
+            l1_entries = m_entries;
+        end else if (fwd_wb[0]) begin
+            l1_entries = wb_datas[51:0];
+        end else if (fwd_wb[1]) begin
+            l1_entries = wb_datas[103:52];
+        end else begin
+            l1_entries = sf_from_macro;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            l2_valid <= 1'b0;
+        end else begin
+            l2_valid <= l1_valid;
+        end
+    end
+
+    rwc_clk_gate u_cg_l2 (
+        .clk(clk),
+        .en(l1_valid),
+        .scan_en(scan_en),
+        .gclk(l2_clk)
+    );
+
+    always_ff @(posedge l2_clk) begin
+        l2_replay <= l1_replay;
+        l2_slot <= l1_slot;
+        l2_may_park <= l1_may_park;
+        l2_op <= l1_op;
+        l2_chan <= l1_chan;
+        l2_id <= l1_id;
+        l2_line <= l1_line;
+        l2_hit <= tag_hit;
+        l2_way <= !hit0;
+        l2_entries <= l1_entries;
+        l2_fixed <= use_macro && (sf_corr0 || sf_corr1 || sf_bad0 || sf_bad1);
+        l2_forward <= fwd_l2;
+        l2_err_c <= use_macro && (sf_corr0 || sf_corr1);
+        l2_err_u <= use_macro && (sf_bad0 || sf_bad1);
+    end
+
+    // ------------------------------------------------------------------
+    // L2: snoop-filter merge, table updates, first half into the queue
+    // ------------------------------------------------------------------
+
+    assign sf_current = l2_forward ? m_entries : l2_entries;
+
+    for (genvar k = 0; k < 4; k++) begin : g_l2_match
+        assign l2_mt_match[k] = mt_valid[k] && (mt_line[k] == l2_line);
+        assign l2_victim_match[k] = v_lines[28*k +: 28] == l2_line;
+    end
+
+    // A read miss parks while its line is already missing or the table is full
+    assign mt_full = mt_valid == 4'b1111;
+    assign l2_cancel = l2_valid && l2_read && !l2_hit && ((l2_mt_match != 4'b0000) || mt_full);
+
+    rwc_bank_sfmerge u_merge (
+        .current(sf_current),
+        .is_read(l2_read),
+        .is_write(l2_op == OP_WRITE),
+        .cancel(l2_cancel),
+        .chan(l2_chan),
+        .tag(l2_line[27:8]),
+        .victim_way(victim_way),
+        .merged(merged),
+        .changed(merge_changed),
+        .target(merge_target),
+        .snoop_mask(snoop_mask),
+        .victim(victim),
+        .victim_tag(victim_tag),
+        .victim_presence(victim_presence)
+    );
+
+    assign l2_hit_push = l2_valid && l2_read && l2_hit;
+    assign l2_miss_alloc = l2_valid && l2_read && !l2_hit && !l2_cancel;
+    assign l2_wr_alloc = l2_valid && l2_wr;
+    assign l2_victim_alloc = l2_valid && victim && ((victim_presence & link_q) != 4'b0000);
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            m_valid <= 1'b0;
+            l3_second <= 1'b0;
+            victim_way <= 1'b0;
+            err_corrected <= 1'b0;
+            err_uncorrectable <= 1'b0;
+            wr_line_valid <= 1'b0;
+        end else begin
+            m_valid <= l2_valid;
+            l3_second <= l2_hit_push;
+            if (l2_valid && victim) begin
+                victim_way <= !victim_way;
+            end
+            err_corrected <= l2_valid && l2_err_c;
+            err_uncorrectable <= l2_valid && l2_err_u;
+            wr_line_valid <= l2_wr_alloc;
+        end
+    end
+
+    rwc_clk_gate u_cg_m (
+        .clk(clk),
+        .en(l2_valid),
+        .scan_en(scan_en),
+        .gclk(m_clk)
+    );
+
+    always_ff @(posedge m_clk) begin
+        m_set <= l2_line[7:0];
+        m_entries <= merged;
+        m_changed <= merge_changed || l2_fixed;
+        m_target <= merge_target;
+        l3_slot <= resp_line_slot;
+        wr_line <= {l2_line, BANK_ID};
+    end
+
+    // ------------------------------------------------------------------
+    // Snoop-filter write-back
+    // ------------------------------------------------------------------
+
+    rwc_bank_wb u_wb (
+        .clk(clk),
+        .rst_n(rst_n),
+        .scan_en(scan_en),
+        .insert(m_valid && m_changed),
+        .insert_set(m_set),
+        .insert_data(m_entries),
+        .insert_target(m_target),
+        .drain(wb_drain),
+        .valid(wb_valid),
+        .sets(wb_sets),
+        .datas(wb_datas),
+        .full(wb_full),
+        .insert_match(wb_insert_match),
+        .drain_set(wb_drain_set),
+        .drain_data(wb_drain_data),
+        .drain_target(wb_drain_target)
+    );
+
+    rwc_secded_enc u_enc0 (
+        .data(wb_drain_data[25:0]),
+        .check(check0)
+    );
+
+    rwc_secded_enc u_enc1 (
+        .data(wb_drain_data[51:26]),
+        .check(check1)
+    );
+
+    // Error injection flips data bits of the entry that the lookup changed,
+    // after its check bits are computed. The armed level is ignored after
+    // one injection until the decoder has cleared it.
+    assign inject_fire = wb_drain && (inject_mode != 2'b00) && !inject_wait;
+    assign inject_flip = inject_fire ? (inject_mode[1] ? 2'b11 : 2'b01) : 2'b00;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            inject_wait <= 1'b0;
+            inject_taken <= 1'b0;
+        end else begin
+            inject_taken <= inject_fire;
+            if (inject_fire) begin
+                inject_wait <= 1'b1;
+            end else if (inject_mode == 2'b00) begin
+                inject_wait <= 1'b0;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Snoop responses, acknowledgements and the write and victim tables
+    // ------------------------------------------------------------------
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            rsp_q_valid <= 1'b0;
+            ack_q_valid <= 1'b0;
+        end else begin
+            rsp_q_valid <= snp_rsp_valid && (snp_rsp_line[1:0] == BANK_ID);
+            ack_q_valid <= ack_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        rsp_q_chan <= snp_rsp_chan;
+        rsp_q_line <= snp_rsp_line[29:2];
+        ack_q_chan <= ack_chan;
+        ack_q_id <= ack_id;
+        ack_q_error <= ack_error;
+    end
+
+    rwc_bank_ack u_ack (
+        .clk(clk),
+        .rst_n(rst_n),
+        .scan_en(scan_en),
+        .set_valid(ack_q_valid && !ack_taken),
+        .set_chan(ack_q_chan),
+        .set_id(ack_q_id),
+        .set_error(ack_q_error),
+        .clear_valid(l2_wr_alloc && (l2_op == OP_WRITE)),
+        .clear_chan(l2_chan),
+        .clear_id(l2_id),
+        .read_chan(l2_chan),
+        .read_id(l2_id),
+        .read_done(ack_done),
+        .read_error(ack_done_error)
+    );
+
+    // A snoop waits while this bank has a miss of its line outstanding for
+    // that channel, so the fill data always reaches the host first.
+    always_comb begin
+        hold_local = 4'b0000;
+        for (int k = 0; k < 4; k++) begin
+            if (mt_valid[k] && (mt_line[k] == snoop_head_line)) begin
+                hold_local[mt_chan[k]] = 1'b1;
+            end
+        end
+    end
+
+    assign hold_line = {snoop_head_line, BANK_ID};
+
+    rwc_bank_snoop u_snoop (
+        .clk(clk),
+        .rst_n(rst_n),
+        .scan_en(scan_en),
+        .lnk_up(link_q),
+        .write_alloc(l2_wr_alloc),
+        .write_inval(l2_op != OP_WRITE),
+        .write_chan(l2_chan),
+        .write_id(l2_id),
+        .write_line(l2_line),
+        .write_mask(snoop_mask),
+        .write_victims(l2_victim_match),
+        .write_acked(ack_done && (l2_op == OP_WRITE)),
+        .write_ack_error(ack_done_error),
+        .victim_alloc(l2_victim_alloc),
+        .victim_line({victim_tag, l2_line[7:0]}),
+        .victim_mask(victim_presence),
+        .rsp_valid(rsp_q_valid),
+        .rsp_chan(rsp_q_chan),
+        .rsp_line(rsp_q_line),
+        .ack_valid(ack_q_valid),
+        .ack_chan(ack_q_chan),
+        .ack_id(ack_q_id),
+        .ack_error(ack_q_error),
+        .ack_taken(ack_taken),
+        .hold(hold_mask | hold_local),
+        .hold_line(snoop_head_line),
+        .snoop_req(snoop_req),
+        .snoop_chan(snoop_chan),
+        .snoop_grant(snoop_grant),
+        .done_req(done_req),
+        .done_error(done_error),
+        .done_chan(done_chan),
+        .done_id(done_id),
+        .done_grant(done_grant),
+        .inval_done(inval_done),
+        .write_valid(w_valid),
+        .write_lines(w_lines),
+        .write_freed(w_freed),
+        .write_free_count(w_free_count),
+        .victim_lines(v_lines),
+        .victim_free_count(v_free_count)
+    );
+
+    // ------------------------------------------------------------------
+    // Miss table
+    // ------------------------------------------------------------------
+
+    always_comb begin
+        mt_alloc_at = 4'b0000;
+        for (int k = 3; k >= 0; k--) begin
+            if (!mt_valid[k]) begin
+                mt_alloc_at = 4'b0001 << k;
+            end
+        end
+        if (!l2_miss_alloc) begin
+            mt_alloc_at = 4'b0000;
+        end
+        mt_free_count = 3'd0;
+        for (int k = 0; k < 4; k++) begin
+            mt_free_count = mt_free_count + {2'b00, !mt_valid[k]};
+        end
+        mt_pick_valid = 1'b0;
+        mt_pick = 2'd0;
+        for (int k = 3; k >= 0; k--) begin
+            if (mt_valid[k] && !mt_sent[k]) begin
+                mt_pick_valid = 1'b1;
+                mt_pick = 2'(k);
+            end
+        end
+    end
+
+    // The miss on offer stays the same until the miss engine takes it
+    assign mt_out = mt_present_q ? mt_present_index_q : mt_pick;
+    assign miss_valid = mt_present_q || mt_pick_valid;
+    assign miss_chan = mt_chan[mt_out];
+    assign miss_id = mt_id[mt_out];
+    assign miss_line = {mt_line[mt_out], BANK_ID};
+    assign mt_freed = (fill_take && fill_found) ? (4'b0001 << fill_index) : 4'b0000;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            mt_valid <= 4'b0000;
+            mt_present_q <= 1'b0;
+            mt_present_index_q <= 2'd0;
+        end else begin
+            mt_valid <= (mt_valid & ~mt_freed) | mt_alloc_at;
+            mt_present_q <= miss_valid && !miss_ready;
+            mt_present_index_q <= mt_out;
+        end
+    end
+
+    for (genvar k = 0; k < 4; k++) begin : g_miss
+        // A write or invalidation of the line stops the fill from installing
+        always_ff @(posedge clk) begin
+            if (mt_alloc_at[k]) begin
+                mt_sent[k] <= 1'b0;
+                mt_no_install[k] <= 1'b0;
+            end else begin
+                if (miss_valid && miss_ready && (mt_out == 2'(k))) begin
+                    mt_sent[k] <= 1'b1;
+                end
+                if (l2_wr_alloc && l2_mt_match[k]) begin
+                    mt_no_install[k] <= 1'b1;
+                end
+            end
+        end
+
+        rwc_clk_gate u_cg (
+            .clk(clk),
+            .en(mt_alloc_at[k]),
+            .scan_en(scan_en),
+            .gclk(mt_clk[k])
+        );
+
+        logic [1:0]  chan_q;
+        logic [4:0]  id_q;
+        logic [27:0] line_q;
+
+        always_ff @(posedge mt_clk[k]) begin
+            chan_q <= l2_chan;
+            id_q <= l2_id;
+            line_q <= l2_line;
+        end
+
+        assign mt_chan[k] = chan_q;
+        assign mt_id[k] = id_q;
+        assign mt_line[k] = line_q;
+    end
+
+    // ------------------------------------------------------------------
+    // Fills: step 1 keeps the queue's first-half bus free, step 2 reads
+    // the tag word, step 3 takes beat 0 and writes the tag and first half,
+    // and the next cycle writes the second half.
+    // ------------------------------------------------------------------
+
+    assign fill_go = init_q && fill_valid && !fill_beat && !fill_busy && !fill_second
+                     && (slots_committed + {2'b00, l0_valid && l0_read} < SLOTS);
+    assign fill_take = fill_step3 && fill_valid && !fill_beat;
+    assign fill_ready = fill_step3;
+
+    for (genvar k = 0; k < 4; k++) begin : g_fill_match
+        assign fill_match[k] = mt_valid[k] && (mt_chan[k] == fill_chan) && (mt_id[k] == fill_id);
+    end
+
+    // Way: an invalid one first, else the one the set names next
+    assign fill_way = tag_rdata[21] && (!tag_rdata[53] || tag_rdata[22]);
+    assign fill_put = fill_install && !fill_error && !(fill_found && mt_no_install[fill_index]);
+    assign fill_addr = {fill_line[8:2], fill_way};
+    assign fill_way_word = {10'd0, 1'b1, fill_line[29:9]};
+
+    always_comb begin
+        fill_tag_word = tag_rdata;
+        if (fill_way) begin
+            fill_tag_word[63:32] = fill_way_word;
+        end else begin
+            fill_tag_word[31:0] = fill_way_word;
+        end
+        fill_tag_word[22] = !fill_way;
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            fill_step1 <= 1'b0;
+            fill_step2 <= 1'b0;
+            fill_step3 <= 1'b0;
+            fill_second <= 1'b0;
+        end else begin
+            fill_step1 <= fill_go;
+            fill_step2 <= fill_step1;
+            fill_step3 <= fill_step2;
+            fill_second <= fill_take;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (fill_step2) begin
+            fill_found <= fill_match != 4'b0000;
+            fill_index <= fill_match[1] ? 2'd1 : (fill_match[2] ? 2'd2 : (fill_match[3] ? 2'd3 : 2'd0));
+        end
+        if (fill_take) begin
+            fill_put_q <= fill_put;
+            fill_addr_q <= fill_addr;
+            fill_error_q <= fill_error;
+            fill_slot_q <= resp_line_slot;
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Macro ports
+    // ------------------------------------------------------------------
+
+    always_comb begin
+        tag_ce = 1'b0;
+        tag_we = 1'b0;
+        tag_addr = l0_line[6:0];
+        tag_wdata = fill_tag_word;
+        if (sweep) begin
+            tag_ce = !sweep_addr[7];
+            tag_we = 1'b1;
+            tag_addr = sweep_addr[6:0];
+            tag_wdata = '0;
+        end else if (tag_busy) begin
+            tag_ce = 1'b1;
+            tag_we = 1'b1;
+            tag_addr = l1_line[6:0];
+            tag_wdata = {way1[31:22], way1[21] && !hit1, way1[20:0], way0[31:22], way0[21] && !hit0, way0[20:0]};
+        end else if (fill_step2 || fill_step3) begin
+            tag_ce = fill_step2 || (fill_take && fill_put);
+            tag_we = fill_step3;
+            tag_addr = fill_line[8:2];
+        end else begin
+            tag_ce = sf_read;
+        end
+    end
+
+    always_comb begin
+        sf_ce = 1'b0;
+        sf_we = 1'b0;
+        sf_addr = l0_line[7:0];
+        sf_wdata = {check1, wb_drain_data[51:26] ^ {24'd0, wb_drain_target ? inject_flip : 2'b00},
+                    check0, wb_drain_data[25:0] ^ {24'd0, wb_drain_target ? 2'b00 : inject_flip}};
+        if (sweep) begin
+            sf_ce = 1'b1;
+            sf_we = 1'b1;
+            sf_addr = sweep_addr;
+            sf_wdata = '0;
+        end else if (sf_read) begin
+            sf_ce = 1'b1;
+        end else if (wb_drain) begin
+            sf_ce = 1'b1;
+            sf_we = 1'b1;
+            sf_addr = wb_drain_set;
+        end
+    end
+
+    // First halves are read in L1 and written by fill beat 0; second halves
+    // are read in L2 and written by beat 1.
+    assign first_we = fill_take && fill_put;
+    assign first_ce = first_we || (l1_valid && l1_read && tag_hit);
+    assign first_addr = first_we ? fill_addr : {l1_line[6:0], !hit0};
+    assign second_we = fill_second && fill_put_q;
+    assign second_ce = second_we || l2_hit_push;
+    assign second_addr = second_we ? fill_addr_q : {l2_line[6:0], l2_way};
+
+    rwc_sram_tag u_tag (
+        .clk(clk),
+        .ce(tag_ce),
+        .we(tag_we),
+        .addr(tag_addr),
+        .wdata(tag_wdata),
+        .rdata(tag_rdata)
+    );
+
+    rwc_sram_sf u_sf (
+        .clk(clk),
+        .ce(sf_ce),
+        .we(sf_we),
+        .addr(sf_addr),
+        .wdata(sf_wdata),
+        .rdata(sf_rdata)
+    );
+
+    rwc_sram_data u_data0a (
+        .clk(clk),
+        .ce(first_ce),
+        .we(first_we),
+        .addr(first_addr),
+        .wdata(fill_data[127:0]),
+        .rdata(first_rdata[127:0])
+    );
+
+    rwc_sram_data u_data0b (
+        .clk(clk),
+        .ce(first_ce),
+        .we(first_we),
+        .addr(first_addr),
+        .wdata(fill_data[255:128]),
+        .rdata(first_rdata[255:128])
+    );
+
+    rwc_sram_data u_data1a (
+        .clk(clk),
+        .ce(second_ce),
+        .we(second_we),
+        .addr(second_addr),
+        .wdata(fill_data[127:0]),
+        .rdata(second_rdata[127:0])
+    );
+
+    rwc_sram_data u_data1b (
+        .clk(clk),
+        .ce(second_ce),
+        .we(second_we),
+        .addr(second_addr),
+        .wdata(fill_data[255:128]),
+        .rdata(second_rdata[255:128])
+    );
+
+    // ------------------------------------------------------------------
+    // Replay buffer
+    // ------------------------------------------------------------------
+
+    // A write parked behind a read of its line in L2 that parks in this
+    // cycle waits for that read's slot
+    assign link_now_slot = l2_replay ? l2_slot : rp_new_slot;
+
+    rwc_bank_replay u_replay (
+        .clk(clk),
+        .rst_n(rst_n),
+        .scan_en(scan_en),
+        .park0(l0_park),
+        .park0_reuse(l0_replay),
+        .park0_slot(l0_slot),
+        .park0_op(l0_op),
+        .park0_chan(l0_chan),
+        .park0_id(l0_id),
+        .park0_line(l0_line),
+        .park0_wait_slot(hz_slot | ((hz_pipe2 && l2_cancel) ? (4'b0001 << link_now_slot) : 4'b0000)),
+        .park0_wait_write(hz_write),
+        .park0_wait_miss(hz_miss),
+        .park0_wait_any_write(hz_write_full),
+        .park0_wait_pipe(hz_pipe1 || hz_pipe2),
+        .park0_link(hz_pipe1 && l1_read),
+        .park2(l2_cancel),
+        .park2_reuse(l2_replay),
+        .park2_slot(l2_slot),
+        .park2_chan(l2_chan),
+        .park2_id(l2_id),
+        .park2_line(l2_line),
+        .park2_wait_miss(l2_mt_match),
+        .park2_wait_any_miss(l2_mt_match == 4'b0000),
+        .park2_new_slot(rp_new_slot),
+        .pass(l2_valid && l2_replay && !l2_cancel),
+        .pass_slot(l2_slot),
+        .write_freed(w_freed),
+        .miss_freed(mt_freed),
+        .take(take_replay),
+        .pick_valid(rp_pick_valid),
+        .pick_slot(rp_pick_slot),
+        .pick_op(rp_pick_op),
+        .pick_chan(rp_pick_chan),
+        .pick_id(rp_pick_id),
+        .pick_line(rp_pick_line),
+        .valid(rp_valid),
+        .lines(rp_lines),
+        .free_count(rp_free_count)
+    );
+
+    // ------------------------------------------------------------------
+    // Response queue
+    // ------------------------------------------------------------------
+
+    // Hits and fills push without waiting; completions and snoops take
+    // turns in the cycles left over.
+    assign resp_line_push = l2_hit_push || fill_take;
+    assign forced_push = resp_line_push;
+    assign done_grant = !forced_push && other_room && done_req && (other_turn || !(snoop_req && snoop_room));
+    assign snoop_grant = !forced_push && other_room && snoop_req && snoop_room && !done_grant;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            other_turn <= 1'b0;
+        end else if (done_grant || snoop_grant) begin
+            other_turn <= snoop_grant;
+        end
+    end
+
+    rwc_bank_resp #(
+        .BANK(BANK)
+    ) u_resp (
+        .clk(clk),
+        .rst_n(rst_n),
+        .scan_en(scan_en),
+        .lnk_up(link_q),
+        .line_push(resp_line_push),
+        .line_error(fill_take && fill_error),
+        .line_chan(fill_take ? fill_chan : l2_chan),
+        .line_id(fill_take ? fill_id : l2_id),
+        .line_first(fill_take ? fill_data : first_rdata),
+        .line_slot(resp_line_slot),
+        .slots_used(slots_used),
+        .second_write(l3_second || (fill_second && !fill_error_q)),
+        .second_slot(fill_second ? fill_slot_q : l3_slot),
+        .second_data(fill_second ? fill_data : second_rdata),
+        .other_push(done_grant || snoop_grant),
+        .other_type(done_grant ? (done_error ? TYPE_ERR_CMP : TYPE_WR_CMP) : TYPE_SNOOP),
+        .other_chan(done_grant ? done_chan : snoop_chan),
+        .other_id(done_grant ? done_id : 5'd0),
+        .other_line(snoop_head_line),
+        .other_room(other_room),
+        .snoop_room(snoop_room),
+        .out_valid(out_valid),
+        .out_ready(out_ready),
+        .out_chan(out_chan),
+        .out_type(out_type),
+        .out_id(out_id),
+        .out_data(out_data)
+    );
+
+endmodule

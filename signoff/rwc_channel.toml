@@ -1,0 +1,26 @@
+# rwc_channel: one host-link channel partition, hardened once and placed four times
+include = "signoff/rwc_channel.limits.toml"
+design = "designs/rwc_channel.json"
+
+[files]
+synth = "build/rwc_channel/1_synth.v"
+odb = "build/rwc_channel/final/rwc_channel.odb"
+gds = "build/rwc_channel/final/rwc_channel.gds"
+
+[[mode]]
+name = "full"
+sdc = ["constraints/rwc_channel_full.sdc"]
+
+[[mode]]
+name = "half"
+sdc = ["constraints/rwc_channel_half.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rwc_channel_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement"

@@ -1,0 +1,1294 @@
+// Top-level testbench of rwc_top: clocks, resets, host and router models, and the runs
+module rwc_tb;
+
+    import rwc_tb_pkg::*;
+
+    // clocks
+    real  fab_period_ns = 1.0;
+    real  full_phase_ns [4] = '{0.13, 0.37, 0.61, 0.83};
+    real  half_phase_ns [4] = '{0.42, 1.18, 0.77, 1.55};
+    real  full_stretch_ns [4] = '{0.0, 0.0, 0.0, 0.0};
+    real  half_stretch_ns [4] = '{0.0, 0.0, 0.0, 0.0};
+    logic fab_clk = 0;
+    logic scan_clk = 0;
+    logic full_clk [4] = '{0, 0, 0, 0};
+    logic half_clk [4] = '{0, 0, 0, 0};
+    logic [3:0] lnk_full;
+    logic [3:0] lnk_half;
+
+    // resets and test pins
+    logic       fab_rst_n = 0;
+    logic [3:0] lnk_rst_n = 4'b0000;
+    logic       scan_en = 0;
+    logic       test_mode = 0;
+    logic [39:0] scan_in = '0;
+    logic [39:0] scan_out;
+
+    // channel pins
+    logic [255:0] rx_flit [4];
+    logic         rx_valid [4];
+    logic         rx_vc [4];
+    logic [1:0]   rx_credit [4];
+    logic [255:0] tx_flit [4];
+    logic         tx_valid [4];
+    logic         tx_vc [4];
+    logic [2:0]   tx_type [4];
+    logic [7:0]   tx_tag [4];
+    logic [1:0]   tx_credit [4];
+    logic         rate_half [4];
+    logic         rate_now [4];
+    logic         ch_ready [4];
+
+    // fabric pins
+    logic [255:0] rtr_in_flit;
+    logic         rtr_in_valid;
+    logic         rtr_in_vc;
+    logic [2:0]   rtr_in_type;
+    logic [7:0]   rtr_in_tag;
+    logic [1:0]   rtr_in_credit;
+    logic [255:0] rtr_out_flit;
+    logic         rtr_out_valid;
+    logic         rtr_out_vc;
+    logic [1:0]   rtr_out_credit;
+    logic         rtr_ready;
+
+    string test_name = "workload";
+    real   watchdog_ns = 30000.0;
+
+    // fabric clock from +period_ns
+    initial begin
+        void'($value$plusargs("period_ns=%f", fab_period_ns));
+        forever begin
+            #(fab_period_ns * 0.5 * 1ns) fab_clk = 1;
+            #(fab_period_ns * 0.5 * 1ns) fab_clk = 0;
+        end
+    end
+
+    initial begin
+        forever begin
+            #5ns scan_clk = ~scan_clk;
+        end
+    end
+
+    // Link clocks: 1.0 ns and 2.0 ns, each channel at its own phase. A
+    // stretch lengthens one low phase, which moves the phase against fab_clk.
+    for (genvar i = 0; i < 4; i++) begin : g_link_clock
+        initial begin
+            real extra;
+            #(full_phase_ns[i] * 1ns);
+            forever begin
+                full_clk[i] = 1;
+                #500ps;
+                full_clk[i] = 0;
+                extra = full_stretch_ns[i];
+                full_stretch_ns[i] = 0.0;
+                #(500ps + extra * 1ns);
+            end
+        end
+
+        initial begin
+            real extra;
+            #(half_phase_ns[i] * 1ns);
+            forever begin
+                half_clk[i] = 1;
+                #1ns;
+                half_clk[i] = 0;
+                extra = half_stretch_ns[i];
+                half_stretch_ns[i] = 0.0;
+                #(1ns + extra * 1ns);
+            end
+        end
+
+        assign lnk_full[i] = full_clk[i];
+        assign lnk_half[i] = half_clk[i];
+
+        rwc_host #(
+            .CHANNEL(i)
+        ) u_host (
+            .lnk_full (full_clk[i]),
+            .lnk_half (half_clk[i]),
+            .rx_flit  (rx_flit[i]),
+            .rx_valid (rx_valid[i]),
+            .rx_vc    (rx_vc[i]),
+            .rx_credit(rx_credit[i]),
+            .tx_flit  (tx_flit[i]),
+            .tx_valid (tx_valid[i]),
+            .tx_vc    (tx_vc[i]),
+            .tx_type  (tx_type[i]),
+            .tx_tag   (tx_tag[i]),
+            .tx_credit(tx_credit[i]),
+            .rate_half(rate_half[i]),
+            .rate_now (rate_now[i]),
+            .ready    (ch_ready[i])
+        );
+    end
+
+    rwc_router u_router (
+        .fab_clk   (fab_clk),
+        .in_flit   (rtr_in_flit),
+        .in_valid  (rtr_in_valid),
+        .in_vc     (rtr_in_vc),
+        .in_type   (rtr_in_type),
+        .in_tag    (rtr_in_tag),
+        .in_credit (rtr_in_credit),
+        .out_flit  (rtr_out_flit),
+        .out_valid (rtr_out_valid),
+        .out_vc    (rtr_out_vc),
+        .out_credit(rtr_out_credit),
+        .ready     (rtr_ready)
+    );
+
+    rwc_top dut (
+        .ch0_rx_flit   (rx_flit[0]),
+        .ch0_rx_valid  (rx_valid[0]),
+        .ch0_rx_vc     (rx_vc[0]),
+        .ch0_rx_credit (rx_credit[0]),
+        .ch0_tx_flit   (tx_flit[0]),
+        .ch0_tx_valid  (tx_valid[0]),
+        .ch0_tx_vc     (tx_vc[0]),
+        .ch0_tx_type   (tx_type[0]),
+        .ch0_tx_tag    (tx_tag[0]),
+        .ch0_tx_credit (tx_credit[0]),
+        .ch0_rate_half (rate_half[0]),
+        .ch0_rate_now  (rate_now[0]),
+        .ch0_ready     (ch_ready[0]),
+        .ch1_rx_flit   (rx_flit[1]),
+        .ch1_rx_valid  (rx_valid[1]),
+        .ch1_rx_vc     (rx_vc[1]),
+        .ch1_rx_credit (rx_credit[1]),
+        .ch1_tx_flit   (tx_flit[1]),
+        .ch1_tx_valid  (tx_valid[1]),
+        .ch1_tx_vc     (tx_vc[1]),
+        .ch1_tx_type   (tx_type[1]),
+        .ch1_tx_tag    (tx_tag[1]),
+        .ch1_tx_credit (tx_credit[1]),
+        .ch1_rate_half (rate_half[1]),
+        .ch1_rate_now  (rate_now[1]),
+        .ch1_ready     (ch_ready[1]),
+        .ch2_rx_flit   (rx_flit[2]),
+        .ch2_rx_valid  (rx_valid[2]),
+        .ch2_rx_vc     (rx_vc[2]),
+        .ch2_rx_credit (rx_credit[2]),
+        .ch2_tx_flit   (tx_flit[2]),
+        .ch2_tx_valid  (tx_valid[2]),
+        .ch2_tx_vc     (tx_vc[2]),
+        .ch2_tx_type   (tx_type[2]),
+        .ch2_tx_tag    (tx_tag[2]),
+        .ch2_tx_credit (tx_credit[2]),
+        .ch2_rate_half (rate_half[2]),
+        .ch2_rate_now  (rate_now[2]),
+        .ch2_ready     (ch_ready[2]),
+        .ch3_rx_flit   (rx_flit[3]),
+        .ch3_rx_valid  (rx_valid[3]),
+        .ch3_rx_vc     (rx_vc[3]),
+        .ch3_rx_credit (rx_credit[3]),
+        .ch3_tx_flit   (tx_flit[3]),
+        .ch3_tx_valid  (tx_valid[3]),
+        .ch3_tx_vc     (tx_vc[3]),
+        .ch3_tx_type   (tx_type[3]),
+        .ch3_tx_tag    (tx_tag[3]),
+        .ch3_tx_credit (tx_credit[3]),
+        .ch3_rate_half (rate_half[3]),
+        .ch3_rate_now  (rate_now[3]),
+        .ch3_ready     (ch_ready[3]),
+        .lnk_full      (lnk_full),
+        .lnk_half      (lnk_half),
+        .lnk_rst_n     (lnk_rst_n),
+        .rtr_in_flit   (rtr_in_flit),
+        .rtr_in_valid  (rtr_in_valid),
+        .rtr_in_vc     (rtr_in_vc),
+        .rtr_in_type   (rtr_in_type),
+        .rtr_in_tag    (rtr_in_tag),
+        .rtr_in_credit (rtr_in_credit),
+        .rtr_out_flit  (rtr_out_flit),
+        .rtr_out_valid (rtr_out_valid),
+        .rtr_out_vc    (rtr_out_vc),
+        .rtr_out_credit(rtr_out_credit),
+        .rtr_ready     (rtr_ready),
+        .fab_clk       (fab_clk),
+        .fab_rst_n     (fab_rst_n),
+        .scan_clk      (scan_clk),
+        .scan_en       (scan_en),
+        .test_mode     (test_mode),
+        .scan_in       (scan_in),
+        .scan_out      (scan_out)
+    );
+
+    // watchdog
+    initial begin
+        forever begin
+            #1us;
+            if (now_ns() > watchdog_ns) begin
+                max_errors = 1;
+                fail($sformatf("watchdog: run %s still going at %0.0f ns", test_name, now_ns()));
+            end
+        end
+    end
+
+    //------------------------------------------------------------------
+    // Addresses. Window page P maps to remote page 0xA5_0000_000 + P unless
+    // a run says otherwise.
+    //------------------------------------------------------------------
+
+    function automatic logic [35:0] remote_page(int page);
+        return 36'hA5000_0000 | 36'(page);
+    endfunction
+
+    function automatic longint line_at(int page, int offset);
+        return (longint'(page) << 6) + longint'(offset);
+    endfunction
+
+    //------------------------------------------------------------------
+    // Requests and waits
+    //------------------------------------------------------------------
+
+    task automatic cycles(int count);
+        repeat (count) @(posedge fab_clk);
+    endtask
+
+    function automatic int read_line(int host, longint line, int kind = -1, longint value = 0,
+                                     logic [31:0] word = 0, bit check_word = 0);
+        request_t req;
+        req.op = RX_READ;
+        req.addr = {line[29:0], 6'b0};
+        req.id = 0;
+        req.expect_kind = kind;
+        req.expect_value = value;
+        req.expect_word = word;
+        req.check_word = check_word;
+        req.cmd = new_cmd();
+        host_queue[host].push_back(req);
+        return req.cmd;
+    endfunction
+
+    function automatic int alloc_id();
+        int id;
+        id = next_write_id;
+        next_write_id++;
+        return id;
+    endfunction
+
+    function automatic int write_line_as(int host, longint line, int id, int kind = -1);
+        request_t req;
+        req.op = RX_WRITE;
+        req.addr = {line[29:0], 6'b0};
+        req.id = id;
+        req.expect_kind = kind;
+        req.expect_value = 0;
+        req.expect_word = 0;
+        req.check_word = 0;
+        req.cmd = new_cmd();
+        host_queue[host].push_back(req);
+        return req.cmd;
+    endfunction
+
+    function automatic int config_op(int op, logic [47:0] field, logic [35:0] rpage, int status,
+                                     logic [31:0] data = 0, logic [31:0] mask = 0);
+        config_t cfg;
+        cfg.op = op;
+        cfg.field = field;
+        cfg.rpage = rpage;
+        cfg.expect_status = status;
+        cfg.expect_data = data;
+        cfg.data_mask = mask;
+        cfg.cmd = new_cmd();
+        cfg_queue.push_back(cfg);
+        return cfg.cmd;
+    endfunction
+
+    task automatic wait_cmd(int cmd, real timeout_ns = 5000.0);
+        real start;
+        start = now_ns();
+        while (!cmd_done[cmd]) begin
+            @(posedge fab_clk);
+            if (now_ns() - start > timeout_ns) begin
+                fail($sformatf("command %0d not answered after %0.0f ns", cmd, timeout_ns));
+                return;
+            end
+        end
+    endtask
+
+    function automatic bit all_idle();
+        for (int h = 0; h < 4; h++) begin
+            if (host_pending[h] != 0 || host_queue[h].size() != 0) begin
+                return 0;
+            end
+            if (gen_mode[h] != 0 && gen_limit[h] != 0) begin
+                return 0;
+            end
+        end
+        return router_pending == 0 && cfg_queue.size() == 0;
+    endfunction
+
+    task automatic wait_idle(real timeout_ns = 10000.0);
+        real start;
+        start = now_ns();
+        cycles(4);
+        while (!all_idle()) begin
+            @(posedge fab_clk);
+            if (now_ns() - start > timeout_ns) begin
+                for (int h = 0; h < 4; h++) begin
+                    $display("  host %0d: pending %0d queue %0d ready %b", h, host_pending[h], host_queue[h].size(),
+                             ch_ready[h]);
+                end
+                $display("  router: pending %0d", router_pending);
+                fail($sformatf("traffic did not drain within %0.0f ns", timeout_ns));
+                return;
+            end
+        end
+        cycles(8);
+    endtask
+
+    task automatic stop_generators();
+        for (int h = 0; h < 4; h++) begin
+            gen_mode[h] = 0;
+        end
+    endtask
+
+    task automatic wait_all_ready(real timeout_ns = 3000.0);
+        real start;
+        start = now_ns();
+        while (!(rtr_ready === 1'b1 && ch_ready[0] === 1'b1 && ch_ready[1] === 1'b1 && ch_ready[2] === 1'b1
+                 && ch_ready[3] === 1'b1)) begin
+            @(posedge fab_clk);
+            if (now_ns() - start > timeout_ns) begin
+                fail($sformatf("ready did not rise within %0.0f ns (rtr %b, channels %b%b%b%b)", timeout_ns,
+                               rtr_ready, ch_ready[3], ch_ready[2], ch_ready[1], ch_ready[0]));
+                return;
+            end
+        end
+    endtask
+
+    task automatic map_pages(int first, int count);
+        int cmd;
+        for (int p = first; p < first + count; p++) begin
+            cmd = config_op(CFG_MAP, 48'(p), remote_page(p), 0);
+        end
+        wait_cmd(cmd);
+    endtask
+
+    task automatic wait_rate(int host, bit half, real timeout_ns = 400.0);
+        real start;
+        start = now_ns();
+        while (rate_now[host] !== half) begin
+            @(posedge fab_clk);
+            if (now_ns() - start > timeout_ns) begin
+                fail($sformatf("channel %0d: rate_now did not follow chI_rate_half = %0d within %0.0f ns",
+                               host, half, timeout_ns));
+                return;
+            end
+        end
+    endtask
+
+    // The block returns every credit it granted once traffic has drained.
+    task automatic check_credits_home();
+        for (int h = 0; h < 4; h++) begin
+            if (ch_ready[h] === 1'b1) begin
+                for (int c = 0; c < 2; c++) begin
+                    if (rx_credits[h][c] != LINK_CREDITS) begin
+                        fail($sformatf("host %0d holds %0d credits of class %0d after traffic drained, expected %0d",
+                                       h, rx_credits[h][c], c, LINK_CREDITS));
+                    end
+                end
+            end
+        end
+        if (rtr_ready === 1'b1) begin
+            for (int c = 0; c < 2; c++) begin
+                if (rtr_credits[c] != FABRIC_CREDITS) begin
+                    fail($sformatf("router holds %0d credits of class %0d after traffic drained, expected %0d",
+                                   rtr_credits[c], c, FABRIC_CREDITS));
+                end
+            end
+        end
+    endtask
+
+    // With credit returns held, the block must send exactly the wide flits
+    // that the host's count says it may, and then stop. All four hosts are
+    // probed at once, each reading a line it already holds.
+    longint probe_line [4];
+    bit     probe_ready = 0;
+
+    task automatic probe_tx_credits();
+        int balance [4];
+        int start [4];
+        for (int h = 0; h < 4; h++) begin
+            balance[h] = tx_balance[h][0];
+            start[h] = tx_received[h][0];
+            tx_hold[h] = 1;
+            for (int n = 0; n < balance[h] / 2 + 2; n++) begin
+                void'(read_line(h, probe_line[h]));
+            end
+        end
+        cycles(400);
+        for (int h = 0; h < 4; h++) begin
+            if (tx_received[h][0] - start[h] != balance[h]) begin
+                fail($sformatf("host %0d: block sent %0d wide flits on %0d credits", h, tx_received[h][0] - start[h],
+                               balance[h]));
+            end
+            tx_hold[h] = 0;
+        end
+        wait_idle();
+    endtask
+
+    // The same for the router's credits, with PUTs as the traffic.
+    task automatic probe_rtr_credits();
+        int balance;
+        int start;
+        balance = rtr_out_balance[0];
+        start = rtr_out_received[0];
+        rtr_hold = 1;
+        for (int n = 0; n < balance / 3 + 2; n++) begin
+            void'(write_line_as(n % 4, probe_line[n % 4] + longint'(4 * (n / 4 + 1)), alloc_id()));
+        end
+        cycles(600);
+        if (rtr_out_received[0] - start != balance) begin
+            fail($sformatf("router: block sent %0d wide flits on %0d credits", rtr_out_received[0] - start,
+                           balance));
+        end
+        rtr_hold = 0;
+        wait_idle();
+    endtask
+
+    // four lines of one mapped page, one per host
+    task automatic set_probe_lines(int page);
+        for (int h = 0; h < 4; h++) begin
+            probe_line[h] = line_at(page, 32 + h);
+            void'(read_line(h, probe_line[h], EXPECT_LEGAL));
+        end
+        probe_ready = 1;
+    endtask
+
+    task automatic finish_run();
+        stop_generators();
+        wait_idle();
+        check_credits_home();
+        if (probe_ready) begin
+            probe_tx_credits();
+            probe_rtr_credits();
+            check_credits_home();
+        end
+        if (errors == 0) begin
+            $display("run %s: %0d reads and writes answered, %0d GETs, %0d PUTs", test_name,
+                     answered[0] + answered[1] + answered[2] + answered[3], gets_seen, puts_seen);
+            $display("BENCH PASS");
+        end else begin
+            $display("BENCH FAIL (%0d errors)", errors);
+        end
+        $finish;
+    endtask
+
+    //------------------------------------------------------------------
+    // Reset
+    //------------------------------------------------------------------
+
+    task automatic power_on();
+        fab_rst_n = 0;
+        lnk_rst_n = 4'b0000;
+        #30ns;
+        judge = 1;
+        #10ns;
+        fab_rst_n = 1;
+        lnk_rst_n = 4'b1111;
+        wait_all_ready();
+    endtask
+
+    // A fab reset clears the translation too; the bench forgets its map once
+    // every port has gone down.
+    task automatic pulse_fab_reset(real length_ns);
+        real start;
+        fab_rst_n = 0;
+        #(length_ns * 1ns);
+        fab_rst_n = 1;
+        start = now_ns();
+        while (!(rtr_ready === 1'b0 && ch_ready[0] === 1'b0 && ch_ready[1] === 1'b0 && ch_ready[2] === 1'b0
+                 && ch_ready[3] === 1'b0)) begin
+            @(posedge fab_clk);
+            if (now_ns() - start > 64.0) begin
+                fail("fab reset: not every ready is low after the reset pulse");
+                return;
+            end
+        end
+        map_clear_all();
+    endtask
+
+    task automatic pulse_link_reset(int host, real length_ns);
+        lnk_rst_n[host] = 0;
+        #(length_ns * 1ns);
+        lnk_rst_n[host] = 1;
+    endtask
+
+    //------------------------------------------------------------------
+    // Runs
+    //------------------------------------------------------------------
+
+    // Sustained hits: each channel reads consecutive lines from its own
+    // starting bank after a warm-up pass, then random lines of the same set.
+    localparam int WORK_PAGE = 24'h000100;
+
+    task automatic run_workload();
+        int flits_before [4];
+        int flits_after [4];
+        real start_ns;
+        real window_ns;
+        int total;
+        map_pages(WORK_PAGE, 2);
+        set_probe_lines(WORK_PAGE);
+        for (int h = 0; h < 4; h++) begin
+            gen_base[h] = line_at(WORK_PAGE, 0);
+            gen_span[h] = 128;
+            gen_start[h] = 33 * h;
+            gen_limit[h] = 128;
+            gen_mode[h] = 1;
+        end
+        wait_idle();
+        note("warm-up done");
+
+        for (int h = 0; h < 4; h++) begin
+            gen_limit[h] = -1;
+        end
+        cycles(400);
+        window_ns = 2000.0;
+        start_ns = now_ns();
+        for (int h = 0; h < 4; h++) begin
+            flits_before[h] = data_flits[h];
+        end
+        #(window_ns * 1ns);
+        total = 0;
+        for (int h = 0; h < 4; h++) begin
+            flits_after[h] = data_flits[h];
+            total += flits_after[h] - flits_before[h];
+            $display("channel %0d: %0d data flits in %0.0f ns", h, flits_after[h] - flits_before[h], window_ns);
+        end
+        $display("FIGURE workload_start_ns %0.1f", start_ns);
+        $display("FIGURE workload_end_ns %0.1f", start_ns + window_ns);
+        $display("FIGURE read_gbps %0.2f", real'(total) * 32.0 / window_ns);
+
+        // random lines of the same cached set
+        for (int l = 0; l < 128; l++) begin
+            pool.push_back(line_at(WORK_PAGE, 0) + longint'(l));
+        end
+        for (int h = 0; h < 4; h++) begin
+            gen_mode[h] = 2;
+        end
+        cycles(200);
+        window_ns = 1000.0;
+        total = 0;
+        for (int h = 0; h < 4; h++) begin
+            flits_before[h] = data_flits[h];
+        end
+        #(window_ns * 1ns);
+        for (int h = 0; h < 4; h++) begin
+            total += data_flits[h] - flits_before[h];
+        end
+        $display("FIGURE read_random_gbps %0.2f", real'(total) * 32.0 / window_ns);
+    endtask
+
+    // Read-hit latency with no other traffic, at several phases of each
+    // link clock against fab_clk, at full rate and then at half rate.
+    localparam int LAT_PAGE = 24'h000180;
+
+    task automatic latency_pass(bit half, output real worst);
+        int cmd;
+        worst = 0.0;
+        for (int step = 0; step < 3; step++) begin
+            for (int h = 0; h < 4; h++) begin
+                for (int b = 0; b < 4; b++) begin
+                    cmd = read_line(h, line_at(LAT_PAGE, 4 * h + b), EXPECT_LEGAL);
+                    wait_cmd(cmd);
+                    cycles(6);
+                    if (last_latency_ns[h] > worst) begin
+                        worst = last_latency_ns[h];
+                    end
+                end
+                if (!quiet) begin
+                    $display("%s rate, step %0d, channel %0d: last hit %0.2f ns", half ? "half" : "full", step, h,
+                             last_latency_ns[h]);
+                end
+            end
+            for (int h = 0; h < 4; h++) begin
+                if (half) begin
+                    half_stretch_ns[h] = 0.7;
+                end else begin
+                    full_stretch_ns[h] = 0.3;
+                end
+            end
+            cycles(10);
+        end
+    endtask
+
+    task automatic run_latency();
+        real worst;
+        int cmd;
+        map_pages(LAT_PAGE, 1);
+        set_probe_lines(LAT_PAGE);
+
+        // every line cached, and held by its reader
+        for (int h = 0; h < 4; h++) begin
+            for (int b = 0; b < 4; b++) begin
+                cmd = read_line(h, line_at(LAT_PAGE, 4 * h + b), EXPECT_LEGAL);
+            end
+        end
+        wait_idle();
+
+        latency_pass(0, worst);
+        $display("FIGURE hit_full_ns %0.2f", worst);
+
+        for (int h = 0; h < 4; h++) begin
+            rate_req[h] = 1;
+        end
+        for (int h = 0; h < 4; h++) begin
+            wait_rate(h, 1);
+        end
+        cycles(20);
+        latency_pass(1, worst);
+        $display("FIGURE hit_half_ns %0.2f", worst);
+
+        for (int h = 0; h < 4; h++) begin
+            rate_req[h] = 0;
+        end
+        for (int h = 0; h < 4; h++) begin
+            wait_rate(h, 0);
+        end
+        for (int h = 0; h < 4; h++) begin
+            cmd = read_line(h, line_at(LAT_PAGE, 4 * h), EXPECT_LEGAL);
+        end
+        wait_idle();
+    endtask
+
+    // Directed sequences with outcomes from the reference model
+    logic [159:0] program_mem [0:4095];
+
+    task automatic run_program(string path);
+        logic [159:0] rec;
+        int kind;
+        int a;
+        int flags;
+        int expect_code;
+        logic [47:0] field;
+        logic [47:0] value;
+        logic [31:0] word;
+        int cmd;
+        longint line;
+        for (int i = 0; i < 4096; i++) begin
+            program_mem[i] = '0;
+        end
+        $readmemh(path, program_mem);
+        for (int pc = 0; pc < 4096; pc++) begin
+            rec = program_mem[pc];
+            if ($isunknown(rec)) begin
+                break;
+            end
+            kind = int'(rec[159:152]);
+            a = int'(rec[151:144]);
+            flags = int'(rec[143:136]);
+            expect_code = int'(rec[135:128]);
+            field = rec[127:80];
+            value = rec[79:32];
+            word = rec[31:0];
+            line = longint'(field[35:6]);
+            cmd = 0;
+            case (kind)
+                0: break;
+                1: cmd = read_line(a, line, expect_code, longint'(value), word, expect_code <= EXPECT_WRITE);
+                2: cmd = write_line_as(a, line, int'(value), expect_code);
+                3: begin
+                    logic [31:0] mask;
+                    mask = 32'h0;
+                    if ((flags & 2) != 0) begin
+                        mask = a == CFG_READ_MAP ? 32'h8FFF_FFFF : 32'hFFFF_FFFF;
+                    end else if ((flags & 4) != 0) begin
+                        mask = 32'h8000_0000;
+                    end
+                    cmd = config_op(a, field, value[35:0], expect_code == 8'hFF ? -1 : expect_code, word, mask);
+                end
+                4: cycles(int'(value));
+                5: wait_idle();
+                6: begin
+                    wait_idle();
+                    if (expect_code == 0) begin
+                        if (host_copy[a].exists(line)) begin
+                            fail($sformatf("program step %0d: host %0d still holds line %08h (%s)", pc, a, line,
+                                           ident_text(host_copy[a][line])));
+                        end
+                    end else begin
+                        ident_t want;
+                        want = expect_code == 1 ? init_ident(longint'(value)) : write_ident(int'(value));
+                        if (!host_copy[a].exists(line) || host_copy[a][line].written != want.written
+                            || host_copy[a][line].id != want.id
+                            || (!want.written && host_copy[a][line].rline != want.rline)) begin
+                            fail($sformatf("program step %0d: host %0d does not hold %s of line %08h", pc, a,
+                                           ident_text(want), line));
+                        end
+                    end
+                end
+                7: begin
+                    get_delay_min = int'(value);
+                    get_delay_max = int'(word);
+                end
+                8: suspect[line] = 1;
+                9: snoop_delay[a] = int'(value);
+                10: note($sformatf("section %0d", a));
+                default: fail($sformatf("program step %0d: unknown record kind %0d", pc, kind));
+            endcase
+            if (cmd != 0 && (flags & 1) != 0) begin
+                wait_cmd(cmd);
+            end
+        end
+        wait_idle();
+    endtask
+
+    localparam int PROBE_PAGE = 24'h000FF0;
+
+    task automatic run_directed();
+        map_pages(PROBE_PAGE, 1);
+        set_probe_lines(PROBE_PAGE);
+        wait_idle();
+        run_program("tests/cases/directed.hex");
+    endtask
+
+    // Races: crossed writes, a link reset during a snoop,
+    // snoop and data order, one snoop-filter set at full rate.
+    localparam int RACE_PAGE = 24'h000200;
+
+    task automatic crossed_writes();
+        int cmd;
+        int ids [2][16];
+        note("crossed writes with request credits exhausted");
+        for (int n = 0; n < 16; n++) begin
+            for (int h = 0; h < 4; h++) begin
+                void'(read_line(h, line_at(RACE_PAGE, n)));
+                void'(read_line(h, line_at(RACE_PAGE, 16 + n)));
+            end
+        end
+        wait_idle();
+        for (int n = 0; n < 16; n++) begin
+            ids[0][n] = alloc_id();
+            ids[1][n] = alloc_id();
+            void'(write_line_as(0, line_at(RACE_PAGE, 16 + n), ids[0][n], 0));
+            void'(write_line_as(1, line_at(RACE_PAGE, n), ids[1][n], 0));
+        end
+        wait_idle();
+        for (int n = 0; n < 16; n++) begin
+            void'(read_line(2, line_at(RACE_PAGE, n), EXPECT_WRITE, ids[1][n]));
+            void'(read_line(3, line_at(RACE_PAGE, 16 + n), EXPECT_WRITE, ids[0][n]));
+        end
+        wait_idle();
+    endtask
+
+    task automatic reset_during_snoop();
+        int cmd;
+        int id;
+        int seen;
+        longint line;
+        note("link reset of a snooped host during its snoop");
+        line = line_at(RACE_PAGE, 40);
+        cmd = read_line(0, line);
+        wait_cmd(cmd);
+        snoop_delay[0] = 100000;
+        seen = snoops_seen[0];
+        id = alloc_id();
+        cmd = write_line_as(1, line, id, 0);
+        while (snoops_seen[0] == seen) begin
+            @(posedge fab_clk);
+        end
+        cycles(20);
+        pulse_link_reset(0, 32.0);
+        wait_cmd(cmd, 2000.0);
+        if (cmd_cancelled.exists(cmd)) begin
+            fail("the write of the snooped line was cancelled");
+        end
+        snoop_delay[0] = 0;
+        wait_all_ready();
+        cmd = read_line(0, line, EXPECT_WRITE, id);
+        wait_cmd(cmd);
+        wait_idle();
+    endtask
+
+    task automatic snoop_data_order();
+        longint line;
+        int id;
+        note("snoop and data order, hits and misses against writes");
+        for (int offset = 0; offset < 12; offset++) begin
+            line = line_at(RACE_PAGE, 48 + (offset % 8));
+            void'(read_line(0, line));
+            wait_idle();
+            void'(read_line(0, line));
+            void'(read_line(3, line));
+            cycles(offset);
+            id = alloc_id();
+            void'(write_line_as(1, line, id, 0));
+            wait_idle();
+            void'(read_line(2, line, EXPECT_WRITE, id));
+        end
+        get_delay_min = 30;
+        get_delay_max = 30;
+        for (int offset = 0; offset < 12; offset++) begin
+            line = line_at(RACE_PAGE + 1, offset);
+            void'(read_line(0, line));
+            cycles(2 * offset);
+            id = alloc_id();
+            void'(write_line_as(1, line, id, 0));
+            wait_idle();
+            void'(read_line(2, line, EXPECT_WRITE, id));
+            wait_idle();
+        end
+        get_delay_min = 4;
+        get_delay_max = 24;
+        wait_idle();
+    endtask
+
+    task automatic two_writes();
+        longint line;
+        int id0;
+        int id1;
+        note("two writes of one line");
+        for (int offset = 0; offset < 6; offset++) begin
+            line = line_at(RACE_PAGE + 1, 20 + offset);
+            void'(read_line(2, line));
+            void'(read_line(3, line));
+            wait_idle();
+            id0 = alloc_id();
+            id1 = alloc_id();
+            void'(write_line_as(0, line, id0, 0));
+            cycles(offset);
+            void'(write_line_as(1, line, id1, 0));
+            wait_idle();
+            void'(read_line(2, line));
+            void'(read_line(3, line));
+            wait_idle();
+        end
+    endtask
+
+    // Two writes of one line while the PUT path is busy. The first write's
+    // snoop reaches its holder before the second write leaves, so the bank
+    // sees the first one first, while the first one's data still queues
+    // behind its channel's earlier writes. The remote line must end with the
+    // second write's data.
+    task automatic write_order();
+        longint line;
+        int seen;
+        int second;
+        int cmd;
+        note("two writes of one line while the PUT path is busy");
+        for (int offset = 0; offset < 4; offset++) begin
+            line = line_at(RACE_PAGE + 3, 4 * offset);
+            cmd = read_line(0, line);
+            wait_cmd(cmd);
+            wait_idle();
+            snoop_delay[0] = 200;
+            seen = snoops_seen[0];
+            for (int n = 0; n < 4; n++) begin
+                void'(write_line_as(0, line_at(RACE_PAGE + 3, 33 + 4 * n), alloc_id(), 0));
+                void'(write_line_as(3, line_at(RACE_PAGE + 3, 34 + 4 * n), alloc_id(), 0));
+            end
+            for (int n = 0; n < 2 + 2 * offset; n++) begin
+                void'(write_line_as(1, line_at(RACE_PAGE + 3, 35 + 4 * n), alloc_id(), 0));
+            end
+            void'(write_line_as(1, line, alloc_id(), 0));
+            while (snoops_seen[0] == seen) begin
+                @(posedge fab_clk);
+            end
+            second = alloc_id();
+            void'(write_line_as(2, line, second, 0));
+            wait_idle();
+            snoop_delay[0] = 0;
+            void'(read_line(2, line, EXPECT_WRITE, second));
+            void'(read_line(3, line, EXPECT_WRITE, second));
+            void'(read_line(0, line, EXPECT_WRITE, second));
+            wait_idle();
+        end
+    endtask
+
+    task automatic lookup_rate(int count, output real gbps);
+        int flits_before;
+        int total;
+        flits_before = 0;
+        for (int h = 0; h < 4; h++) begin
+            flits_before += data_flits[h];
+        end
+        for (int h = 0; h < 4; h++) begin
+            gen_mode[h] = 2;
+        end
+        cycles(100);
+        flits_before = 0;
+        for (int h = 0; h < 4; h++) begin
+            flits_before += data_flits[h];
+        end
+        #600ns;
+        total = 0;
+        for (int h = 0; h < 4; h++) begin
+            total += data_flits[h];
+        end
+        gbps = real'(total - flits_before) * 32.0 / 600.0;
+        stop_generators();
+        wait_idle();
+    endtask
+
+    task automatic one_set_lookups();
+        real one_set;
+        real many_sets;
+        longint first;
+        longint second;
+        int id;
+        note("lookups to one snoop-filter set in every cycle");
+
+        // two lines of bank 0 in one snoop-filter set (line stride 1024)
+        first = line_at(RACE_PAGE + 4, 0);
+        second = first + 1024;
+        map_pages(RACE_PAGE + 4 + 16, 1);
+        pool.delete();
+        pool.push_back(first);
+        pool.push_back(second);
+        for (int h = 0; h < 4; h++) begin
+            void'(read_line(h, first));
+            void'(read_line(h, second));
+        end
+        wait_idle();
+        lookup_rate(0, one_set);
+
+        // many sets of the same bank
+        pool.delete();
+        for (int n = 0; n < 16; n++) begin
+            pool.push_back(line_at(RACE_PAGE + 5, 4 * n));
+        end
+        for (int h = 0; h < 4; h++) begin
+            for (int n = 0; n < 16; n++) begin
+                void'(read_line(h, pool[n]));
+            end
+        end
+        wait_idle();
+        lookup_rate(0, many_sets);
+        $display("FIGURE sf_one_set_gbps %0.2f", one_set);
+        $display("FIGURE sf_many_sets_gbps %0.2f", many_sets);
+        if (one_set < 0.9 * many_sets) begin
+            fail($sformatf("lookups to one set run at %0.2f GB/s against %0.2f GB/s to many sets", one_set,
+                           many_sets));
+        end
+
+        // every reader of the set is still known: a write snoops them all
+        id = alloc_id();
+        void'(write_line_as(0, first, id, 0));
+        id = alloc_id();
+        void'(write_line_as(3, second, id, 0));
+        wait_idle();
+    endtask
+
+    task automatic run_races();
+        map_pages(RACE_PAGE, 6);
+        set_probe_lines(RACE_PAGE + 2);
+        crossed_writes();
+        reset_during_snoop();
+        snoop_data_order();
+        two_writes();
+        write_order();
+        one_set_lookups();
+    endtask
+
+    // Random reads and writes on a small set of lines that share cache and
+    // snoop-filter sets, with credits returned late and one page remapped.
+    localparam int MIX_PAGE = 24'h000300;
+
+    task automatic fill_mixed_pool();
+        pool.delete();
+        for (int n = 0; n < 24; n++) begin
+            pool.push_back(line_at(MIX_PAGE, n));
+        end
+        for (int n = 0; n < 8; n++) begin
+            pool.push_back(line_at(MIX_PAGE + 8, n));
+            pool.push_back(line_at(MIX_PAGE + 16, n));
+            pool.push_back(line_at(MIX_PAGE + 24, n));
+        end
+        map_pages(MIX_PAGE, 1);
+        map_pages(MIX_PAGE + 8, 1);
+        map_pages(MIX_PAGE + 16, 1);
+        map_pages(MIX_PAGE + 24, 1);
+        set_probe_lines(MIX_PAGE);
+    endtask
+
+    task automatic start_mixed(int requests, int write_pct);
+        for (int h = 0; h < 4; h++) begin
+            gen_write_pct[h] = write_pct;
+            gen_limit[h] = requests;
+            gen_mode[h] = 3;
+        end
+    endtask
+
+    task automatic run_mixed();
+        int cmd;
+        fill_mixed_pool();
+        get_delay_min = 2;
+        get_delay_max = 60;
+        for (int h = 0; h < 4; h++) begin
+            tx_return_pct[h] = 60;
+            max_outstanding[h] = 12;
+        end
+        start_mixed(300, 30);
+        cycles(800);
+
+        // remap a busy page and map it back, with configuration reads between
+        cmd = config_op(CFG_MAP, 48'(MIX_PAGE + 16), remote_page(MIX_PAGE + 16) ^ 36'h0_0010_0000, 0);
+        cmd = config_op(CFG_READ_MAP, 48'(MIX_PAGE + 16), '0, 0,
+                        {1'b1, 3'b0, 28'(remote_page(MIX_PAGE + 16) ^ 36'h0_0010_0000)}, 32'h8FFF_FFFF);
+        cmd = config_op(CFG_READ_ERRORS, '0, '0, 0, 32'h0, 32'hFFFF_FFFF);
+        wait_cmd(cmd);
+        cycles(500);
+        cmd = config_op(CFG_MAP, 48'(MIX_PAGE + 16), remote_page(MIX_PAGE + 16), 0);
+        wait_cmd(cmd);
+        wait_idle(20000.0);
+        for (int h = 0; h < 4; h++) begin
+            tx_return_pct[h] = 100;
+        end
+
+        // every line read back by every host
+        foreach (pool[n]) begin
+            void'(read_line(n % 4, pool[n], EXPECT_LEGAL));
+        end
+        wait_idle();
+    endtask
+
+    // Link resets: each channel alone in mid traffic, at the minimum length,
+    // swept across the crossing of a read, with noise on the pins while low.
+    task automatic run_reset_link();
+        int cmd;
+        int falls [4];
+        longint line;
+        fill_mixed_pool();
+        rate_req[3] = 1;
+        wait_rate(3, 1);
+        start_mixed(-1, 25);
+        for (int h = 0; h < 4; h++) begin
+            max_outstanding[h] = 8;
+        end
+        cycles(300);
+        for (int h = 0; h < 4; h++) begin
+            for (int offset = 0; offset < 6; offset++) begin
+                for (int g = 0; g < 4; g++) begin
+                    falls[g] = ready_falls[g];
+                end
+                line = pool[urand(pool.size())];
+                cmd = read_line(h, line, EXPECT_LEGAL);
+                while (host_queue[h].size() != 0) begin
+                    @(posedge fab_clk);
+                end
+                #(real'(offset) * 0.7ns + real'(h) * 0.3ns);
+                noise[h] = 1;
+                pulse_link_reset(h, 32.0);
+
+                // first cycle after ready: a read is waiting
+                cmd = read_line(h, line, EXPECT_LEGAL);
+                while (ch_ready[h] !== 1'b1) begin
+                    @(posedge fab_clk);
+                end
+                noise[h] = 0;
+                wait_cmd(cmd);
+                for (int g = 0; g < 4; g++) begin
+                    if (g != h && ready_falls[g] != falls[g]) begin
+                        fail($sformatf("link reset of channel %0d took ready of channel %0d down", h, g));
+                    end
+                end
+                if (ready_falls[h] == falls[h]) begin
+                    fail($sformatf("link reset of channel %0d: chI_ready never fell", h));
+                end
+                cycles(100);
+            end
+        end
+        stop_generators();
+        wait_idle();
+        foreach (pool[n]) begin
+            void'(read_line(n % 4, pool[n], EXPECT_LEGAL));
+        end
+        wait_idle();
+    endtask
+
+    // Fab resets: alone in mid traffic, swept over a read's crossing, and
+    // together with every link reset; each followed by a new mapping.
+    task automatic remap_mixed();
+        map_pages(MIX_PAGE, 1);
+        map_pages(MIX_PAGE + 8, 1);
+        map_pages(MIX_PAGE + 16, 1);
+        map_pages(MIX_PAGE + 24, 1);
+    endtask
+
+    task automatic run_reset_fab();
+        int cmd;
+        longint line;
+        fill_mixed_pool();
+        rate_req[2] = 1;
+        wait_rate(2, 1);
+        for (int h = 0; h < 4; h++) begin
+            max_outstanding[h] = 8;
+        end
+        for (int event_number = 0; event_number < 6; event_number++) begin
+            start_mixed(-1, 25);
+            cycles(250);
+            line = pool[urand(pool.size())];
+            cmd = read_line(event_number % 4, line, EXPECT_LEGAL);
+            while (host_queue[event_number % 4].size() != 0) begin
+                @(posedge fab_clk);
+            end
+            #(real'(event_number) * 0.7ns);
+            stop_generators();
+            for (int h = 0; h < 4; h++) begin
+                noise[h] = 1;
+            end
+            if (event_number >= 4) begin
+                note("fab and link resets together");
+                fork
+                    pulse_link_reset(0, 32.0);
+                    pulse_link_reset(1, 32.0);
+                    pulse_link_reset(2, 32.0);
+                    pulse_link_reset(3, 32.0);
+                    pulse_fab_reset(32.0);
+                join
+            end else begin
+                note($sformatf("fab reset at offset %0d", event_number));
+                pulse_fab_reset(32.0);
+            end
+
+            // first cycle after ready: reads of an unmapped page and the map
+            for (int h = 0; h < 4; h++) begin
+                void'(read_line(h, pool[h], EXPECT_LEGAL));
+            end
+            cmd = config_op(CFG_READ_ERRORS, '0, '0, 0, 32'h0, 32'hFFFF_FFFF);
+            wait_all_ready();
+            for (int h = 0; h < 4; h++) begin
+                noise[h] = 0;
+            end
+            wait_idle();
+            remap_mixed();
+        end
+        start_mixed(200, 25);
+        wait_idle(20000.0);
+        foreach (pool[n]) begin
+            void'(read_line(n % 4, pool[n], EXPECT_LEGAL));
+        end
+        wait_idle();
+    endtask
+
+    // Rate switches in both directions under traffic
+    task automatic run_rate();
+        fill_mixed_pool();
+        for (int h = 0; h < 4; h++) begin
+            max_outstanding[h] = 16;
+        end
+        start_mixed(-1, 25);
+        cycles(200);
+        for (int round = 0; round < 8; round++) begin
+            int h;
+            h = round % 4;
+            rate_req[h] = !rate_req[h];
+            note($sformatf("channel %0d to %s rate", h, rate_req[h] ? "half" : "full"));
+            cycles(40 + int'(urand(80)));
+            if (round % 2 == 1) begin
+                wait_rate(h, rate_req[h]);
+            end
+        end
+        for (int h = 0; h < 4; h++) begin
+            wait_rate(h, rate_req[h]);
+        end
+        cycles(200);
+
+        // a request that changes back before the switch has ended
+        stop_generators();
+        wait_idle();
+        rate_req[1] = !rate_req[1];
+        #3ns;
+        rate_req[1] = !rate_req[1];
+        cycles(300);
+        wait_rate(1, rate_req[1]);
+        for (int h = 0; h < 4; h++) begin
+            rate_req[h] = 0;
+        end
+        for (int h = 0; h < 4; h++) begin
+            wait_rate(h, 0);
+        end
+        foreach (pool[n]) begin
+            void'(read_line(n % 4, pool[n], EXPECT_LEGAL));
+        end
+        wait_idle();
+    endtask
+
+    // rate_now moves only toward a request
+    for (genvar i = 0; i < 4; i++) begin : g_rate_monitor
+        initial begin
+            logic last;
+            real changed_ns;
+            changed_ns = 0.0;
+            last = 0;
+            forever begin
+                @(posedge fab_clk);
+                if (rate_half[i] !== last) begin
+                    last = rate_half[i];
+                    changed_ns = now_ns();
+                end
+                if (judge && ch_ready[i] === 1'b1 && rate_now[i] !== rate_half[i] && now_ns() - changed_ns > 400.0) begin
+                    fail($sformatf("channel %0d: rate_now %b against a request of %b held for 400 ns", i,
+                                   rate_now[i], rate_half[i]));
+                end
+            end
+        end
+    end
+
+    //------------------------------------------------------------------
+    // Run selection
+    //------------------------------------------------------------------
+
+    initial begin
+        longint unsigned seed_value;
+        clear_state();
+        seed_value = 1;
+        void'($value$plusargs("test=%s", test_name));
+        void'($value$plusargs("seed=%d", seed_value));
+        void'($value$plusargs("max_errors=%d", max_errors));
+        void'($value$plusargs("trace_host=%d", trace_host));
+        void'($value$plusargs("trace_from=%f", trace_from_ns));
+        void'($value$plusargs("trace_to=%f", trace_to_ns));
+        if ($test$plusargs("quiet")) begin
+            quiet = 1;
+        end
+        seed(seed_value);
+
+        // +half starts every channel at half rate, straight out of reset
+        if ($test$plusargs("half")) begin
+            for (int h = 0; h < 4; h++) begin
+                rate_req[h] = 1;
+            end
+        end
+        case (test_name)
+            "workload": watchdog_ns = 12000.0;
+            "latency": watchdog_ns = 8000.0;
+            "directed": watchdog_ns = 18000.0;
+            "races": watchdog_ns = 22000.0;
+            "mixed": watchdog_ns = 10000.0;
+            "reset_link": watchdog_ns = 20000.0;
+            "reset_fab": watchdog_ns = 16000.0;
+            "rate": watchdog_ns = 8000.0;
+            default: begin
+                $display("unknown run %s", test_name);
+                $display("BENCH FAIL");
+                $finish;
+            end
+        endcase
+        note($sformatf("run %s, seed %0d, fab_clk %0.3f ns", test_name, seed_value, fab_period_ns));
+        power_on();
+        for (int h = 0; h < 4; h++) begin
+            if (rate_now[h] !== rate_req[h]) begin
+                fail($sformatf("channel %0d left reset at rate %b, requested %b", h, rate_now[h], rate_req[h]));
+            end
+        end
+        case (test_name)
+            "workload": run_workload();
+            "latency": run_latency();
+            "directed": run_directed();
+            "races": run_races();
+            "mixed": run_mixed();
+            "reset_link": run_reset_link();
+            "reset_fab": run_reset_fab();
+            "rate": run_rate();
+            default: begin
+            end
+        endcase
+        finish_run();
+    end
+
+endmodule
