@@ -18,6 +18,7 @@
     "rtl/channel/rwc_link_tx.sv",
     "rtl/channel/rwc_snoop_queue.sv",
     "rtl/channel/rwc_tracker.sv",
+    "rtl/channel/rwc_tx_skid.sv",
     "rtl/channel/rwc_wdata_buf.sv",
     "rtl/top/rwc_bank.sv",
     "rtl/top/rwc_bank_ack.sv",

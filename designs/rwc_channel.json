@@ -14,6 +14,7 @@
     "rtl/channel/rwc_link_tx.sv",
     "rtl/channel/rwc_snoop_queue.sv",
     "rtl/channel/rwc_tracker.sv",
+    "rtl/channel/rwc_tx_skid.sv",
     "rtl/channel/rwc_wdata_buf.sv"
   ],
   "inc": [],

@@ -365,12 +365,14 @@ port                   dir   width  function
 ``req_snp_valid``      out   1      a snoop response for ``req_snp_line``
 ``req_snp_line``       out   30     line that was snooped
 ``req_snp_credit``     in    4      one pulse per freed snoop-response slot, per bank (2 each)
-``wd_valid``           out   1      a write-data beat
+``wd_valid``           out   1      a write-data beat of the WRITE last pulled
 ``wd_ready``           in    1      the top takes the beat in this cycle
 ``wd_beat``            out   2      beat 0 to 3, 16 bytes each, in address order
 ``wd_data``            out   128    data
 ``wd_id``              out   5      tracker entry of the WRITE
 ``wd_line``            out   30     its line address
+``wd_pull``            in    1      the top asks for the data of the WRITE in entry ``wd_pull_id``
+``wd_pull_id``         in    5      tracker entry of the WRITE pulled
 ``rsp_valid``          in    1      a wide response
 ``rsp_type``           in    2      0 DATA0, 1 DATA1, 2 WR_CMP, 3 ERR_CMP
 ``rsp_id``             in    5      tracker entry that it answers
@@ -385,9 +387,22 @@ port                   dir   width  function
 ``scan_out``           out   8      chain outputs
 =====================  ====  =====  ===============================================
 
-The tracker issues a READ only when it has reserved two slots of its tx wide
-FIFO, and a WRITE when it has one, so ``rsp_*`` has no back-pressure. A WRITE's
-header goes on ``req_*`` and its four data beats on ``wd_*``; the top may take
-them in either order. The top presents no new snoop on ``rsp_snp_*`` more than
-8 cycles after ``lnk_up`` falls, and the partition keeps ``ready`` low until 16
-cycles after its last outstanding request has been answered.
+The tracker issues a READ only when it has reserved two slots in its tx wide
+FIFO and the skid buffer in front of it (20 slots in all), and a WRITE when it
+has one, so ``rsp_*`` has no back-pressure. The top presents no new snoop on
+``rsp_snp_*`` more than 8 cycles after ``lnk_up`` falls, and the partition
+keeps ``ready`` low until 16 cycles after its last outstanding request has been
+answered.
+
+A WRITE's header goes on ``req_*``, and its data waits in the partition until
+the top pulls it. In a cycle in which ``wd_pull`` is 1, the top asks for the
+data of the WRITE held in tracker entry ``wd_pull_id``. The partition then
+presents that WRITE's four beats on ``wd_*``, the first two cycles after the
+pull and the others back to back while ``wd_ready`` is 1. A beat is held until
+a cycle in which ``wd_ready`` is 1 takes it. The partition presents no beat that
+was not pulled. The top pulls only WRITEs whose header it has received, sends
+at most one pull to a channel at a time, and sends the next only after the
+fourth beat of the last was taken. The partition keeps each WRITE's data until
+its beats have been taken and the WRITE has completed (WR_CMP or ERR_CMP), or
+until a link-reset drain drops the WRITE. Pulls are answered during a drain as
+well, because the top's WRITE is still in flight.

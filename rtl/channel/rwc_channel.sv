@@ -39,6 +39,8 @@ module rwc_channel #(
     output logic [127:0] wd_data,
     output logic [4:0]   wd_id,
     output logic [29:0]  wd_line,
+    input  logic         wd_pull,
+    input  logic [4:0]   wd_pull_id,
     input  logic         rsp_valid,
     input  logic [1:0]   rsp_type,
     input  logic [4:0]   rsp_id,
@@ -57,6 +59,7 @@ module rwc_channel #(
     localparam int RX_WIDE_DEPTH = 8;
     localparam int RX_NARROW_DEPTH = 8;
     localparam int TX_WIDE_DEPTH = 16;
+    localparam int TX_SKID_DEPTH = 4;
     localparam int TX_NARROW_DEPTH = 8;
 
     // Link clock and resets
@@ -94,6 +97,14 @@ module rwc_channel #(
     logic fab_clear;
     logic fab_hold;
 
+    // The fab reset arrives from the top's synchronizer across the spine, so it
+    // is registered here once and its tree starts at a local flop.
+    logic fab_rst_q_n;
+
+    always_ff @(posedge fab_clk) begin
+        fab_rst_q_n <= fab_rst_n;
+    end
+
     rwc_fifo_reset u_link_reset (
         .clk(lnk_clk),
         .local_rst(~lnk_pin_rst_n),
@@ -107,7 +118,7 @@ module rwc_channel #(
 
     rwc_fifo_reset u_fab_reset (
         .clk(fab_clk),
-        .local_rst(~fab_rst_n),
+        .local_rst(~fab_rst_q_n),
         .peer_req(link_req),
         .peer_ack(link_ack),
         .req(fab_req),
@@ -196,8 +207,7 @@ module rwc_channel #(
     logic rxn_pop;
     logic txw_push;
     logic [265:0] txw_wdata;
-    logic [4:0] txw_wptr;
-    logic [4:0] txw_rptr;
+    logic txw_full;
     logic [4:0] txw_freed;
     logic txn_push;
     logic [29:0] txn_wline;
@@ -252,9 +262,9 @@ module rwc_channel #(
         .wclear(fab_clear),
         .wpush(txw_push),
         .wdata(txw_wdata),
-        .wfull(),
-        .wptr(txw_wptr),
-        .wrptr(txw_rptr),
+        .wfull(txw_full),
+        .wptr(),
+        .wrptr(),
         .wfreed(txw_freed),
         .rclk(lnk_clk),
         .rclear(link_clear),
@@ -284,40 +294,49 @@ module rwc_channel #(
     );
 
     // Fab side
+    logic run;
+    logic rsp_push;
+    logic [265:0] rsp_word;
+    logic [5:0] tx_wptr;
+    logic [5:0] tx_rptr;
+    logic [5:0] tx_freed;
     logic wd_slot_avail;
     logic [1:0] wd_slot_next;
     logic wd_slot_take;
     logic wd_fill_valid;
     logic [1:0] wd_fill_slot;
     logic wd_fill_half;
-    logic [3:0] wd_drop;
+    logic [3:0] wd_release;
     logic wd_send_valid;
     logic [1:0] wd_send_slot;
+    logic [4:0] wd_send_id;
+    logic [29:0] wd_send_line;
     logic wd_done_valid;
     logic [4:0] wd_done_id;
 
     rwc_tracker #(
         .ENTRIES(TRACKER_ENTRIES),
-        .TX_DEPTH(TX_WIDE_DEPTH)
+        .TX_DEPTH(TX_WIDE_DEPTH + TX_SKID_DEPTH)
     ) u_tracker (
         .clk(fab_clk),
-        .rst_n(fab_rst_n),
+        .rst_n(fab_rst_q_n),
         .scan_en(scan_en),
         .hold(fab_hold),
         .fab_ready(fab_ready),
         .lnk_up(lnk_up),
         .fab_up(fab_up),
+        .run(run),
         .rxw_empty(rxw_empty),
         .rxw_data(rxw_rdata),
         .rxw_pop(rxw_pop),
         .rxn_empty(rxn_empty),
         .rxn_line(rxn_rline),
         .rxn_pop(rxn_pop),
-        .txw_push(txw_push),
-        .txw_data(txw_wdata),
-        .txw_wptr(txw_wptr),
-        .txw_rptr(txw_rptr),
-        .txw_freed(txw_freed),
+        .txw_push(rsp_push),
+        .txw_data(rsp_word),
+        .txw_wptr(tx_wptr),
+        .txw_rptr(tx_rptr),
+        .txw_freed(tx_freed),
         .txn_full(txn_full),
         .txn_push(txn_push),
         .txn_line(txn_wline),
@@ -342,16 +361,40 @@ module rwc_channel #(
         .wd_fill_valid(wd_fill_valid),
         .wd_fill_slot(wd_fill_slot),
         .wd_fill_half(wd_fill_half),
-        .wd_drop(wd_drop),
+        .wd_release(wd_release),
+        .wd_pull(wd_pull),
+        .wd_pull_id(wd_pull_id),
         .wd_send_valid(wd_send_valid),
         .wd_send_slot(wd_send_slot),
+        .wd_send_id(wd_send_id),
+        .wd_send_line(wd_send_line),
         .wd_done_valid(wd_done_valid),
         .wd_done_id(wd_done_id)
     );
 
+    rwc_tx_skid #(
+        .WIDTH(266),
+        .DEPTH(TX_SKID_DEPTH),
+        .FIFO_DEPTH(TX_WIDE_DEPTH)
+    ) u_tx_skid (
+        .clk(fab_clk),
+        .rst_n(fab_rst_q_n),
+        .run(run),
+        .scan_en(scan_en),
+        .push(rsp_push),
+        .data(rsp_word),
+        .fifo_full(txw_full),
+        .fifo_freed(txw_freed),
+        .fifo_push(txw_push),
+        .fifo_data(txw_wdata),
+        .wptr(tx_wptr),
+        .rptr(tx_rptr),
+        .freed(tx_freed)
+    );
+
     rwc_wdata_buf u_wdata (
         .clk(fab_clk),
-        .rst_n(fab_rst_n),
+        .rst_n(fab_rst_q_n),
         .scan_en(scan_en),
         .slot_avail(wd_slot_avail),
         .slot_next(wd_slot_next),
@@ -360,11 +403,11 @@ module rwc_channel #(
         .fill_slot(wd_fill_slot),
         .fill_half(wd_fill_half),
         .fill_flit(rxw_rdata[255:0]),
-        .drop(wd_drop),
+        .release_slot(wd_release),
         .send_valid(wd_send_valid),
         .send_slot(wd_send_slot),
-        .send_id(req_id),
-        .send_line(req_line),
+        .send_id(wd_send_id),
+        .send_line(wd_send_line),
         .done_valid(wd_done_valid),
         .done_id(wd_done_id),
         .wd_valid(wd_valid),

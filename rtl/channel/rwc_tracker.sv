@@ -1,9 +1,9 @@
 // Transaction tracker of one channel, in the fab_clk domain. Host requests take an
 // entry and join the list of their bank, and the four list heads issue round-robin, so
 // banks go out of order while one line keeps its order. Each issue first reserves its
-// slots in the tx wide FIFO, two for a READ and one for a WRITE, so rsp_* needs no
-// back-pressure. After a link reset the tracker drops what it has not issued and waits
-// for the answers to the rest, which it drops too.
+// slots in the tx wide FIFO and its skid, two for a READ and one for a WRITE, so rsp_*
+// needs no back-pressure. After a link reset the tracker drops what it has not issued
+// and waits for the answers to the rest, which it drops too.
 module rwc_tracker #(
     parameter int ENTRIES = 16,
     parameter int TX_DEPTH = 16,
@@ -17,6 +17,7 @@ module rwc_tracker #(
     input  logic              fab_ready,
     output logic              lnk_up,
     output logic              fab_up,
+    output logic              run,
 
     input  logic              rxw_empty,
     input  logic [257:0]      rxw_data,
@@ -61,9 +62,13 @@ module rwc_tracker #(
     output logic              wd_fill_valid,
     output logic [1:0]        wd_fill_slot,
     output logic              wd_fill_half,
-    output logic [3:0]        wd_drop,
+    output logic [3:0]        wd_release,
+    input  logic              wd_pull,
+    input  logic [IW-1:0]     wd_pull_id,
     output logic              wd_send_valid,
     output logic [1:0]        wd_send_slot,
+    output logic [IW-1:0]     wd_send_id,
+    output logic [29:0]       wd_send_line,
     input  logic              wd_done_valid,
     input  logic [IW-1:0]     wd_done_id
 );
@@ -85,7 +90,6 @@ module rwc_tracker #(
     logic [ENTRIES-1:0][IW-1:0] ent_next;
 
     // Link state and drain
-    logic run;
     logic outstanding;
     logic [3:0] drain_count;
     logic top_ready;
@@ -328,7 +332,6 @@ module rwc_tracker #(
     logic [1:0] issue_bank;
     logic issue_write;
     logic [29:0] sel_line;
-    logic [1:0] sel_slot;
 
     assign issue_now = grant_any | bypass;
     assign issue_bank = grant_any ? grant_bank : in_bank;
@@ -347,17 +350,14 @@ module rwc_tracker #(
     end
 
     assign sel_line = ent_line[sel_id];
-    assign sel_slot = ent_slot[sel_id];
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             req_valid <= 1'b0;
             req_op <= 1'b0;
             req_id <= '0;
-            wd_send_valid <= 1'b0;
         end else begin
             req_valid <= sel_valid | bypass;
-            wd_send_valid <= sel_valid & sel_op;
             if (sel_valid) begin
                 req_op <= sel_op;
                 req_id <= sel_id;
@@ -368,7 +368,6 @@ module rwc_tracker #(
         end
         if (sel_valid) begin
             req_line <= sel_line;
-            wd_send_slot <= sel_slot;
         end else if (bypass) begin
             req_line <= in_line;
         end
@@ -385,7 +384,7 @@ module rwc_tracker #(
         end
     end
 
-    // Responses go straight into the tx wide FIFO and are accounted a cycle later
+    // Responses go into the tx wide path at once and are accounted a cycle later
     logic [7:0] rsp_tag;
     logic rsp_q_valid;
     logic [1:0] rsp_q_type;
@@ -420,7 +419,7 @@ module rwc_tracker #(
         assign rsp_data_hit[i] = rsp_q_valid & rsp_q_written & ~rsp_q_type[1] & (rsp_q_id == IW'(i));
     end
 
-    // Unreserved tx wide FIFO slots, with the late issue decision applied last
+    // Unreserved tx wide slots, with the late issue decision applied last
     logic [TW-1:0] tx_base;
     logic [TW-1:0] tx_sum;
 
@@ -530,15 +529,36 @@ module rwc_tracker #(
         end
     end
 
-    // Slots of dropped WRITEs go back to the write-data buffer
+    // A write-data slot goes back with its entry. The data thus stays until the
+    // WRITE has completed and its beats have been taken, or until a drain drops it.
     always_comb begin
-        wd_drop = '0;
+        wd_release = '0;
         for (int i = 0; i < ENTRIES; i++) begin
-            if (drop_entry[i] & ent_op[i]) begin
-                wd_drop[ent_slot[i]] = 1'b1;
+            if (release_entry[i] & ent_op[i]) begin
+                wd_release[ent_slot[i]] = 1'b1;
             end
         end
     end
+
+    // WRITE data pulled by the top, registered at the port. The entry's slot and
+    // line are read in the next cycle. Pulls are served during a drain too,
+    // because the top's WRITE is still in flight.
+    logic pull_q;
+    logic [IW-1:0] pull_id_q;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            pull_q <= 1'b0;
+        end else begin
+            pull_q <= wd_pull;
+        end
+        pull_id_q <= wd_pull_id;
+    end
+
+    assign wd_send_valid = pull_q;
+    assign wd_send_slot = ent_slot[pull_id_q];
+    assign wd_send_id = pull_id_q;
+    assign wd_send_line = ent_line[pull_id_q];
 
     // Snoops to the host
     logic [ENTRIES-1:0] busy_tx;

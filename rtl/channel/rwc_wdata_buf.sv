@@ -1,6 +1,7 @@
-// Write-data buffer: holds the two data flits of up to SLOTS WRITEs and sends each
-// issued WRITE on wd_* as four 128-bit beats, in issue order. Four slots cover one
-// line per four fab cycles on wd_* over a slot lifetime of about 16 cycles.
+// Write-data buffer: holds the two data flits of up to SLOTS WRITEs and sends a
+// WRITE on wd_* as four 128-bit beats when the top pulls it. A slot is kept until
+// the tracker releases it, after the beats have been taken and the WRITE has
+// completed, or when a link-reset drain drops a WRITE that was never issued.
 module rwc_wdata_buf #(
     parameter int SLOTS = 4,
     localparam int SW = $clog2(SLOTS)
@@ -18,7 +19,7 @@ module rwc_wdata_buf #(
     input  logic             fill_half,
     input  logic [255:0]     fill_flit,
 
-    input  logic [SLOTS-1:0] drop,
+    input  logic [SLOTS-1:0] release_slot,
 
     input  logic             send_valid,
     input  logic [SW-1:0]    send_slot,
@@ -67,13 +68,10 @@ module rwc_wdata_buf #(
     logic [SLOTS-1:0] busy;
     logic [SLOTS-1:0] taken;
     logic [SLOTS-1:0] remaining;
-    logic [SLOTS-1:0] finished;
     logic [SW-1:0] lowest;
-    logic [SW-1:0] out_slot;
 
     assign taken = {{(SLOTS-1){1'b0}}, slot_take} << slot_next;
     assign remaining = ~busy & ~taken;
-    assign finished = {{(SLOTS-1){1'b0}}, done_valid} << out_slot;
 
     always_comb begin
         lowest = '0;
@@ -90,57 +88,27 @@ module rwc_wdata_buf #(
             slot_avail <= 1'b0;
             slot_next <= '0;
         end else begin
-            busy <= (busy | taken) & ~finished & ~drop;
+            busy <= (busy | taken) & ~release_slot;
             slot_avail <= |remaining;
             slot_next <= lowest;
         end
     end
 
-    // Send queue in issue order
-    logic [SW-1:0] queue_slot [SLOTS];
-    logic [4:0] queue_id [SLOTS];
-    logic [29:0] queue_line [SLOTS];
-    logic [SW-1:0] queue_wr;
-    logic [SW-1:0] queue_rd;
-    logic [SW:0] queue_count;
-    logic queue_pop;
-
-    always_ff @(posedge clk) begin
-        if (send_valid) begin
-            queue_slot[queue_wr] <= send_slot;
-            queue_id[queue_wr] <= send_id;
-            queue_line[queue_wr] <= send_line;
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            queue_wr <= '0;
-            queue_rd <= '0;
-            queue_count <= '0;
-        end else begin
-            queue_wr <= queue_wr + SW'(send_valid);
-            queue_rd <= queue_rd + SW'(queue_pop);
-            queue_count <= queue_count + (SW+1)'(send_valid) - (SW+1)'(queue_pop);
-        end
-    end
-
-    // Beat output
+    // Beat output. The top pulls again only after the last beat of its previous
+    // pull was taken, so a pull always finds the output idle.
+    logic [SW-1:0] out_slot;
     logic more;
-    logic start;
     logic advance;
     logic [SW-1:0] next_slot;
     logic [1:0] next_beat;
     logic [4*SLOTS-1:0] next_pick;
     logic [127:0] next_data;
 
-    assign more = wd_valid & (wd_beat != 2'd3);
-    assign start = ~more & (queue_count != '0);
-    assign advance = ~wd_valid | wd_ready;
-    assign queue_pop = advance & start;
+    assign more = wd_valid & wd_ready & (wd_beat != 2'd3);
+    assign advance = send_valid | more;
 
-    assign next_slot = more ? out_slot : queue_slot[queue_rd];
-    assign next_beat = more ? wd_beat + 2'd1 : 2'd0;
+    assign next_slot = send_valid ? send_slot : out_slot;
+    assign next_beat = send_valid ? 2'd0 : wd_beat + 2'd1;
     assign next_pick = {{(4*SLOTS-1){1'b0}}, 1'b1} << {next_slot, next_beat};
 
     always_comb begin
@@ -153,20 +121,28 @@ module rwc_wdata_buf #(
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             wd_valid <= 1'b0;
-        end else if (advance) begin
-            wd_valid <= more | start;
+            wd_beat <= 2'd0;
+            wd_id <= '0;
+        end else begin
+            if (advance) begin
+                wd_valid <= 1'b1;
+                wd_beat <= next_beat;
+            end else if (wd_ready) begin
+                wd_valid <= 1'b0;
+            end
+            if (send_valid) begin
+                wd_id <= send_id;
+            end
         end
     end
 
     always_ff @(posedge clk) begin
         if (advance) begin
             out_slot <= next_slot;
-            wd_beat <= next_beat;
             wd_data <= next_data;
         end
-        if (queue_pop) begin
-            wd_id <= queue_id[queue_rd];
-            wd_line <= queue_line[queue_rd];
+        if (send_valid) begin
+            wd_line <= send_line;
         end
     end
 

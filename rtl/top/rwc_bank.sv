@@ -1,11 +1,11 @@
 // One cache bank: 128 sets of two ways, its snoop filter (256 sets of two
 // entries) and the ordering of every line it owns. A lookup reads the tag
 // and snoop-filter words in L0, compares tags and corrects the snoop-filter
-// word in L1 while the first half is read, and merges the snoop-filter
-// entry in L2 while the second half is read. Changed entries go back to the
-// macro through a two-entry write-back buffer. Lookups that must wait for a
-// write, a miss or a table entry are parked and replayed; fills take three
-// lookup slots and write the tag and both halves.
+// word in L1, and merges the snoop-filter entry in L2, where its response
+// takes its place in bank order; line halves are read when the response
+// leaves. Changed entries go back to the macro through a two-entry
+// write-back buffer. Lookups that must wait for a write, a miss or a table
+// entry are parked and replayed; fills take three lookup slots.
 module rwc_bank #(
     parameter int BANK = 0
 ) (
@@ -45,6 +45,9 @@ module rwc_bank #(
     input  logic [3:0]   hold_mask,
     output logic         wr_line_valid,
     output logic [29:0]  wr_line,
+    output logic         wr_put_valid,
+    output logic [1:0]   wr_put_chan,
+    output logic [4:0]   wr_put_id,
 
     input  logic         ack_valid,
     input  logic [1:0]   ack_chan,
@@ -72,7 +75,8 @@ module rwc_bank #(
     localparam logic [2:0] TYPE_WR_CMP = 3'd2;
     localparam logic [2:0] TYPE_ERR_CMP = 3'd3;
     localparam logic [2:0] TYPE_SNOOP = 3'd4;
-    localparam logic [2:0] SLOTS = 3'd3;
+    localparam logic [2:0] TYPE_DATA0 = 3'd0;
+    localparam logic [3:0] QUEUE = 4'd6;
 
     // Lines inside the bank drop the bank bits: line[27:0] is address
     // line[29:2], so the cache set is [6:0], the cache tag [27:7], the
@@ -81,6 +85,17 @@ module rwc_bank #(
     // ------------------------------------------------------------------
     // Declarations
     // ------------------------------------------------------------------
+
+    // At least one more free entry than the ones already promised. The
+    // comparisons with constants keep adders out of the lookup decision.
+    function automatic logic enough(input logic [2:0] free, input logic [1:0] ahead);
+        case (ahead)
+            2'd0: enough = free >= 3'd1;
+            2'd1: enough = free >= 3'd2;
+            2'd2: enough = free >= 3'd3;
+            default: enough = free >= 3'd4;
+        endcase
+    endfunction
 
     logic         init_q;
     logic [7:0]   sweep_addr;
@@ -127,6 +142,7 @@ module rwc_bank #(
     logic         l2_forward;
     logic         l2_err_c;
     logic         l2_err_u;
+    logic         l2_fast;
 
     // merged word (L3) and the second half of a hit
     logic         m_valid;
@@ -134,8 +150,6 @@ module rwc_bank #(
     logic [51:0]  m_entries;
     logic         m_changed;
     logic         m_target;
-    logic         l3_second;
-    logic [1:0]   l3_slot;
 
     // fill sequence
     logic         fill_step1;
@@ -149,12 +163,12 @@ module rwc_bank #(
     logic [1:0]   fill_index;
     logic         fill_way;
     logic         fill_put;
-    logic         fill_put_q;
+    logic         fill_write_q;
     logic [7:0]   fill_addr;
     logic [7:0]   fill_addr_q;
-    logic         fill_error_q;
-    logic [1:0]   fill_slot_q;
     logic [3:0]   fill_match;
+    logic         fill_want;
+    logic         fill_set_busy;
     logic [31:0]  fill_way_word;
     logic [63:0]  fill_tag_word;
 
@@ -220,10 +234,11 @@ module rwc_bank #(
     logic [1:0]   writes_ahead;
     logic [1:0]   reads_ahead;
     logic [1:0]   misses_ahead;
-    logic [1:0]   hits_ahead;
     logic [1:0]   parks_ahead;
-    logic [2:0]   slots_committed;
-    logic         slot_short;
+    logic [3:0]   queue_committed;
+    logic [1:0]   queue_ahead;
+    logic         queue_short;
+    logic         fill_set_hold;
     logic         victim_short;
     logic         miss_short;
     logic         may_park;
@@ -262,7 +277,6 @@ module rwc_bank #(
     logic [51:0]  l1_entries;
 
     // merge
-    logic [51:0]  sf_current;
     logic [51:0]  merged;
     logic         merge_changed;
     logic         merge_target;
@@ -273,7 +287,7 @@ module rwc_bank #(
     logic         victim_way;
     logic [3:0]   l2_mt_match;
     logic         l2_cancel;
-    logic         l2_hit_push;
+    logic         l2_line_push;
     logic         l2_miss_alloc;
     logic         l2_wr_alloc;
     logic         l2_victim_alloc;
@@ -334,14 +348,23 @@ module rwc_bank #(
     logic [27:0]  rp_pick_line;
     logic [1:0]   rp_new_slot;
 
-    // response queue
-    logic         resp_line_push;
-    logic [1:0]   resp_line_slot;
-    logic [1:0]   slots_used;
-    logic         other_room;
-    logic         snoop_room;
-    logic         other_turn;
+    // response path
+    logic [2:0]   queued;
+    logic         set_pending;
+    logic         fast_ok;
+    logic         fast_take;
+    logic         first_read;
+    logic [7:0]   first_read_addr;
+    logic         second_read;
+    logic [7:0]   second_read_addr;
     logic         forced_push;
+    logic         other_room;
+    logic         other_turn;
+    logic         desc_push;
+    logic [2:0]   desc_type;
+    logic [1:0]   desc_chan;
+    logic [4:0]   desc_id;
+    logic [27:0]  desc_payload;
 
     logic [1:0]   load_op;
     logic [1:0]   load_chan;
@@ -407,34 +430,38 @@ module rwc_bank #(
     assign hz_pipe1 = same_l1 && (l1_wr || l0_wr);
     assign hz_pipe2 = same_l2 && (l2_wr || l0_wr);
     assign writes_ahead = {1'b0, l1_valid && l1_wr} + {1'b0, l2_valid && l2_wr};
-    assign hz_write_full = l0_wr && ({1'b0, w_free_count} < {2'b00, writes_ahead} + 3'd1);
+    assign hz_write_full = l0_wr && !enough(w_free_count, writes_ahead);
     assign hazard = (hz_write != 4'b0000) || (hz_miss != 4'b0000) || (hz_slot != 4'b0000)
                     || hz_pipe1 || hz_pipe2 || hz_write_full;
 
-    // A read reserves a data slot and a victim entry. A new read that could
-    // find its line missing behind an earlier read, or find the miss table
-    // full, also reserves a replay slot, because it would park in L2.
+    // A read reserves a response descriptor and a victim entry. A new read
+    // that could find its line missing behind an earlier read, or find the
+    // miss table full, also reserves a replay slot, because it would park in
+    // L2. While a fill waits, reads of its cache set are held so that the
+    // set's pending responses can drain before the fill overwrites a way.
     assign reads_ahead = {1'b0, l1_valid && l1_read} + {1'b0, l2_valid && l2_read};
     assign misses_ahead = {1'b0, l1_valid && l1_read} + {1'b0, l2_valid && l2_read && !l2_hit};
-    assign hits_ahead = {1'b0, l1_valid && l1_read} + {1'b0, l2_valid && l2_read && l2_hit};
     assign parks_ahead = {1'b0, l1_valid && l1_may_park} + {1'b0, l2_valid && l2_may_park};
-    assign slots_committed = {1'b0, slots_used} + {1'b0, hits_ahead} + {2'b00, fill_busy};
-    assign slot_short = slots_committed >= SLOTS;
-    assign victim_short = v_free_count < ({1'b0, reads_ahead} + 3'd1);
-    assign miss_short = mt_free_count < ({1'b0, misses_ahead} + 3'd1);
+    assign queue_committed = {1'b0, queued} + {3'd0, l1_valid && l1_read} + {3'd0, l2_line_push} + {3'd0, fill_busy};
+    assign queue_ahead = {1'b0, l1_valid && l1_read} + {1'b0, l2_line_push} + {1'b0, fill_busy};
+    assign queue_short = !enough(3'(QUEUE) - queued, queue_ahead);
+    assign fill_set_hold = fill_want && (l0_line[6:0] == fill_line[8:2]);
+    assign victim_short = !enough(v_free_count, reads_ahead);
+    assign miss_short = !enough(mt_free_count, misses_ahead);
     assign may_park = l0_read && !l0_replay
                       && ((same_l1 && l1_read) || (same_l2 && l2_read && !l2_hit) || miss_short);
-    assign park_short = rp_free_count < ({1'b0, parks_ahead} + 3'd1);
-    assign hold = l0_block || (l0_read && (slot_short || victim_short || (may_park && park_short)));
+    assign park_short = !enough(rp_free_count, parks_ahead);
+    assign hold = l0_block || (l0_read && (queue_short || victim_short || fill_set_hold || (may_park && park_short)));
 
     assign l0_park = l0_valid && !sweep && hazard && (l0_replay || !park_short);
     assign l0_advance = l0_valid && !hazard && !hold;
     assign l0_free = !l0_valid || l0_park || l0_advance;
 
     // A new request enters L0 only while the replay buffer can still take
-    // it, so a parked lookup is never stuck behind one that cannot park.
-    assign new_ok = ({1'b0, rp_free_count}
-                     >= {2'b00, parks_ahead} + 4'd1 + {3'b000, (l0_park || (l0_advance && may_park)) && !l0_replay});
+    // it, so a parked lookup is never stuck behind one that cannot park. A
+    // new request leaving L0 is counted as if it took a replay slot, which
+    // keeps this check off the lookup decision.
+    assign new_ok = enough(rp_free_count, parks_ahead + {1'b0, l0_valid && !l0_replay});
     assign take_replay = l0_free && rp_pick_valid && !sweep;
     assign take_skid = l0_free && !rp_pick_valid && skid_valid && new_ok && !sweep;
     assign take_port = l0_free && !rp_pick_valid && !skid_valid && port_push && new_ok;
@@ -548,6 +575,9 @@ module rwc_bank #(
     assign hit1 = way1[21] && (way1[20:0] == l1_line[27:7]);
     assign tag_hit = hit0 || hit1;
 
+    // A hit that finds the response path idle reads its first half now
+    assign fast_take = l1_valid && l1_read && tag_hit && fast_ok;
+
     rwc_secded_dec u_dec0 (
         .word(sf_rdata[31:0]),
         .data(sf_fixed0),
@@ -616,13 +646,12 @@ module rwc_bank #(
         l2_forward <= fwd_l2;
         l2_err_c <= use_macro && (sf_corr0 || sf_corr1);
         l2_err_u <= use_macro && (sf_bad0 || sf_bad1);
+        l2_fast <= fast_take;
     end
 
     // ------------------------------------------------------------------
     // L2: snoop-filter merge, table updates, first half into the queue
     // ------------------------------------------------------------------
-
-    assign sf_current = l2_forward ? m_entries : l2_entries;
 
     for (genvar k = 0; k < 4; k++) begin : g_l2_match
         assign l2_mt_match[k] = mt_valid[k] && (mt_line[k] == l2_line);
@@ -634,7 +663,9 @@ module rwc_bank #(
     assign l2_cancel = l2_valid && l2_read && !l2_hit && ((l2_mt_match != 4'b0000) || mt_full);
 
     rwc_bank_sfmerge u_merge (
-        .current(sf_current),
+        .stored(l2_entries),
+        .forwarded(m_entries),
+        .use_forwarded(l2_forward),
         .is_read(l2_read),
         .is_write(l2_op == OP_WRITE),
         .cancel(l2_cancel),
@@ -650,7 +681,7 @@ module rwc_bank #(
         .victim_presence(victim_presence)
     );
 
-    assign l2_hit_push = l2_valid && l2_read && l2_hit;
+    assign l2_line_push = l2_valid && l2_read && l2_hit && !l2_fast;
     assign l2_miss_alloc = l2_valid && l2_read && !l2_hit && !l2_cancel;
     assign l2_wr_alloc = l2_valid && l2_wr;
     assign l2_victim_alloc = l2_valid && victim && ((victim_presence & link_q) != 4'b0000);
@@ -658,20 +689,20 @@ module rwc_bank #(
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             m_valid <= 1'b0;
-            l3_second <= 1'b0;
             victim_way <= 1'b0;
             err_corrected <= 1'b0;
             err_uncorrectable <= 1'b0;
             wr_line_valid <= 1'b0;
+            wr_put_valid <= 1'b0;
         end else begin
             m_valid <= l2_valid;
-            l3_second <= l2_hit_push;
             if (l2_valid && victim) begin
                 victim_way <= !victim_way;
             end
             err_corrected <= l2_valid && l2_err_c;
             err_uncorrectable <= l2_valid && l2_err_u;
             wr_line_valid <= l2_wr_alloc;
+            wr_put_valid <= l2_wr_alloc && (l2_op == OP_WRITE);
         end
     end
 
@@ -687,8 +718,9 @@ module rwc_bank #(
         m_entries <= merged;
         m_changed <= merge_changed || l2_fixed;
         m_target <= merge_target;
-        l3_slot <= resp_line_slot;
         wr_line <= {l2_line, BANK_ID};
+        wr_put_chan <= l2_chan;
+        wr_put_id <= l2_id;
     end
 
     // ------------------------------------------------------------------
@@ -768,15 +800,14 @@ module rwc_bank #(
 
     rwc_bank_ack u_ack (
         .clk(clk),
-        .rst_n(rst_n),
         .scan_en(scan_en),
-        .set_valid(ack_q_valid && !ack_taken),
+        .set_valid(ack_q_valid && !ack_taken && !sweep),
         .set_chan(ack_q_chan),
         .set_id(ack_q_id),
         .set_error(ack_q_error),
-        .clear_valid(l2_wr_alloc && (l2_op == OP_WRITE)),
-        .clear_chan(l2_chan),
-        .clear_id(l2_id),
+        .clear_valid(sweep || (l2_wr_alloc && (l2_op == OP_WRITE))),
+        .clear_chan(sweep ? sweep_addr[6:5] : l2_chan),
+        .clear_id(sweep ? sweep_addr[4:0] : l2_id),
         .read_chan(l2_chan),
         .read_id(l2_id),
         .read_done(ack_done),
@@ -927,13 +958,21 @@ module rwc_bank #(
     end
 
     // ------------------------------------------------------------------
-    // Fills: step 1 keeps the queue's first-half bus free, step 2 reads
+    // Fills: step 1 lets the lookup ahead push its response, step 2 reads
     // the tag word, step 3 takes beat 0 and writes the tag and first half,
-    // and the next cycle writes the second half.
+    // and the next cycle writes the second half. A fill starts only when no
+    // response of its cache set still has to read the data macros, because
+    // it may overwrite either way. A fill that must not install still
+    // writes its data, so that its own response can read it, and leaves
+    // that way invalid.
     // ------------------------------------------------------------------
 
-    assign fill_go = init_q && fill_valid && !fill_beat && !fill_busy && !fill_second
-                     && (slots_committed + {2'b00, l0_valid && l0_read} < SLOTS);
+    assign fill_want = init_q && fill_valid && !fill_beat && !fill_busy && !fill_second;
+    assign fill_set_busy = set_pending
+                           || (l1_valid && l1_read && (l1_line[6:0] == fill_line[8:2]))
+                           || (l2_valid && l2_read && l2_hit && (l2_line[6:0] == fill_line[8:2]));
+    assign fill_go = fill_want && !fill_set_busy
+                     && ((queue_committed + {3'd0, l0_valid && l0_read} + 4'd2) <= QUEUE);
     assign fill_take = fill_step3 && fill_valid && !fill_beat;
     assign fill_ready = fill_step3;
 
@@ -945,7 +984,7 @@ module rwc_bank #(
     assign fill_way = tag_rdata[21] && (!tag_rdata[53] || tag_rdata[22]);
     assign fill_put = fill_install && !fill_error && !(fill_found && mt_no_install[fill_index]);
     assign fill_addr = {fill_line[8:2], fill_way};
-    assign fill_way_word = {10'd0, 1'b1, fill_line[29:9]};
+    assign fill_way_word = {10'd0, fill_put, fill_line[29:9]};
 
     always_comb begin
         fill_tag_word = tag_rdata;
@@ -977,10 +1016,8 @@ module rwc_bank #(
             fill_index <= fill_match[1] ? 2'd1 : (fill_match[2] ? 2'd2 : (fill_match[3] ? 2'd3 : 2'd0));
         end
         if (fill_take) begin
-            fill_put_q <= fill_put;
+            fill_write_q <= !fill_error;
             fill_addr_q <= fill_addr;
-            fill_error_q <= fill_error;
-            fill_slot_q <= resp_line_slot;
         end
     end
 
@@ -1004,7 +1041,7 @@ module rwc_bank #(
             tag_addr = l1_line[6:0];
             tag_wdata = {way1[31:22], way1[21] && !hit1, way1[20:0], way0[31:22], way0[21] && !hit0, way0[20:0]};
         end else if (fill_step2 || fill_step3) begin
-            tag_ce = fill_step2 || (fill_take && fill_put);
+            tag_ce = fill_step2 || (fill_take && !fill_error);
             tag_we = fill_step3;
             tag_addr = fill_line[8:2];
         end else begin
@@ -1032,14 +1069,14 @@ module rwc_bank #(
         end
     end
 
-    // First halves are read in L1 and written by fill beat 0; second halves
-    // are read in L2 and written by beat 1.
-    assign first_we = fill_take && fill_put;
-    assign first_ce = first_we || (l1_valid && l1_read && tag_hit);
-    assign first_addr = first_we ? fill_addr : {l1_line[6:0], !hit0};
-    assign second_we = fill_second && fill_put_q;
-    assign second_ce = second_we || l2_hit_push;
-    assign second_addr = second_we ? fill_addr_q : {l2_line[6:0], l2_way};
+    // Fill beats write the halves; the response path reads them and keeps
+    // off each pair in the cycle that a fill writes it.
+    assign first_we = fill_take && !fill_error;
+    assign first_ce = first_we || first_read;
+    assign first_addr = first_we ? fill_addr : first_read_addr;
+    assign second_we = fill_second && fill_write_q;
+    assign second_ce = second_we || second_read;
+    assign second_addr = second_we ? fill_addr_q : second_read_addr;
 
     rwc_sram_tag u_tag (
         .clk(clk),
@@ -1146,21 +1183,45 @@ module rwc_bank #(
     );
 
     // ------------------------------------------------------------------
-    // Response queue
+    // Response path
     // ------------------------------------------------------------------
 
-    // Hits and fills push without waiting; completions and snoops take
-    // turns in the cycles left over.
-    assign resp_line_push = l2_hit_push || fill_take;
-    assign forced_push = resp_line_push;
-    assign done_grant = !forced_push && other_room && done_req && (other_turn || !(snoop_req && snoop_room));
-    assign snoop_grant = !forced_push && other_room && snoop_req && snoop_room && !done_grant;
+    // Hits and fills take their place without waiting; completions and
+    // snoops take turns in the cycles left over, and only while a place
+    // stays free for a lookup that goes ahead in the same cycle.
+    assign forced_push = l2_line_push || fill_take;
+    assign other_room = (queue_committed + 4'd2) <= QUEUE;
+    assign done_grant = !forced_push && other_room && done_req && (other_turn || !snoop_req);
+    assign snoop_grant = !forced_push && other_room && snoop_req && !done_grant;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             other_turn <= 1'b0;
         end else if (done_grant || snoop_grant) begin
             other_turn <= snoop_grant;
+        end
+    end
+
+    always_comb begin
+        desc_push = forced_push || done_grant || snoop_grant;
+        desc_type = TYPE_DATA0;
+        desc_chan = l2_chan;
+        desc_id = l2_id;
+        desc_payload = {20'd0, l2_line[6:0], l2_way};
+        if (fill_take) begin
+            desc_type = fill_error ? TYPE_ERR_CMP : TYPE_DATA0;
+            desc_chan = fill_chan;
+            desc_id = fill_id;
+            desc_payload = {20'd0, fill_addr};
+        end else if (done_grant) begin
+            desc_type = done_error ? TYPE_ERR_CMP : TYPE_WR_CMP;
+            desc_chan = done_chan;
+            desc_id = done_id;
+        end else if (snoop_grant) begin
+            desc_type = TYPE_SNOOP;
+            desc_chan = snoop_chan;
+            desc_id = 5'd0;
+            desc_payload = snoop_head_line;
         end
     end
 
@@ -1171,23 +1232,28 @@ module rwc_bank #(
         .rst_n(rst_n),
         .scan_en(scan_en),
         .lnk_up(link_q),
-        .line_push(resp_line_push),
-        .line_error(fill_take && fill_error),
-        .line_chan(fill_take ? fill_chan : l2_chan),
-        .line_id(fill_take ? fill_id : l2_id),
-        .line_first(fill_take ? fill_data : first_rdata),
-        .line_slot(resp_line_slot),
-        .slots_used(slots_used),
-        .second_write(l3_second || (fill_second && !fill_error_q)),
-        .second_slot(fill_second ? fill_slot_q : l3_slot),
-        .second_data(fill_second ? fill_data : second_rdata),
-        .other_push(done_grant || snoop_grant),
-        .other_type(done_grant ? (done_error ? TYPE_ERR_CMP : TYPE_WR_CMP) : TYPE_SNOOP),
-        .other_chan(done_grant ? done_chan : snoop_chan),
-        .other_id(done_grant ? done_id : 5'd0),
-        .other_line(snoop_head_line),
-        .other_room(other_room),
-        .snoop_room(snoop_room),
+        .push(desc_push),
+        .push_type(desc_type),
+        .push_chan(desc_chan),
+        .push_id(desc_id),
+        .push_payload(desc_payload),
+        .older_push(l2_line_push),
+        .queued(queued),
+        .check_set(fill_line[8:2]),
+        .set_pending(set_pending),
+        .fast_ok(fast_ok),
+        .fast_take(fast_take),
+        .fast_chan(l1_chan),
+        .fast_id(l1_id),
+        .fast_addr({l1_line[6:0], !hit0}),
+        .first_block(fill_step3),
+        .second_block(fill_second),
+        .first_read(first_read),
+        .first_addr(first_read_addr),
+        .second_read(second_read),
+        .second_addr(second_read_addr),
+        .first_data(first_rdata),
+        .second_data(second_rdata),
         .out_valid(out_valid),
         .out_ready(out_ready),
         .out_chan(out_chan),

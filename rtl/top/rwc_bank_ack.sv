@@ -1,7 +1,6 @@
 // Put acknowledgements that reached the bank before their WRITE
 module rwc_bank_ack (
     input  logic       clk,
-    input  logic       rst_n,
     input  logic       scan_en,
     input  logic       set_valid,
     input  logic [1:0] set_chan,
@@ -16,51 +15,58 @@ module rwc_bank_ack (
     output logic       read_error
 );
 
-    logic [31:0] done [4];
-    logic [31:0] error [4];
-    logic [31:0] set_bit;
-    logic [31:0] clear_bit;
-    logic [3:0]  group_en;
-    logic [3:0]  group_clk;
+    logic [31:0]  set_bit;
+    logic [31:0]  clear_bit;
+    logic [127:0] done;
+    logic [127:0] error;
+    logic [3:0]   done_clk;
+    logic [3:0]   error_clk;
 
-    assign set_bit = 32'd1 << set_id;
-    assign clear_bit = 32'd1 << clear_id;
+    // The bank clears every bit through the clear port while it sweeps its
+    // tables after reset, so the bits need no reset of their own.
+    always_comb begin
+        set_bit = '0;
+        clear_bit = '0;
+        set_bit[set_id] = 1'b1;
+        clear_bit[clear_id] = 1'b1;
+    end
 
-    // One clock gate per channel; reset opens every gate
     for (genvar g = 0; g < 4; g++) begin : g_chan
-        assign group_en[g] = !rst_n || (set_valid && (set_chan == g)) || (clear_valid && (clear_chan == g));
-
-        rwc_clk_gate u_cg (
-            .clk(clk),
-            .en(group_en[g]),
-            .scan_en(scan_en),
-            .gclk(group_clk[g])
-        );
-
+        logic        set_here;
+        logic        clear_here;
         logic [31:0] done_q;
         logic [31:0] error_q;
 
-        always_ff @(posedge group_clk[g]) begin
-            if (!rst_n) begin
-                done_q <= '0;
-            end else begin
-                done_q <= (done_q | (set_valid && (set_chan == g) ? set_bit : 32'd0))
-                          & ~(clear_valid && (clear_chan == g) ? clear_bit : 32'd0);
-            end
+        assign set_here = set_valid && (set_chan == 2'(g));
+        assign clear_here = clear_valid && (clear_chan == 2'(g));
+
+        rwc_clk_gate u_cg_done (
+            .clk(clk),
+            .en(set_here || clear_here),
+            .scan_en(scan_en),
+            .gclk(done_clk[g])
+        );
+
+        rwc_clk_gate u_cg_error (
+            .clk(clk),
+            .en(set_here),
+            .scan_en(scan_en),
+            .gclk(error_clk[g])
+        );
+
+        always_ff @(posedge done_clk[g]) begin
+            done_q <= (done_q & ~(clear_here ? clear_bit : 32'd0)) | (set_here ? set_bit : 32'd0);
         end
 
-        // Error bits are only read with their done bit, so they need no reset
-        always_ff @(posedge group_clk[g]) begin
-            if (set_valid && (set_chan == g)) begin
-                error_q <= (error_q & ~set_bit) | (set_error ? set_bit : 32'd0);
-            end
+        always_ff @(posedge error_clk[g]) begin
+            error_q <= (error_q & ~set_bit) | (set_error ? set_bit : 32'd0);
         end
 
-        assign done[g] = done_q;
-        assign error[g] = error_q;
+        assign done[32*g +: 32] = done_q;
+        assign error[32*g +: 32] = error_q;
     end
 
-    assign read_done = done[read_chan][read_id];
-    assign read_error = error[read_chan][read_id];
+    assign read_done = done[{read_chan, read_id}];
+    assign read_error = error[{read_chan, read_id}];
 
 endmodule

@@ -1,8 +1,10 @@
-// Response queue of one bank: message headers in bank order, line data in
-// three slots of two halves, and the lines of queued snoops. A read hit or
-// a fill takes a slot and writes its first half; the second half follows
-// one cycle later. Snoops to a channel whose link is down are dropped at
-// the head.
+// Response path of one bank. Messages wait in bank order as short
+// descriptors; a line is named by its data address, and its halves are read
+// from the data macros only when it reaches the head, one flit per cycle,
+// into a three-flit output buffer. A read hit that finds the path idle
+// skips the queue and reads its first half in L1, so an unloaded hit has the
+// same latency as a buffered design. Snoops to a channel whose link is down
+// are dropped at the head.
 module rwc_bank_resp #(
     parameter int BANK = 0
 ) (
@@ -11,28 +13,35 @@ module rwc_bank_resp #(
     input  logic         scan_en,
     input  logic [3:0]   lnk_up,
 
-    // a line, or a refused fill, takes the next data slot
-    input  logic         line_push,
-    input  logic         line_error,
-    input  logic [1:0]   line_chan,
-    input  logic [4:0]   line_id,
-    input  logic [255:0] line_first,
-    output logic [1:0]   line_slot,
-    output logic [1:0]   slots_used,
+    // descriptor queue
+    input  logic         push,
+    input  logic [2:0]   push_type,
+    input  logic [1:0]   push_chan,
+    input  logic [4:0]   push_id,
+    input  logic [27:0]  push_payload,
+    input  logic         older_push,
+    output logic [2:0]   queued,
 
-    // second half of a line pushed in an earlier cycle
-    input  logic         second_write,
-    input  logic [1:0]   second_slot,
+    // data addresses still to be read in one cache set
+    input  logic [6:0]   check_set,
+    output logic         set_pending,
+
+    // read hit taken straight from L1
+    output logic         fast_ok,
+    input  logic         fast_take,
+    input  logic [1:0]   fast_chan,
+    input  logic [4:0]   fast_id,
+    input  logic [7:0]   fast_addr,
+
+    // data macro reads
+    input  logic         first_block,
+    input  logic         second_block,
+    output logic         first_read,
+    output logic [7:0]   first_addr,
+    output logic         second_read,
+    output logic [7:0]   second_addr,
+    input  logic [255:0] first_data,
     input  logic [255:0] second_data,
-
-    // completions and snoops
-    input  logic         other_push,
-    input  logic [2:0]   other_type,
-    input  logic [1:0]   other_chan,
-    input  logic [4:0]   other_id,
-    input  logic [27:0]  other_line,
-    output logic         other_room,
-    output logic         snoop_room,
 
     output logic         out_valid,
     input  logic         out_ready,
@@ -44,198 +53,261 @@ module rwc_bank_resp #(
 
     localparam logic [1:0] BANK_ID = BANK[1:0];
     localparam logic [2:0] TYPE_DATA0 = 3'd0;
-    localparam logic [2:0] TYPE_ERR_CMP = 3'd3;
+    localparam logic [2:0] TYPE_DATA1 = 3'd1;
     localparam logic [2:0] TYPE_SNOOP = 3'd4;
+    localparam int QUEUE = 6;
+    localparam logic [1:0] SOURCE_NONE = 2'd0;
+    localparam logic [1:0] SOURCE_FIRST = 2'd1;
+    localparam logic [1:0] SOURCE_SECOND = 2'd2;
 
-    // Slots in use never exceed three, so five other headers always leave
-    // room for the lines that are committed.
-    localparam int HEADERS = 8;
-    localparam logic [3:0] OTHER_LIMIT = 4'd5;
+    // Descriptor ring; a line's payload is its data address {set, way}
+    logic [2:0]   q_type [QUEUE];
+    logic [1:0]   q_chan [QUEUE];
+    logic [4:0]   q_id [QUEUE];
+    logic [27:0]  q_payload [QUEUE];
+    logic [QUEUE-1:0] q_valid;
+    logic [2:0]   q_head;
+    logic [2:0]   q_tail;
+    logic [QUEUE-1:0] q_clk;
+    logic [QUEUE-1:0] q_line_match;
 
-    // Headers
-    logic [2:0]   hdr_type [HEADERS];
-    logic         hdr_slot [HEADERS];
-    logic [1:0]   hdr_chan [HEADERS];
-    logic [4:0]   hdr_id [HEADERS];
-    logic [2:0]   hdr_head;
-    logic [2:0]   hdr_tail;
-    logic [3:0]   hdr_count;
-    logic         second_half;
+    // Line whose second half is still to be read
+    logic         line_open;
+    logic [1:0]   line_chan;
+    logic [4:0]   line_id;
+    logic [7:0]   line_addr;
 
-    // Data slots
-    logic [255:0] first [3];
-    logic [255:0] second [3];
-    logic [1:0]   slot_head;
-    logic [1:0]   slot_tail;
-    logic [2:0]   first_clk;
-    logic [2:0]   second_clk;
+    // Flit issued last cycle, captured into the buffer now
+    logic         issue;
+    logic [2:0]   issue_type;
+    logic [1:0]   issue_chan;
+    logic [4:0]   issue_id;
+    logic [1:0]   issue_source;
+    logic [27:0]  issue_line;
+    logic         capture;
+    logic [2:0]   capture_type;
+    logic [1:0]   capture_chan;
+    logic [4:0]   capture_id;
+    logic [1:0]   capture_source;
+    logic [27:0]  capture_line;
+    logic [255:0] capture_data;
 
-    // Snoop lines
-    logic [27:0]  snoop_line [4];
-    logic [1:0]   snoop_head;
-    logic [1:0]   snoop_tail;
-    logic [2:0]   snoop_count;
-    logic [3:0]   snoop_clk;
-
-    logic         push;
-    logic         is_snoop_push;
-    logic [2:0]   head_type;
-    logic         head_slot;
-    logic [1:0]   head_chan;
+    // Output buffer
+    logic [2:0]   b_type [3];
+    logic [1:0]   b_chan [3];
+    logic [4:0]   b_id [3];
+    logic [255:0] b_data [3];
+    logic [1:0]   b_head;
+    logic [1:0]   b_tail;
+    logic [1:0]   b_count;
+    logic [2:0]   b_clk;
+    logic         room;
+    logic         pop_q;
     logic         head_line;
-    logic         head_snoop;
     logic         drop;
-    logic         deliver;
-    logic         pop;
-    logic         free_slot;
-    logic         free_snoop;
+    logic [2:0]   b_dead;
+    logic         pop_b;
 
-    assign push = line_push || other_push;
-    assign is_snoop_push = other_push && (other_type == TYPE_SNOOP);
-    assign line_slot = slot_tail;
-    assign other_room = hdr_count < OTHER_LIMIT;
-    assign snoop_room = snoop_count != 3'd4;
+    assign head_line = q_valid[q_head] && (q_type[q_head] == TYPE_DATA0);
 
-    assign head_type = hdr_type[hdr_head];
-    assign head_slot = hdr_slot[hdr_head];
-    assign head_chan = hdr_chan[hdr_head];
-    assign head_line = head_slot && (head_type == TYPE_DATA0);
-    assign head_snoop = head_type == TYPE_SNOOP;
+    // A flit takes a buffer entry when it is issued; the entry is free
+    // again once the flit has left the port.
+    assign room = ({1'b0, b_count} + {1'b0, capture}) < 3'd3;
 
-    // Head of queue
-    assign drop = (hdr_count != 4'd0) && head_snoop && !lnk_up[head_chan];
-    assign out_valid = (hdr_count != 4'd0) && !drop;
-    assign deliver = out_valid && out_ready;
-    assign pop = (deliver && !(head_line && !second_half)) || drop;
-    assign free_slot = pop && head_slot;
-    assign free_snoop = pop && head_snoop;
-
-    assign out_chan = head_chan;
-    assign out_type = head_line ? {2'b00, second_half} : head_type;
-    assign out_id = hdr_id[hdr_head];
+    // Issue order: the open line's second half, a hit from L1, the queue
+    assign fast_ok = !line_open && (q_valid == '0) && !older_push && room && !first_block;
 
     always_comb begin
-        if (head_line) begin
-            out_data = second_half ? second[slot_head] : first[slot_head];
-        end else if (head_snoop) begin
-            out_data = {226'd0, snoop_line[snoop_head], BANK_ID};
-        end else begin
-            out_data = '0;
+        issue = 1'b0;
+        issue_type = TYPE_DATA0;
+        issue_chan = q_chan[q_head];
+        issue_id = q_id[q_head];
+        issue_source = SOURCE_NONE;
+        issue_line = q_payload[q_head];
+        pop_q = 1'b0;
+        first_read = 1'b0;
+        first_addr = q_payload[q_head][7:0];
+        second_read = 1'b0;
+        second_addr = line_addr;
+        if (line_open) begin
+            if (room && !second_block) begin
+                issue = 1'b1;
+                issue_type = TYPE_DATA1;
+                issue_chan = line_chan;
+                issue_id = line_id;
+                issue_source = SOURCE_SECOND;
+                second_read = 1'b1;
+            end
+        end else if (fast_take) begin
+            issue = 1'b1;
+            issue_chan = fast_chan;
+            issue_id = fast_id;
+            issue_source = SOURCE_FIRST;
+            first_read = 1'b1;
+            first_addr = fast_addr;
+        end else if (q_valid[q_head] && room && !(head_line && first_block)) begin
+            issue = 1'b1;
+            issue_type = q_type[q_head];
+            pop_q = 1'b1;
+            if (head_line) begin
+                issue_source = SOURCE_FIRST;
+                first_read = 1'b1;
+            end
         end
     end
 
-    // Header ring; header fields are reset so that the outputs are known
+    // Descriptor ring
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            hdr_head <= 3'd0;
-            hdr_tail <= 3'd0;
-            hdr_count <= 4'd0;
-            second_half <= 1'b0;
-            for (int h = 0; h < HEADERS; h++) begin
-                hdr_type[h] <= 3'd0;
-                hdr_slot[h] <= 1'b0;
-                hdr_chan[h] <= 2'd0;
-                hdr_id[h] <= 5'd0;
-            end
+            q_valid <= '0;
+            q_head <= 3'd0;
+            q_tail <= 3'd0;
+            queued <= 3'd0;
         end else begin
+            queued <= queued + {2'b00, push} - {2'b00, pop_q};
+            // On a full ring the push lands where the pop leaves
+            if (pop_q) begin
+                q_valid[q_head] <= 1'b0;
+                q_head <= (q_head == 3'(QUEUE - 1)) ? 3'd0 : q_head + 3'd1;
+            end
             if (push) begin
-                hdr_type[hdr_tail] <= line_push ? (line_error ? TYPE_ERR_CMP : TYPE_DATA0) : other_type;
-                hdr_slot[hdr_tail] <= line_push;
-                hdr_chan[hdr_tail] <= line_push ? line_chan : other_chan;
-                hdr_id[hdr_tail] <= line_push ? line_id : other_id;
-                hdr_tail <= hdr_tail + 3'd1;
-            end
-            if (pop) begin
-                hdr_head <= hdr_head + 3'd1;
-            end
-            hdr_count <= hdr_count + {3'd0, push} - {3'd0, pop};
-            if (pop) begin
-                second_half <= 1'b0;
-            end else if (deliver) begin
-                second_half <= 1'b1;
+                q_valid[q_tail] <= 1'b1;
+                q_tail <= (q_tail == 3'(QUEUE - 1)) ? 3'd0 : q_tail + 3'd1;
             end
         end
     end
 
-    // Slot ring
-    always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            slot_head <= 2'd0;
-            slot_tail <= 2'd0;
-            slots_used <= 2'd0;
-        end else begin
-            if (line_push) begin
-                slot_tail <= (slot_tail == 2'd2) ? 2'd0 : slot_tail + 2'd1;
-            end
-            if (free_slot) begin
-                slot_head <= (slot_head == 2'd2) ? 2'd0 : slot_head + 2'd1;
-            end
-            slots_used <= slots_used + {1'b0, line_push} - {1'b0, free_slot};
-        end
-    end
+    for (genvar e = 0; e < QUEUE; e++) begin : g_queue
+        logic [2:0]  type_q;
+        logic [1:0]  chan_q;
+        logic [4:0]  id_q;
+        logic [27:0] payload_q;
 
-    for (genvar s = 0; s < 3; s++) begin : g_slot
-        rwc_clk_gate u_cg_first (
-            .clk(clk),
-            .en(line_push && (slot_tail == 2'(s))),
-            .scan_en(scan_en),
-            .gclk(first_clk[s])
-        );
-
-        rwc_clk_gate u_cg_second (
-            .clk(clk),
-            .en(second_write && (second_slot == 2'(s))),
-            .scan_en(scan_en),
-            .gclk(second_clk[s])
-        );
-
-        logic [255:0] first_q;
-        logic [255:0] second_q;
-
-        always_ff @(posedge first_clk[s]) begin
-            first_q <= line_first;
-        end
-
-        always_ff @(posedge second_clk[s]) begin
-            second_q <= second_data;
-        end
-
-        assign first[s] = first_q;
-        assign second[s] = second_q;
-    end
-
-    // Snoop line ring
-    always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            snoop_head <= 2'd0;
-            snoop_tail <= 2'd0;
-            snoop_count <= 3'd0;
-        end else begin
-            if (is_snoop_push) begin
-                snoop_tail <= snoop_tail + 2'd1;
-            end
-            if (free_snoop) begin
-                snoop_head <= snoop_head + 2'd1;
-            end
-            snoop_count <= snoop_count + {2'b00, is_snoop_push} - {2'b00, free_snoop};
-        end
-    end
-
-    for (genvar n = 0; n < 4; n++) begin : g_snoop
         rwc_clk_gate u_cg (
             .clk(clk),
-            .en(is_snoop_push && (snoop_tail == 2'(n))),
+            .en(push && (q_tail == 3'(e))),
             .scan_en(scan_en),
-            .gclk(snoop_clk[n])
+            .gclk(q_clk[e])
         );
 
-        logic [27:0] line_q;
-
-        always_ff @(posedge snoop_clk[n]) begin
-            line_q <= other_line;
+        always_ff @(posedge q_clk[e]) begin
+            type_q <= push_type;
+            chan_q <= push_chan;
+            id_q <= push_id;
+            payload_q <= push_payload;
         end
 
-        assign snoop_line[n] = line_q;
+        assign q_type[e] = type_q;
+        assign q_chan[e] = chan_q;
+        assign q_id[e] = id_q;
+        assign q_payload[e] = payload_q;
+        assign q_line_match[e] = q_valid[e] && (type_q == TYPE_DATA0) && (payload_q[7:1] == check_set);
+    end
+
+    assign set_pending = (q_line_match != '0) || (line_open && (line_addr[7:1] == check_set));
+
+    // Open line and the issue register
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            line_open <= 1'b0;
+            capture <= 1'b0;
+        end else begin
+            if (issue && (issue_source == SOURCE_FIRST)) begin
+                line_open <= 1'b1;
+            end else if (issue && (issue_source == SOURCE_SECOND)) begin
+                line_open <= 1'b0;
+            end
+            capture <= issue;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (issue && (issue_source == SOURCE_FIRST)) begin
+            line_chan <= issue_chan;
+            line_id <= issue_id;
+            line_addr <= first_addr;
+        end
+        if (issue) begin
+            capture_type <= issue_type;
+            capture_chan <= issue_chan;
+            capture_id <= issue_id;
+            capture_source <= issue_source;
+            capture_line <= issue_line;
+        end
+    end
+
+    always_comb begin
+        case (capture_source)
+            SOURCE_FIRST: capture_data = first_data;
+            SOURCE_SECOND: capture_data = second_data;
+            default: capture_data = (capture_type == TYPE_SNOOP) ? {226'd0, capture_line, BANK_ID} : '0;
+        endcase
+    end
+
+    // Output buffer; each entry keeps its own drop condition, so the valid
+    // and pop decisions select one bit by the head instead of a field
+    for (genvar e = 0; e < 3; e++) begin : g_drop
+        assign b_dead[e] = (b_type[e] == TYPE_SNOOP) && !lnk_up[b_chan[e]];
+    end
+
+    assign drop = (b_count != 2'd0) && b_dead[b_head];
+    assign out_valid = (b_count != 2'd0) && !b_dead[b_head];
+    assign pop_b = (out_valid && out_ready) || drop;
+    assign out_type = b_type[b_head];
+    assign out_chan = b_chan[b_head];
+    assign out_id = b_id[b_head];
+    assign out_data = b_data[b_head];
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            b_head <= 2'd0;
+            b_tail <= 2'd0;
+            b_count <= 2'd0;
+        end else begin
+            if (capture) begin
+                b_tail <= (b_tail == 2'd2) ? 2'd0 : b_tail + 2'd1;
+            end
+            if (pop_b) begin
+                b_head <= (b_head == 2'd2) ? 2'd0 : b_head + 2'd1;
+            end
+            b_count <= b_count + {1'b0, capture} - {1'b0, pop_b};
+        end
+    end
+
+    // Headers are reset so that the outputs are known after reset
+    for (genvar e = 0; e < 3; e++) begin : g_buffer
+        logic [2:0]   type_q;
+        logic [1:0]   chan_q;
+        logic [4:0]   id_q;
+        logic [255:0] data_q;
+
+        rwc_clk_gate u_cg (
+            .clk(clk),
+            .en(!rst_n || (capture && (b_tail == 2'(e)))),
+            .scan_en(scan_en),
+            .gclk(b_clk[e])
+        );
+
+        always_ff @(posedge b_clk[e]) begin
+            if (!rst_n) begin
+                type_q <= 3'd0;
+                chan_q <= 2'd0;
+                id_q <= 5'd0;
+            end else begin
+                type_q <= capture_type;
+                chan_q <= capture_chan;
+                id_q <= capture_id;
+            end
+        end
+
+        always_ff @(posedge b_clk[e]) begin
+            data_q <= capture_data;
+        end
+
+        assign b_type[e] = type_q;
+        assign b_chan[e] = chan_q;
+        assign b_id[e] = id_q;
+        assign b_data[e] = data_q;
     end
 
 endmodule

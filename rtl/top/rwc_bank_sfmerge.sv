@@ -1,6 +1,8 @@
 // Snoop-filter merge of one lookup into the two entries of its set
 module rwc_bank_sfmerge (
-    input  logic [51:0] current,
+    input  logic [51:0] stored,
+    input  logic [51:0] forwarded,
+    input  logic        use_forwarded,
     input  logic        is_read,
     input  logic        is_write,
     input  logic        cancel,
@@ -19,8 +21,13 @@ module rwc_bank_sfmerge (
     // Entry fields: tag [19:0], presence [23:20], state [25:24]
     localparam logic [1:0] STATE_VALID = 2'b01;
 
+    logic [51:0] current;
     logic [25:0] entry0;
     logic [25:0] entry1;
+    logic [1:0]  stored_valid;
+    logic [1:0]  stored_match;
+    logic [1:0]  forwarded_valid;
+    logic [1:0]  forwarded_match;
     logic        valid0;
     logic        valid1;
     logic        match0;
@@ -32,12 +39,22 @@ module rwc_bank_sfmerge (
     logic [25:0] new_entry;
     logic        update;
 
+    // Both copies are compared straight from their registers and the
+    // results selected after, to keep the forwarding mux off the compare.
+    for (genvar e = 0; e < 2; e++) begin : g_compare
+        assign stored_valid[e] = stored[26*e+24 +: 2] == STATE_VALID;
+        assign stored_match[e] = stored_valid[e] && (stored[26*e +: 20] == tag);
+        assign forwarded_valid[e] = forwarded[26*e+24 +: 2] == STATE_VALID;
+        assign forwarded_match[e] = forwarded_valid[e] && (forwarded[26*e +: 20] == tag);
+    end
+
+    assign current = use_forwarded ? forwarded : stored;
     assign entry0 = current[25:0];
     assign entry1 = current[51:26];
-    assign valid0 = entry0[25:24] == STATE_VALID;
-    assign valid1 = entry1[25:24] == STATE_VALID;
-    assign match0 = valid0 && (entry0[19:0] == tag);
-    assign match1 = valid1 && (entry1[19:0] == tag);
+    assign valid0 = use_forwarded ? forwarded_valid[0] : stored_valid[0];
+    assign valid1 = use_forwarded ? forwarded_valid[1] : stored_valid[1];
+    assign match0 = use_forwarded ? forwarded_match[0] : stored_match[0];
+    assign match1 = use_forwarded ? forwarded_match[1] : stored_match[1];
     assign hit = match0 || match1;
     assign chan_bit = 4'b0001 << chan;
 

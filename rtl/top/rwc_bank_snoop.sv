@@ -102,6 +102,8 @@ module rwc_bank_snoop (
     logic [3:0]  sendable;
     logic [7:0]  has_send;
     logic        head_move;
+    logic        head_alloc;
+    logic        head_fresh;
     logic [2:0]  head_next;
     logic        inval_pick;
     logic [1:0]  inval_index;
@@ -172,8 +174,11 @@ module rwc_bank_snoop (
         assign has_send[s] = send_all[s] != 4'b0000;
     end
 
+    // The head line is a register copy, one cycle behind the entry, so the
+    // head sends nothing in the cycle after it moved or while its entry was
+    // free.
     assign head_send = send_all[head];
-    assign sendable = head_send & ~hold & lnk_up;
+    assign sendable = head_fresh ? (head_send & ~hold & lnk_up) : 4'b0000;
     assign snoop_req = sendable != 4'b0000;
     assign snoop_chan = sendable[0] ? 2'd0 : (sendable[1] ? 2'd1 : (sendable[2] ? 2'd2 : 2'd3));
 
@@ -193,20 +198,23 @@ module rwc_bank_snoop (
         end
     end
 
-    assign head_move = !snoop_req && (head_next != head);
+    assign head_move = !snoop_req && (head_fresh || !has_send[head]) && (head_next != head);
+    // Only a free entry can be taken anew, so a free head is treated as
+    // changed without waiting for the merge stage's late allocation.
+    assign head_alloc = head[2] ? !v_valid[head[1:0]] : !write_valid[head[1:0]];
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             head <= 3'd0;
+            head_fresh <= 1'b0;
             hold_line <= '0;
         end else begin
             if (head_move) begin
                 head <= head_next;
-                hold_line <= line_all[head_next];
-            end else if (!head[2] && w_alloc_at[head[1:0]]) begin
-                hold_line <= write_line;
-            end else if (head[2] && v_alloc_at[head[1:0]]) begin
-                hold_line <= victim_line;
+            end
+            head_fresh <= !head_move && !head_alloc;
+            if (!head_alloc) begin
+                hold_line <= line_all[head];
             end
         end
     end

@@ -54,6 +54,11 @@ module rwc_miss_engine (
     input  logic [3:0][127:0] wd_data,
     input  logic [3:0][4:0]   wd_id,
     input  logic [3:0][29:0]  wd_line,
+    output logic [3:0]        wd_pull,
+    output logic [3:0][4:0]   wd_pull_id,
+    input  logic [3:0]        wr_put_valid,
+    input  logic [3:0][1:0]   wr_put_chan,
+    input  logic [3:0][4:0]   wr_put_id,
 
     // translation
     output logic              xlat_miss_valid,
@@ -380,6 +385,11 @@ module rwc_miss_engine (
         .wd_data(wd_data),
         .wd_id(wd_id),
         .wd_line(wd_line),
+        .wd_pull(wd_pull),
+        .wd_pull_id(wd_pull_id),
+        .order_valid(wr_put_valid),
+        .order_chan(wr_put_chan),
+        .order_id(wr_put_id),
         .xlat_valid(xlat_put_valid),
         .xlat_page(xlat_put_page),
         .xlat_ready(xlat_put_ready),

@@ -17,6 +17,13 @@ module rwc_miss_put (
     input  logic [3:0][127:0] wd_data,
     input  logic [3:0][4:0]   wd_id,
     input  logic [3:0][29:0]  wd_line,
+    output logic [3:0]        wd_pull,
+    output logic [3:0][4:0]   wd_pull_id,
+
+    // WRITEs in the order their banks took them
+    input  logic [3:0]        order_valid,
+    input  logic [3:0][1:0]   order_chan,
+    input  logic [3:0][4:0]   order_id,
 
     // translation
     output logic              xlat_valid,
@@ -76,16 +83,66 @@ module rwc_miss_put (
     logic            ack_take;
     logic [1:0]      ack_bank;
 
-    // partition grant
+    // WRITEs waiting for their PUT, in bank order
+    logic [6:0] order_q [4][16];
+    logic [3:0] order_wr [4];
+    logic [3:0] order_rd [4];
+    logic [4:0] order_count [4];
+    logic [3:0] order_ready;
+    logic [3:0] bank_grant;
+    logic [3:0] order_pop;
+    logic [6:0] head;
+
+    for (genvar b = 0; b < 4; b++) begin : g_order
+        assign order_ready[b] = order_count[b] != 5'd0;
+        assign order_pop[b] = (state == P_IDLE) && bank_grant[b] && order_ready[b];
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                order_wr[b] <= '0;
+                order_rd[b] <= '0;
+                order_count[b] <= '0;
+            end else begin
+                order_wr[b] <= order_wr[b] + 4'(order_valid[b]);
+                order_rd[b] <= order_rd[b] + 4'(order_pop[b]);
+                order_count[b] <= order_count[b] + 5'(order_valid[b]) - 5'(order_pop[b]);
+            end
+            if (order_valid[b]) begin
+                order_q[b][order_wr[b]] <= {order_chan[b], order_id[b]};
+            end
+        end
+    end
+
     rwc_top_rr_arb #(
         .N(4)
     ) u_source_arb (
         .clk(clk),
         .rst_n(rst_n),
-        .request(wd_valid),
+        .request(order_ready),
         .advance(state == P_IDLE),
-        .grant(source_grant)
+        .grant(bank_grant)
     );
+
+    always_comb begin
+        head = '0;
+        for (int b = 0; b < 4; b++) begin
+            if (bank_grant[b]) begin
+                head = order_q[b][order_rd[b]];
+            end
+        end
+    end
+
+    assign source_grant = (|order_pop) ? (4'b0001 << head[6:5]) : 4'b0000;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            wd_pull <= '0;
+        end else begin
+            wd_pull <= source_grant;
+        end
+        for (int c = 0; c < 4; c++) begin
+            wd_pull_id[c] <= head[4:0];
+        end
+    end
 
     assign wd_ready = (state == P_TAKE) ? source : 4'b0;
     assign beat_taken = |(wd_valid & wd_ready);
@@ -115,7 +172,7 @@ module rwc_miss_put (
         end else begin
             case (state)
                 P_IDLE: begin
-                    if (|wd_valid) begin
+                    if (|order_pop) begin
                         state <= P_TAKE;
                         source <= source_grant;
                         beats <= '0;

@@ -116,6 +116,11 @@ module rwc_top (
     logic [3:0][127:0]   wd_data;
     logic [3:0][4:0]     wd_id;
     logic [3:0][29:0]    wd_line;
+    logic [3:0]          wd_pull;
+    logic [3:0][4:0]     wd_pull_id;
+    logic [3:0]          wr_put_valid;
+    logic [3:0][1:0]     wr_put_chan;
+    logic [3:0][4:0]     wr_put_id;
     logic [3:0]          rsp_valid;
     logic [3:0][1:0]     rsp_type;
     logic [3:0][4:0]     rsp_id;
@@ -298,6 +303,8 @@ module rwc_top (
         .wd_data(wd_data[0]),
         .wd_id(wd_id[0]),
         .wd_line(wd_line[0]),
+        .wd_pull(wd_pull[0]),
+        .wd_pull_id(wd_pull_id[0]),
         .rsp_valid(rsp_valid[0]),
         .rsp_type(rsp_type[0]),
         .rsp_id(rsp_id[0]),
@@ -348,6 +355,8 @@ module rwc_top (
         .wd_data(wd_data[1]),
         .wd_id(wd_id[1]),
         .wd_line(wd_line[1]),
+        .wd_pull(wd_pull[1]),
+        .wd_pull_id(wd_pull_id[1]),
         .rsp_valid(rsp_valid[1]),
         .rsp_type(rsp_type[1]),
         .rsp_id(rsp_id[1]),
@@ -398,6 +407,8 @@ module rwc_top (
         .wd_data(wd_data[2]),
         .wd_id(wd_id[2]),
         .wd_line(wd_line[2]),
+        .wd_pull(wd_pull[2]),
+        .wd_pull_id(wd_pull_id[2]),
         .rsp_valid(rsp_valid[2]),
         .rsp_type(rsp_type[2]),
         .rsp_id(rsp_id[2]),
@@ -448,6 +459,8 @@ module rwc_top (
         .wd_data(wd_data[3]),
         .wd_id(wd_id[3]),
         .wd_line(wd_line[3]),
+        .wd_pull(wd_pull[3]),
+        .wd_pull_id(wd_pull_id[3]),
         .rsp_valid(rsp_valid[3]),
         .rsp_type(rsp_type[3]),
         .rsp_id(rsp_id[3]),
@@ -497,6 +510,9 @@ module rwc_top (
         .hold_mask(hold_mask[0]),
         .wr_line_valid(wr_line_valid[0]),
         .wr_line(wr_line[0]),
+        .wr_put_valid(wr_put_valid[0]),
+        .wr_put_chan(wr_put_chan[0]),
+        .wr_put_id(wr_put_id[0]),
         .ack_valid(ack_valid[0]),
         .ack_chan(ack_chan),
         .ack_id(ack_id),
@@ -550,6 +566,9 @@ module rwc_top (
         .hold_mask(hold_mask[1]),
         .wr_line_valid(wr_line_valid[1]),
         .wr_line(wr_line[1]),
+        .wr_put_valid(wr_put_valid[1]),
+        .wr_put_chan(wr_put_chan[1]),
+        .wr_put_id(wr_put_id[1]),
         .ack_valid(ack_valid[1]),
         .ack_chan(ack_chan),
         .ack_id(ack_id),
@@ -603,6 +622,9 @@ module rwc_top (
         .hold_mask(hold_mask[2]),
         .wr_line_valid(wr_line_valid[2]),
         .wr_line(wr_line[2]),
+        .wr_put_valid(wr_put_valid[2]),
+        .wr_put_chan(wr_put_chan[2]),
+        .wr_put_id(wr_put_id[2]),
         .ack_valid(ack_valid[2]),
         .ack_chan(ack_chan),
         .ack_id(ack_id),
@@ -656,6 +678,9 @@ module rwc_top (
         .hold_mask(hold_mask[3]),
         .wr_line_valid(wr_line_valid[3]),
         .wr_line(wr_line[3]),
+        .wr_put_valid(wr_put_valid[3]),
+        .wr_put_chan(wr_put_chan[3]),
+        .wr_put_id(wr_put_id[3]),
         .ack_valid(ack_valid[3]),
         .ack_chan(ack_chan),
         .ack_id(ack_id),
@@ -757,6 +782,11 @@ module rwc_top (
         .wd_data(wd_data),
         .wd_id(wd_id),
         .wd_line(wd_line),
+        .wd_pull(wd_pull),
+        .wd_pull_id(wd_pull_id),
+        .wr_put_valid(wr_put_valid),
+        .wr_put_chan(wr_put_chan),
+        .wr_put_id(wr_put_id),
         .xlat_miss_valid(xlat_miss_valid),
         .xlat_miss_page(xlat_miss_page),
         .xlat_miss_ready(xlat_miss_ready),

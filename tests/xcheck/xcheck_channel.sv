@@ -49,6 +49,8 @@ module xcheck_channel;
     logic [3:0]   req_credit = '0;
     logic [3:0]   req_snp_credit = '0;
     logic         wd_ready = 1'b0;
+    logic         wd_pull = 1'b0;
+    logic [4:0]   wd_pull_id = '0;
     logic         rsp_valid = 1'b0;
     logic [1:0]   rsp_type = '0;
     logic [4:0]   rsp_id = '0;
@@ -123,6 +125,8 @@ module xcheck_channel;
         .wd_data(wd_data),
         .wd_id(wd_id),
         .wd_line(wd_line),
+        .wd_pull(wd_pull),
+        .wd_pull_id(wd_pull_id),
         .rsp_valid(rsp_valid),
         .rsp_type(rsp_type),
         .rsp_id(rsp_id),
