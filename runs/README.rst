@@ -1,0 +1,43 @@
+Runs
+====
+
+One row per run that reached a stage. WNS and TNS are setup at SS in mode
+``full`` (ps), hold is the worst hold slack (ps), overflow is global-route
+overflow, area is placed standard-cell area. A dash means the stage did not
+produce the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - 1
+     - rwc_channel
+     - detailed placement
+     - -453
+     - -187,020
+     - \-
+     - \-
+     - \-
+     - 5,782 (59%)
+     - channel_first_place.rst
+   * - 2
+     - rwc_top
+     - global placement
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - top_first_place.rst
+
+Bench runs on the RTL are recorded in bench.rst.
