@@ -138,6 +138,8 @@ Host obligations, which the block relies on:
   else it is waiting for, after it has invalidated its copy.
 - A host that sends a WRITE has invalidated its own copy of the line first. The
   block does not snoop the writer.
+- A host may drop a shared copy at any time without telling the block. The
+  presence bit that stays costs only a snoop.
 - A host caches a line only from DATA0 and DATA1 that it receives, and only as
   shared. Data received after a SNOOP for its line is a valid copy; a copy
   received before the SNOOP is invalidated by it.
@@ -270,6 +272,13 @@ holds: the host drops its copies of window lines. The rise starts a new credit
 grant. A flit presented in the first cycle in which ``ready`` reads 1 is
 accepted as normal.
 
+Snoops at a link reset. The partition answers no snoop itself. While
+``lnk_up`` is low, every bank takes each snoop that it has outstanding to that
+channel as answered and sends it no new one, and the partition drops the
+snoops that still reach it. ``lnk_up`` stays low until 16 cycles after the
+channel's last request has been answered, so no SNOOP_RSP still in flight
+reaches a bank once the channel is up again.
+
 FIFO pointers. A side in reset holds its FIFO pointers. It raises a reset
 request through a synchronizer to the other side, which enters reset too and
 acknowledges through a synchronizer. Only then do both sides clear their
@@ -313,11 +322,11 @@ The bank that owns a line is the ordering point for it. For requests that meet:
    * - two READs of one line, any hosts
      - both are answered with the line's data; order is free
    * - READ and WRITE of one line, other host
-     - a READ that reaches the bank after the WRITE waits until the WRITE completes and returns new data; one that reached it before returns old data
+     - a READ that reaches the bank after the WRITE waits until the WRITE completes and returns new data; one that reached it before returns old data, or the WRITE's data if it missed and the router read its GET after the PUT (its fill is then not installed, and its requester is snooped behind the data)
    * - READ after own WR_CMP
      - returns the new data
    * - two WRITEs of one line
-     - completed in the order in which they reached the bank; the remote line holds the last one's data
+     - completed in the order in which they reached the bank; the remote line holds the last one's data, because a WRITE waits at the bank while an earlier WRITE or invalidation of its line is in progress, and its PUT leaves only after the bank has started it
    * - WRITE while a miss to the line is in flight
      - the fill still answers its READ but is not installed, and its requester is snooped behind the fill data
    * - SNOOP and data to one host, one line
