@@ -1,0 +1,143 @@
+# rwc build: synthesis to placement for both levels, then the top's global route
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+BUILD := build
+HASH := $(BUILD)/.hash
+OPENROAD := openroad -no_init -threads 4 -exit
+YOSYS := yosys
+PYTHON := python3
+KLAYOUT := klayout
+
+RTL := $(sort $(wildcard rtl/*/*.sv))
+MODES := full half shift
+
+.PHONY: all model synth floorplan place route abstract ci-place check-floorplan check-floorplan-fails FORCE
+
+all: place route
+
+model:
+	bash model/murphi/run.sh
+
+# Content stamps. A checkout is laid anew each time, so a stage reruns only
+# when the content of one of its inputs changed, never on a file's date.
+$(HASH)/%.md5: FORCE
+	@mkdir -p $(@D)
+	@md5sum $* | cmp -s - $@ || md5sum $* > $@
+
+hashes = $(addprefix $(HASH)/,$(addsuffix .md5,$(1)))
+
+$(BUILD)/rtl.list: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(RTL) | cmp -s - $@ || printf '%s\n' $(RTL) > $@
+
+# One stage: openroad on a script, its log kept beside the stage's output
+# (level, script, log name, environment)
+define openroad
+	@mkdir -p $(BUILD)/$(1)/logs
+	@echo "== $(1): $(3)"
+	@env LEVEL=$(1) FLOW_DIR=flow OUT_DIR=$(BUILD)/$(1) BLOCK_DIR=$(BUILD)/rwc_channel/views $(4) \
+	    $(OPENROAD) $(2) > $(BUILD)/$(1)/logs/$(3).log 2>&1 \
+	    || { tail -30 $(BUILD)/$(1)/logs/$(3).log; exit 1; }
+endef
+
+OPEN := flow/open.tcl flow/platform.tcl
+
+# Stages of one level (level, extra floorplan inputs)
+define stages
+$(1)_settings := $$(call hashes,$$(OPEN) flow/$(1)/settings.tcl)
+
+$(BUILD)/$(1)/1_synth.v: $(BUILD)/rtl.list $$(call hashes,$$(RTL) flow/synth.tcl flow/platform.tcl flow/$(1)/settings.tcl)
+	@mkdir -p $(BUILD)/$(1)/logs
+	@echo "== $(1): synth"
+	@env LEVEL=$(1) FLOW_DIR=flow OUT_DIR=$(BUILD)/$(1) RTL_LIST=$(BUILD)/rtl.list \
+	    $(YOSYS) -c flow/synth.tcl > $(BUILD)/$(1)/logs/1_synth.log 2>&1 \
+	    || { grep -iE "error" $(BUILD)/$(1)/logs/1_synth.log | tail -20; exit 1; }
+	@$(PYTHON) flow/cell_count.py $(BUILD)/$(1)/reports/synth_stat.txt | tee $(BUILD)/$(1)/reports/synth_cells.txt
+
+$(BUILD)/$(1)/2_1_floorplan.odb: $(BUILD)/$(1)/1_synth.v $(2) $$($(1)_settings) $$(call hashes,flow/floorplan.tcl flow/$(1)/floorplan.tcl)
+	$$(call openroad,$(1),flow/floorplan.tcl,2_1_floorplan)
+
+$(BUILD)/$(1)/2_2_scan.odb: $(BUILD)/$(1)/2_1_floorplan.odb $$($(1)_settings) $$(call hashes,flow/scan_swap.tcl flow/scan.tcl)
+	$$(call openroad,$(1),flow/scan_swap.tcl,2_2_scan,INPUT_DB=$$<)
+
+$(BUILD)/$(1)/2_3_pdn.odb: $(BUILD)/$(1)/2_2_scan.odb $$($(1)_settings) $$(call hashes,flow/pdn.tcl flow/$(1)/pdn.tcl)
+	$$(call openroad,$(1),flow/pdn.tcl,2_3_pdn,INPUT_DB=$$<)
+
+$(BUILD)/$(1)/3_1_gplace.odb: $(BUILD)/$(1)/2_3_pdn.odb $$($(1)_settings) $$(call hashes,flow/global_place.tcl constraints/$(1)_full.sdc)
+	$$(call openroad,$(1),flow/global_place.tcl,3_1_gplace,INPUT_DB=$$< SDC=constraints/$(1)_full.sdc)
+
+$(BUILD)/$(1)/3_2_stitch.odb: $(BUILD)/$(1)/3_1_gplace.odb $$($(1)_settings) $$(call hashes,flow/scan_stitch.tcl flow/scan.tcl)
+	$$(call openroad,$(1),flow/scan_stitch.tcl,3_2_stitch,INPUT_DB=$$<)
+
+$(BUILD)/$(1)/3_3_place.odb: $(BUILD)/$(1)/3_2_stitch.odb $$($(1)_settings) $$(call hashes,flow/detail_place.tcl constraints/$(1)_full.sdc)
+	$$(call openroad,$(1),flow/detail_place.tcl,3_3_place,INPUT_DB=$$< SDC=constraints/$(1)_full.sdc)
+
+$(BUILD)/$(1)/reports/place_%.wns.rpt: $(BUILD)/$(1)/3_3_place.odb $$($(1)_settings) $$(call hashes,flow/report_place.tcl constraints/$(1)_%.sdc)
+	$$(call openroad,$(1),flow/report_place.tcl,report_place_$$*,INPUT_DB=$$< MODE=$$* SDC=constraints/$(1)_$$*.sdc)
+
+$(BUILD)/$(1)/reports/checks_%.rpt: $(BUILD)/$(1)/3_3_place.odb $$($(1)_settings) $$(call hashes,flow/check_place.tcl constraints/$(1)_%.sdc)
+	$$(call openroad,$(1),flow/check_place.tcl,check_place_$$*,INPUT_DB=$$< MODE=$$* SDC=constraints/$(1)_$$*.sdc)
+
+synth-$(1): $(BUILD)/$(1)/1_synth.v
+floorplan-$(1): $(BUILD)/$(1)/2_3_pdn.odb
+place-$(1): $(BUILD)/$(1)/3_3_place.odb $(BUILD)/$(1)/reports/place_full.wns.rpt $(BUILD)/$(1)/reports/place_half.wns.rpt
+checks-$(1): $(foreach mode,$(MODES),$(BUILD)/$(1)/reports/checks_$(mode).rpt)
+	@$(PYTHON) flow/place_checks.py $$^
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) checks-$(1)
+endef
+
+# The channel partition, and its abstract for the top
+CORNER_SS := slow
+CORNER_FF := fast
+CORNER_TT := typical
+CHANNEL_VIEWS := $(BUILD)/rwc_channel/views/rwc_channel.lef \
+                 $(foreach process,SS FF TT,$(BUILD)/rwc_channel/views/rwc_channel_$(process).lib)
+
+$(eval $(call stages,rwc_channel,))
+$(eval $(call stages,rwc_top,$(CHANNEL_VIEWS)))
+
+$(BUILD)/rwc_channel/views/rwc_channel.lef: $(BUILD)/rwc_channel/3_3_place.odb $(call hashes,$(OPEN) flow/abstract.tcl)
+	$(call openroad,rwc_channel,flow/abstract.tcl,abstract_lef,INPUT_DB=$< VIEW=lef)
+
+$(BUILD)/rwc_channel/views/rwc_channel_%.lib: $(BUILD)/rwc_channel/3_3_place.odb $(call hashes,$(OPEN) flow/abstract.tcl constraints/rwc_channel_full.sdc)
+	$(call openroad,rwc_channel,flow/abstract.tcl,abstract_$*,INPUT_DB=$< VIEW=lib CORNER=$(CORNER_$*))
+
+# The top's global route, congestion and picture
+$(BUILD)/rwc_top/4_groute.odb: $(BUILD)/rwc_top/3_3_place.odb $(rwc_top_settings) $(call hashes,flow/global_route.tcl)
+	$(call openroad,rwc_top,flow/global_route.tcl,4_groute,INPUT_DB=$<)
+
+$(BUILD)/rwc_top/reports/layout.png: $(BUILD)/rwc_top/4_groute.odb $(call hashes,flow/picture.py)
+	@echo "== rwc_top: picture"
+	@$(KLAYOUT) -zz -r flow/picture.py -rd def_file=$(BUILD)/rwc_top/4_groute.def -rd image_file=$@ \
+	    > $(BUILD)/rwc_top/logs/picture.log 2>&1 || { tail -20 $(BUILD)/rwc_top/logs/picture.log; exit 1; }
+
+synth: synth-rwc_channel synth-rwc_top
+floorplan: floorplan-rwc_channel floorplan-rwc_top
+abstract: $(CHANNEL_VIEWS)
+place: place-rwc_channel place-rwc_top
+route: $(BUILD)/rwc_top/4_groute.odb $(BUILD)/rwc_top/reports/layout.png
+
+# CI: the channel through placement, held to its constraints, placement and grid
+ci-place: place-rwc_channel checks-rwc_channel
+
+# Floorplan and scan targets of the placed design
+check-floorplan-%: $(BUILD)/%/3_3_place.odb FORCE
+	@openroad -python -no_splash -exit scripts/check_floorplan.py $* $< flow/$*/settings.tcl 2>&1 \
+	    | grep -v -e ORD-0039 -e "swig/python" | tee $(BUILD)/$*/reports/check_floorplan.txt; exit $${PIPESTATUS[0]}
+
+check-floorplan: check-floorplan-rwc_channel check-floorplan-rwc_top
+
+# The check must fail on a settings file that breaks the targets, and for
+# those reasons
+check-floorplan-fails: $(BUILD)/rwc_channel/3_3_place.odb
+	@! openroad -python -no_splash -exit scripts/check_floorplan.py rwc_channel $< \
+	    tests/cases/rwc_channel_broken_settings.tcl > $(BUILD)/rwc_channel/reports/check_floorplan_broken.txt 2>&1
+	@grep -q "FAIL settings: utilization 75%" $(BUILD)/rwc_channel/reports/check_floorplan_broken.txt
+	@grep -q "FAIL settings: routing up to M7" $(BUILD)/rwc_channel/reports/check_floorplan_broken.txt
+	@echo "check_floorplan fails on the broken settings, as it must"
+
+# Targets of the rest of the project
+-include mk/*.mk

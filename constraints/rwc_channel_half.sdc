@@ -1,0 +1,98 @@
+# rwc_channel, mode half: link at 500 MHz through the rate mux, fab_clk at 1.0 GHz
+#
+# Port budgets come from the top. A north pin sits a few um under its top port,
+# joined by the top's port buffer and a short M5 wire (about 30 ps at SS), so
+# the partition sees the top's 800 ps external delay at half rate as 830 ps.
+# The south ports are registered at both ends, so we split the fab_clk cycle
+# evenly: 500 ps external delay each way leaves the top's register, its spine
+# wire and buffers half the period and the partition's pin register the other
+# half.
+
+# Clocks
+create_clock -name fab_clk -period 1000 [get_ports fab_clk]
+create_clock -name lnk_full -period 1000 [get_ports lnk_full]
+create_clock -name lnk_half -period 2000 [get_ports lnk_half]
+
+set_clock_uncertainty -setup 30 [get_clocks {fab_clk lnk_full}]
+set_clock_uncertainty -setup 60 [get_clocks lnk_half]
+set_clock_uncertainty -hold 10 [all_clocks]
+
+# Mode
+# In operation test_mode selects the functional clocks at every test mux, and
+# scan_en keeps every scan flop on its functional input
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# Half rate: the lnk_full branch of the rate mux's merge is held low and its
+# arc cut, so the link registers see lnk_half alone. Case analysis alone does
+# not stop a clock in the timer's clock network. The gates' enables stay free.
+set full_branch [get_pins -of_objects [get_nets -of_objects [get_pins u_ratemux/u_full_gate/u_icg/GCLK]] -filter "direction == input"]
+set_case_analysis 0 $full_branch
+set_disable_timing -from [get_property $full_branch lib_pin_name] -to Y [get_cells -of_objects $full_branch]
+
+# Derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# Host link, north
+set link [at_mean_arrival lnk_half]
+set north_inputs [get_ports {rx_flit* rx_valid rx_vc tx_credit*}]
+set north_outputs [get_ports {rx_credit* tx_flit* tx_valid tx_vc tx_type* tx_tag* rate_now ready}]
+set_input_delay {*}$link -max 830 $north_inputs
+set_input_delay {*}$link -min 0 $north_inputs
+set_output_delay {*}$link -max 830 $north_outputs
+set_output_delay {*}$link -min 0 $north_outputs
+
+# Top spine, south
+set fab [at_mean_arrival fab_clk]
+set south_inputs [get_ports {fab_rst_n fab_ready req_credit* req_snp_credit* wd_ready rsp_valid rsp_type* rsp_id* rsp_data* rsp_snp_valid rsp_snp_line*}]
+set south_outputs [get_ports {lnk_up req_valid req_op req_line* req_id* req_snp_valid req_snp_line* wd_valid wd_beat* wd_data* wd_id* wd_line* rsp_snp_credit}]
+set_input_delay {*}$fab -max 500 $south_inputs
+set_input_delay {*}$fab -min 0 $south_inputs
+set_output_delay {*}$fab -max 500 $south_outputs
+set_output_delay {*}$fab -min 0 $south_outputs
+
+# Asynchronous inputs
+# rate_half and lnk_rst_n are asynchronous and reach only synchronizer first
+# stages, so they get a bound instead of a budget.
+set async_inputs [get_ports {rate_half lnk_rst_n}]
+set_max_delay 1000 -ignore_clock_latency -from $async_inputs
+set_false_path -hold -from $async_inputs
+
+# Scan ports
+# Outside shift the tester holds scan_in, and scan_out follows its chain's last
+# register, fab or link clocked by chain, with nothing sampling it. So scan_in
+# is held and scan_out takes a plain bound.
+set_case_analysis 0 [get_ports scan_in*]
+set_max_delay 1000 -to [get_ports scan_out*]
+set_false_path -hold -to [get_ports scan_out*]
+
+# Crossings between fab_clk and the link clock
+# Every first stage of a synchronizer (Gray pointers, reset handshake, rate
+# mux, status) takes a bound of 1.0 ns, below both periods, so a pointer is
+# never seen torn across two steps, and no hold check, since the two clocks
+# have no fixed phase.
+set first_stages [get_pins -hierarchical */meta*/D]
+set_max_delay 1000 -ignore_clock_latency -to $first_stages
+set_false_path -hold -to $first_stages
+
+# A FIFO word is written at least two reader cycles before the synchronized
+# pointer lets the reader select it, so its read path into the other domain
+# gets the pointers' bound and no hold check.
+set rx_words [get_cells {u_rx_wide/g_entry*word* u_rx_narrow/g_entry*word*}]
+set tx_words [get_cells {u_tx_wide/g_entry*word* u_tx_narrow/g_entry*word*}]
+set_max_delay 1000 -ignore_clock_latency -from $rx_words -to [get_clocks fab_clk]
+set_false_path -hold -from $rx_words -to [get_clocks fab_clk]
+set_max_delay 1000 -ignore_clock_latency -from $tx_words -to [get_clocks lnk_half]
+set_false_path -hold -from $tx_words -to [get_clocks lnk_half]
+
+# No clock groups: a group between fab_clk and the link clock would remove the
+# bounds above, and every path between them is one of these crossings.

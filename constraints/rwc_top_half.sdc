@@ -1,0 +1,87 @@
+# rwc_top, mode half: links at 500 MHz, fab_clk at 1.0 GHz
+
+# Clocks
+create_clock -name fab_clk -period 1000 [get_ports fab_clk]
+foreach channel {0 1 2 3} {
+    create_clock -name lnk_half$channel -period 2000 [get_ports "lnk_half\[$channel\]"]
+}
+
+set_clock_uncertainty -setup 30 [get_clocks fab_clk]
+set_clock_uncertainty -setup 60 [get_clocks lnk_half*]
+set_clock_uncertainty -hold 10 [all_clocks]
+
+# Mode
+# In operation test_mode selects the functional clocks at every test mux, and
+# scan_en keeps every scan flop on its functional input
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# The rate is chosen inside each partition, whose timing view carries both
+# link clocks. At this level mode half times the channels against lnk_half,
+# so the lnk_full pins are held.
+set_case_analysis 0 [get_ports lnk_full*]
+
+# Derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The fakeram views are typical-only, so they take 10% each way
+set srams [get_lib_cells {*/fakeram_256x128 */fakeram_256x64 */fakeram7_128x64}]
+set_timing_derate -early 0.90 -cell_delay $srams
+set_timing_derate -late 1.10 -cell_delay $srams
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# Host links, north
+foreach channel {0 1 2 3} {
+    set link [at_mean_arrival lnk_half$channel]
+    set inputs [get_ports "ch${channel}_rx_flit* ch${channel}_rx_valid ch${channel}_rx_vc ch${channel}_tx_credit*"]
+    set outputs [get_ports "ch${channel}_rx_credit* ch${channel}_tx_flit* ch${channel}_tx_valid ch${channel}_tx_vc
+                            ch${channel}_tx_type* ch${channel}_tx_tag* ch${channel}_rate_now ch${channel}_ready"]
+    set_input_delay {*}$link -max 800 $inputs
+    set_input_delay {*}$link -min 0 $inputs
+    set_output_delay {*}$link -max 800 $outputs
+    set_output_delay {*}$link -min 0 $outputs
+}
+
+# Fabric port to the router, south
+set fab [at_mean_arrival fab_clk]
+set inputs [get_ports {rtr_in_flit* rtr_in_valid rtr_in_vc rtr_in_type* rtr_in_tag* rtr_out_credit*}]
+set outputs [get_ports {rtr_in_credit* rtr_out_flit* rtr_out_valid rtr_out_vc rtr_ready}]
+set_input_delay {*}$fab -max 500 $inputs
+set_input_delay {*}$fab -min 0 $inputs
+set_output_delay {*}$fab -max 550 $outputs
+set_output_delay {*}$fab -min 0 $outputs
+
+# Asynchronous inputs
+# The rate requests and both resets are asynchronous and reach only
+# synchronizer first stages, here or in a partition, so they get a bound
+# instead of a budget.
+set async_inputs [get_ports {ch*_rate_half lnk_rst_n* fab_rst_n}]
+set_max_delay 1000 -ignore_clock_latency -from $async_inputs
+set_false_path -hold -from $async_inputs
+
+# Scan ports
+# Outside shift the tester holds scan_in, and scan_out follows its chain's last
+# register with nothing sampling it. So scan_in is held and scan_out takes a
+# plain bound.
+set_case_analysis 0 [get_ports scan_in*]
+set_max_delay 1000 -to [get_ports scan_out*]
+set_false_path -hold -to [get_ports scan_out*]
+
+# Crossings
+# The fab reset synchronizer's first stage takes the same 1.0 ns bound as every
+# crossing inside the partitions, and no hold check.
+set first_stages [get_pins -hierarchical */meta*/D]
+set_max_delay 1000 -ignore_clock_latency -to $first_stages
+set_false_path -hold -to $first_stages
+
+# No clock groups: no path at this level joins two of these clocks, and inside
+# a partition every crossing between fab_clk and its link clock has its own
+# bound, which a group would remove.

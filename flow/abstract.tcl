@@ -1,0 +1,24 @@
+# Abstract of the placed channel for the top: the LEF, or the Liberty of one corner
+
+source $::env(FLOW_DIR)/open.tcl
+set view_dir $out_dir/views
+file mkdir $view_dir
+
+if {$::env(VIEW) eq "lef"} {
+    write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
+    exit
+}
+
+# The model carries both link clocks through the rate mux, so the top can time
+# either rate, and no port driver, which would count into every arc. So the
+# mode full constraints are read without the rate cut and the driving cell.
+set lines {}
+foreach line [split [read [open constraints/${design}_full.sdc]] \n] {
+    if {[regexp {half_branch|^set_driving_cell} $line]} continue
+    lappend lines $line
+}
+eval [join $lines \n]
+
+estimate_parasitics -placement
+set process [dict get $corner_process $corner]
+write_timing_model -library_name ${design}_$process -cell_name $design $view_dir/${design}_$process.lib

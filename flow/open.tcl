@@ -1,0 +1,46 @@
+# Kit views, the partition's views at the top, and the previous stage's database
+
+source $::env(FLOW_DIR)/platform.tcl
+source $::env(FLOW_DIR)/$::env(LEVEL)/settings.tcl
+set out_dir $::env(OUT_DIR)
+set report_dir $out_dir/reports
+file mkdir $report_dir
+set_thread_count 4
+
+source $platform_dir/liberty_suppressions.tcl
+suppress_message STA 1212
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+# Stages that time nothing skip the Liberty
+if {![info exists skip_liberty]} {
+    foreach lib [concat [kit_libs $corner] [sram_libs]] {
+        read_liberty $lib
+    }
+    foreach block $blackboxes {
+        read_liberty $::env(BLOCK_DIR)/${block}_[dict get $corner_process $corner].lib
+    }
+}
+
+if {[info exists ::env(INPUT_DB)]} {
+    read_db $::env(INPUT_DB)
+} else {
+    read_lef $tech_lef
+    foreach lef $cell_lefs {
+        read_lef $lef
+    }
+    foreach master $sram_masters {
+        read_lef $platform_dir/lef/$master.lef
+    }
+    foreach block $blackboxes {
+        read_lef $::env(BLOCK_DIR)/$block.lef
+    }
+    read_verilog $out_dir/1_synth.v
+    link_design $design
+}
+
+if {![info exists skip_liberty]} {
+    source $platform_dir/setRC.tcl
+}
+if {[info exists ::env(INPUT_DB)]} {
+    set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+    set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+}
