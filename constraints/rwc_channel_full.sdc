@@ -43,8 +43,8 @@ source /opt/signoff/sdc.tcl
 
 # Host link, north
 set link [at_mean_arrival lnk_full]
-set north_inputs [get_ports {rx_flit* rx_valid rx_vc tx_credit*}]
-set north_outputs [get_ports {rx_credit* tx_flit* tx_valid tx_vc tx_type* tx_tag* rate_now ready}]
+set north_inputs [get_ports -filter "direction == input" {rx_* tx_*}]
+set north_outputs [get_ports -filter "direction == output" {rx_* tx_* rate_now ready}]
 set_input_delay {*}$link -max 430 $north_inputs
 set_input_delay {*}$link -min 0 $north_inputs
 set_output_delay {*}$link -max 430 $north_outputs
@@ -52,8 +52,8 @@ set_output_delay {*}$link -min 0 $north_outputs
 
 # Top spine, south
 set fab [at_mean_arrival fab_clk]
-set south_inputs [get_ports {fab_rst_n fab_ready req_credit* req_snp_credit* wd_ready rsp_valid rsp_type* rsp_id* rsp_data* rsp_snp_valid rsp_snp_line*}]
-set south_outputs [get_ports {lnk_up req_valid req_op req_line* req_id* req_snp_valid req_snp_line* wd_valid wd_beat* wd_data* wd_id* wd_line* rsp_snp_credit}]
+set south_inputs [get_ports {fab_rst_n fab_ready req_credit* req_snp_credit* wd_ready wd_pull wd_pull_id* rsp_valid rsp_type* rsp_id* rsp_data* rsp_snp_valid rsp_snp_line*}]
+set south_outputs [get_ports -filter "direction == output" {lnk_up req_* wd_* rsp_*}]
 set_input_delay {*}$fab -max 500 $south_inputs
 set_input_delay {*}$fab -min 0 $south_inputs
 set_output_delay {*}$fab -max 500 $south_outputs

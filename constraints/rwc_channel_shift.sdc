@@ -35,8 +35,7 @@ source /opt/signoff/sdc.tcl
 
 # Every port against scan_clk
 set scan [at_mean_arrival scan_clk]
-set inputs [get_ports {rx_flit* rx_valid rx_vc tx_credit* fab_rst_n fab_ready req_credit* req_snp_credit* wd_ready
-                       rsp_valid rsp_type* rsp_id* rsp_data* rsp_snp_valid rsp_snp_line* scan_in*}]
+set inputs [get_ports -filter "direction == input" {rx_* tx_* fab_rst_n fab_ready req_* wd_* rsp_* scan_in*}]
 set outputs [all_outputs]
 set_input_delay {*}$scan -max 3500 $inputs
 set_input_delay {*}$scan -min 0 $inputs

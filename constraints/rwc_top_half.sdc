@@ -41,9 +41,8 @@ source /opt/signoff/sdc.tcl
 # Host links, north
 foreach channel {0 1 2 3} {
     set link [at_mean_arrival lnk_half$channel]
-    set inputs [get_ports "ch${channel}_rx_flit* ch${channel}_rx_valid ch${channel}_rx_vc ch${channel}_tx_credit*"]
-    set outputs [get_ports "ch${channel}_rx_credit* ch${channel}_tx_flit* ch${channel}_tx_valid ch${channel}_tx_vc
-                            ch${channel}_tx_type* ch${channel}_tx_tag* ch${channel}_rate_now ch${channel}_ready"]
+    set inputs [get_ports -filter "direction == input" "ch${channel}_rx_* ch${channel}_tx_*"]
+    set outputs [get_ports -filter "direction == output" "ch${channel}_*"]
     set_input_delay {*}$link -max 800 $inputs
     set_input_delay {*}$link -min 0 $inputs
     set_output_delay {*}$link -max 800 $outputs
@@ -52,8 +51,8 @@ foreach channel {0 1 2 3} {
 
 # Fabric port to the router, south
 set fab [at_mean_arrival fab_clk]
-set inputs [get_ports {rtr_in_flit* rtr_in_valid rtr_in_vc rtr_in_type* rtr_in_tag* rtr_out_credit*}]
-set outputs [get_ports {rtr_in_credit* rtr_out_flit* rtr_out_valid rtr_out_vc rtr_ready}]
+set inputs [get_ports -filter "direction == input" rtr_*]
+set outputs [get_ports -filter "direction == output" rtr_*]
 set_input_delay {*}$fab -max 500 $inputs
 set_input_delay {*}$fab -min 0 $inputs
 set_output_delay {*}$fab -max 550 $outputs

@@ -35,8 +35,7 @@ source /opt/signoff/sdc.tcl
 
 # Every port against scan_clk
 set scan [at_mean_arrival scan_clk]
-set inputs [get_ports {ch*_rx_flit* ch*_rx_valid ch*_rx_vc ch*_tx_credit* rtr_in_flit* rtr_in_valid rtr_in_vc
-                       rtr_in_type* rtr_in_tag* rtr_out_credit* scan_in*}]
+set inputs [get_ports -filter "direction == input" {ch*_rx_* ch*_tx_* rtr_* scan_in*}]
 set outputs [all_outputs]
 set_input_delay {*}$scan -max 3000 $inputs
 set_input_delay {*}$scan -min 0 $inputs
