@@ -541,6 +541,31 @@ def build():
     p.get_delay(4, 24)
     p.holds(1, waiting)
 
+    # corrected entry written back by an unchanged lookup, from the pipeline model (case 13)
+    p.section(12, "corrected entry written back")
+    page_k = 0x0004B0
+    p.config(MAP, page_k, remote(page_k))
+    p.config(MAP, page_k + 16, remote(page_k + 16))
+    held = line_at(page_k, 0)
+    same_set = line_at(page_k + 16, 0)
+    other_set = line_at(page_k, 4)
+    p.sync()
+    p.wait(40)
+    p.config(INJECT, bank=0, mode=1)
+    p.read(0, held, blocking=True)
+    p.wait(60)
+    p.write(1, same_set, blocking=True)
+    p.read(2, other_set, blocking=True)
+    p.wait(30)
+    p.read(3, held, blocking=True)
+    p.wait(60)
+    p.read(2, same_set, blocking=True)
+    p.wait(30)
+    p.config(READ_ERRORS)
+    p.write(1, held, blocking=True)
+    p.absent(0, held)
+    p.absent(3, held)
+
     p.end()
     return p
 

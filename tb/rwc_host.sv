@@ -166,6 +166,7 @@ module rwc_host #(
             snoop_addr_q.push_back(flit[51:16]);
             snoop_due_q.push_back(cycle_count + snoop_delay[CHANNEL]);
             snoops_seen[CHANNEL]++;
+            snoop_ns[CHANNEL][longint'(flit[51:22])] = now_ns();
             return;
         end
 
@@ -195,6 +196,7 @@ module rwc_host #(
                     return;
                 end
                 data_flits[CHANNEL]++;
+                data_ns[CHANNEL][line_of[tag]] = now_ns();
                 ident = check_read(CHANNEL, line_of[tag], half0_of[tag], flit, req_of[tag], sent_ns[tag]);
                 if (ident.valid) begin
                     host_copy[CHANNEL][line_of[tag]] = ident;
@@ -310,6 +312,7 @@ module rwc_host #(
             flit[3:0] = 4'(RX_SNOOP_RSP);
             flit[51:16] = snoop_addr_q.pop_front();
             void'(snoop_due_q.pop_front());
+            snoop_rsp_ns[CHANNEL] = now_ns();
             send_flit(1, flit);
             return;
         end

@@ -31,6 +31,7 @@ module rwc_router (
     int     get_tag_q [$];
     ident_t get_ident_q [$];
     int     get_due_q [$];
+    longint get_rline_q [$];
     bit     get_busy [256];
     bit     data1_pending = 0;
     int     data1_tag;
@@ -92,6 +93,7 @@ module rwc_router (
         get_tag_q.delete();
         get_ident_q.delete();
         get_due_q.delete();
+        get_rline_q.delete();
         ack_tag_q.delete();
         ack_id_q.delete();
         ack_due_q.delete();
@@ -217,6 +219,7 @@ module rwc_router (
             get_tag_q.push_back(tag);
             get_ident_q.push_back(ident);
             get_due_q.push_back(cycle_count + delay(get_delay_min, get_delay_max));
+            get_rline_q.push_back(rline);
         end else if (op == FO_PUT) begin
             if (put_busy[tag]) begin
                 fail($sformatf("router: PUT tag %02h reused before its acknowledgement", tag));
@@ -284,7 +287,11 @@ module rwc_router (
             if (get_due_q[n] <= cycle_count) begin
                 data1_tag = get_tag_q[n];
                 data1_ident = get_ident_q[n];
+                if (get_late && rmem.exists(get_rline_q[n])) begin
+                    data1_ident = write_ident(rmem[get_rline_q[n]]);
+                end
                 get_tag_q.delete(n);
+                get_rline_q.delete(n);
                 get_ident_q.delete(n);
                 get_due_q.delete(n);
                 data1_pending = 1;

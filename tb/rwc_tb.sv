@@ -973,14 +973,283 @@ module rwc_tb;
         wait_idle();
     endtask
 
+    // The host got the line's DATA1 and a SNOOP of it after that.
+    task automatic check_snoop_after_data(int host, longint line, string label);
+        if (!data_ns[host].exists(line) || !snoop_ns[host].exists(line)) begin
+            fail($sformatf("%s: host %0d did not get both data and a SNOOP of line %08h", label, host, line));
+        end else if (snoop_ns[host][line] < data_ns[host][line]) begin
+            fail($sformatf("%s: host %0d got the SNOOP of line %08h at %0.1f ns, before its DATA1 at %0.1f ns",
+                           label, host, line, snoop_ns[host][line], data_ns[host][line]));
+        end
+    endtask
+
+    // The write completed after the host's SNOOP_RSP, sent after `since`.
+    task automatic check_done_after_answer(int id, int host, real since, string label);
+        if (!write_done_ns.exists(id)) begin
+            fail($sformatf("%s: write %06h has no WR_CMP", label, id));
+        end else if (snoop_rsp_ns[host] < since) begin
+            fail($sformatf("%s: host %0d sent no SNOOP_RSP before write %06h completed", label, host, id));
+        end else if (write_done_ns[id] < snoop_rsp_ns[host]) begin
+            fail($sformatf("%s: write %06h completed at %0.1f ns, before host %0d answered at %0.1f ns", label, id,
+                           write_done_ns[id], host, snoop_rsp_ns[host]));
+        end
+    endtask
+
+    // link reset during a snoop, snooped host's write queued, from the message model (cases 3 and 8)
+    task automatic reset_behind_write();
+        longint line;
+        int first;
+        int second;
+        int third;
+        int last;
+        int write_cmd;
+        int cmd;
+        int seen;
+        real start;
+        note("link reset during a snoop, with the snooped host's write queued");
+        for (int step = 0; step < 5; step++) begin
+            line = line_at(RACE_PAGE + 1, 44 + step);
+
+            // in step 4 host 1 grants no narrow credit, so the snoop waits in its tx FIFO
+            if (step == 4) begin
+                tx_grant_max[1][1] = 0;
+                pulse_link_reset(1, 32.0);
+                wait_all_ready();
+            end
+            cmd = read_line(1, line);
+            wait_cmd(cmd);
+            wait_idle();
+            first = alloc_id();
+            second = alloc_id();
+            seen = snoops_seen[1];
+            snoop_delay[1] = step == 2 ? 20 : 0;
+            write_cmd = write_line_as(0, line, first, 0);
+            cycles(6);
+            void'(write_line_as(1, line, second, 0));
+
+            // Steps 0 and 1 reset the link a fixed time after the writes, step 2
+            // while host 1 holds the snoop, step 3 just after its answer, and
+            // step 4 while the snoop waits for a narrow credit.
+            if (step < 2) begin
+                cycles(8 * step);
+            end else if (step == 4) begin
+                cycles(60);
+                if (snoops_seen[1] != seen) begin
+                    fail("link reset behind a write: a SNOOP reached host 1 without a narrow credit");
+                end
+                tx_grant_max[1][1] = 31;
+            end else begin
+                for (int n = 0; n < 400 && snoops_seen[1] == seen; n++) begin
+                    @(posedge fab_clk);
+                end
+                if (snoops_seen[1] == seen) begin
+                    fail($sformatf("link reset behind a write: no SNOOP of line %08h reached host 1", line));
+                end
+                cycles(5 - step);
+            end
+            pulse_link_reset(1, 32.0);
+            snoop_delay[1] = 0;
+            wait_cmd(write_cmd, 2000.0);
+            wait_all_ready();
+            wait_idle();
+
+            // the line holds the write that the router took last
+            last = first;
+            if (write_put.exists(second) && put_index[second] > put_index[first]) begin
+                last = second;
+            end
+            cmd = read_line(1, line, EXPECT_WRITE, last);
+            wait_cmd(cmd);
+
+            // the next write of the line still waits for its own snoop
+            cmd = read_line(2, line);
+            wait_cmd(cmd);
+            snoop_delay[2] = 100;
+            start = now_ns();
+            third = alloc_id();
+            write_cmd = write_line_as(0, line, third, 0);
+            wait_cmd(write_cmd);
+            snoop_delay[2] = 0;
+            check_done_after_answer(third, 2, start, "write after a link reset");
+            wait_idle();
+        end
+    endtask
+
+    // write during a held fill (R8) and snoop behind the fill, from the message model (cases 1 and 2)
+    task automatic write_during_fill();
+        longint line;
+        int id;
+        int cmd;
+        int write_cmd;
+        int gets;
+        real start;
+        note("write during a held fill, the GET answered before and after the PUT");
+        for (int late = 0; late < 2; late++) begin
+            line = line_at(RACE_PAGE + 1, 32 + late);
+            get_late = late[0];
+            get_delay_min = 200;
+            get_delay_max = 200;
+            start = now_ns();
+            cmd = read_line(1, line);
+            cycles(30);
+            id = alloc_id();
+            write_cmd = write_line_as(0, line, id, 0);
+            wait_cmd(write_cmd);
+            wait_cmd(cmd);
+            check_snoop_after_data(1, line, "write during a fill");
+            check_done_after_answer(id, 1, start, "write during a fill");
+
+            // the fill was not installed
+            get_late = 0;
+            get_delay_min = 4;
+            get_delay_max = 24;
+            gets = gets_seen;
+            cmd = read_line(2, line, EXPECT_WRITE, id);
+            wait_cmd(cmd);
+            if (gets_seen == gets) begin
+                fail($sformatf("write during a fill: the read of line %08h after WR_CMP hit on the fill", line));
+            end
+            void'(read_line(1, line, EXPECT_WRITE, id));
+            wait_idle();
+        end
+    endtask
+
+    // snoop held behind tx data, from the message model (case 4)
+    task automatic snoop_behind_tx_data();
+        longint line;
+        int balance;
+        int cmd;
+        int id;
+        real start;
+        note("snoop behind read data held in the tx FIFO");
+        line = line_at(RACE_PAGE + 1, 36);
+        cmd = read_line(2, line);
+        wait_cmd(cmd);
+        wait_idle();
+
+        // host 1 spends its wide credits and returns none
+        tx_hold[1] = 1;
+        balance = tx_balance[1][0];
+        for (int n = 0; n < (balance + 1) / 2; n++) begin
+            void'(read_line(1, probe_line[1]));
+        end
+        cycles(200);
+        start = now_ns();
+        cmd = read_line(1, line);
+        cycles(40);
+        id = alloc_id();
+        void'(write_line_as(0, line, id, 0));
+        cycles(60);
+        if (data_ns[1].exists(line)) begin
+            fail($sformatf("snoop behind tx data: data of line %08h reached host 1 while it held its credits", line));
+        end
+        tx_hold[1] = 0;
+        wait_idle();
+        check_snoop_after_data(1, line, "snoop behind tx data");
+        check_done_after_answer(id, 1, start, "snoop behind tx data");
+    endtask
+
+    // snoop not held behind a later read (R9), from the message model (case 5)
+    task automatic snoop_past_waiting_read();
+        longint line;
+        int id;
+        int cmd;
+        int write_cmd;
+        note("snoop to a host whose read waits behind the write");
+        line = line_at(RACE_PAGE + 1, 37);
+        cmd = read_line(1, line);
+        wait_cmd(cmd);
+        wait_idle();
+
+        // The host forgets the line without telling the block, so its
+        // presence bit stays and the write snoops it.
+        host_copy[1].delete(line);
+        snoop_ns[1].delete(line);
+        data_ns[1].delete(line);
+        slow_ack_rline = rline_of(remote_page(RACE_PAGE + 1), line);
+        slow_ack_cycles = 300;
+        id = alloc_id();
+        write_cmd = write_line_as(0, line, id, 0);
+        cycles(40);
+        cmd = read_line(1, line, EXPECT_WRITE, id);
+        wait_cmd(write_cmd);
+        wait_cmd(cmd);
+        wait_idle();
+        if (!snoop_ns[1].exists(line) || !data_ns[1].exists(line) || snoop_ns[1][line] > data_ns[1][line]) begin
+            fail($sformatf("snoop past a waiting read: host 1 did not get the SNOOP of line %08h before its data",
+                           line));
+        end
+    endtask
+
+    // changing lookups in consecutive cycles, from the pipeline model (cases 10 to 12 and 14)
+    task automatic changing_lookups();
+        longint held;
+        longint other;
+        longint line;
+        int id;
+        int seen [4];
+        note("snoop-filter lookups that change their entry in consecutive cycles");
+
+        // sets S, T, S: two reads, then a write of the first line
+        for (int k = 0; k < 6; k++) begin
+            held = line_at(RACE_PAGE + 4, 4 + 8 * k);
+            other = line_at(RACE_PAGE + 4, 8 + 8 * k);
+            if (k >= 3) begin
+                void'(read_line(3, held));
+                void'(read_line(3, other));
+                wait_idle();
+            end
+            void'(read_line(0, held));
+            void'(read_line(2, other));
+            cycles(k % 3);
+            id = alloc_id();
+            void'(write_line_as(1, held, id, 0));
+            wait_idle();
+            if (host_copy[0].exists(held) && !(host_copy[0][held].written && host_copy[0][held].id == id)) begin
+                fail($sformatf("changing lookups: host 0 kept %s of line %08h over write %06h",
+                               ident_text(host_copy[0][held]), held, id));
+            end
+        end
+
+        // six sets of one bank, each lookup adding a host
+        for (int n = 0; n < 6; n++) begin
+            void'(read_line(0, line_at(RACE_PAGE + 2, 4 * n)));
+        end
+        wait_idle();
+        for (int h = 1; h < 4; h++) begin
+            for (int n = 0; n < 6; n++) begin
+                void'(read_line(h, line_at(RACE_PAGE + 2, 4 * ((n + 2 * h) % 6))));
+            end
+        end
+        wait_idle();
+        for (int h = 0; h < 4; h++) begin
+            seen[h] = snoops_seen[h];
+        end
+        for (int n = 0; n < 6; n++) begin
+            void'(write_line_as(0, line_at(RACE_PAGE + 2, 4 * n), alloc_id(), 0));
+        end
+        wait_idle();
+        for (int h = 1; h < 4; h++) begin
+            if (snoops_seen[h] - seen[h] != 6) begin
+                fail($sformatf("changing lookups: host %0d got %0d snoops for 6 writes of lines it holds", h,
+                               snoops_seen[h] - seen[h]));
+            end
+        end
+    endtask
+
     task automatic run_races();
         map_pages(RACE_PAGE, 6);
         set_probe_lines(RACE_PAGE + 2);
         crossed_writes();
         reset_during_snoop();
+        reset_behind_write();
         snoop_data_order();
+        write_during_fill();
+        snoop_behind_tx_data();
+        snoop_past_waiting_read();
         two_writes();
         write_order();
+        changing_lookups();
         one_set_lookups();
     endtask
 
@@ -1258,7 +1527,7 @@ module rwc_tb;
             "workload": watchdog_ns = 12000.0;
             "latency": watchdog_ns = 8000.0;
             "directed": watchdog_ns = 18000.0;
-            "races": watchdog_ns = 22000.0;
+            "races": watchdog_ns = 30000.0;
             "mixed": watchdog_ns = 10000.0;
             "reset_link": watchdog_ns = 20000.0;
             "reset_fab": watchdog_ns = 16000.0;

@@ -112,6 +112,11 @@ package rwc_tb_pkg;
     real ready_rise_ns [4];
     int first_cycle_sends [4];
 
+    // when each host last saw a line's SNOOP and DATA1, and sent a SNOOP_RSP
+    real snoop_ns [4][longint];
+    real data_ns [4][longint];
+    real snoop_rsp_ns [4];
+
     // host copies of window lines
     ident_t host_copy [4][longint];
     bit suspect [longint];
@@ -123,6 +128,9 @@ package rwc_tb_pkg;
     int ack_delay_max = 20;
     longint slow_ack_rline = -1;
     int slow_ack_cycles = 300;
+    // A late GET answer reads the remote line as it is then, so a PUT that
+    // the router took in the meantime is seen.
+    bit get_late = 0;
     int router_pending = 0;
     int gets_seen = 0;
     int puts_seen = 0;
@@ -196,6 +204,9 @@ package rwc_tb_pkg;
             ready_rise_ns[h] = 0.0;
             first_cycle_sends[h] = 0;
             host_copy[h].delete();
+            snoop_ns[h].delete();
+            data_ns[h].delete();
+            snoop_rsp_ns[h] = 0.0;
             for (int c = 0; c < 2; c++) begin
                 tx_grant_max[h][c] = 31;
                 tx_received[h][c] = 0;
