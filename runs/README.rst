@@ -30,6 +30,16 @@ produce the figure.
      - 5,782 (59%)
      - channel_first_place.rst
    * - 2
+     - rwc_channel
+     - detailed placement
+     - -38
+     - -3,944
+     - \-
+     - \-
+     - \-
+     - 6,330 (65%)
+     - channel_second_place.rst
+   * - 3
      - rwc_top
      - global placement
      - \-

@@ -23,9 +23,9 @@ still to come. The table below says what is measured so far and by which run.
 | read-hit latency, full rate | at most 18 ns | 17 ns | bench `+test=latency`, commit 75e5620 |
 | read-hit latency, half rate | at most 26 ns | 22 ns | bench `+test=latency`, commit 75e5620 |
 | bench runs on RTL | all pass | 9 of 9 | `signoff run --only bench`, commit 75e5620 |
-| partition cells | about 23,000 | 26,073 at first synthesis (TRACKER_ENTRIES 16) | runs/ |
+| partition cells | about 23,000 | 26,073 at first synthesis, 29,379 now (TRACKER_ENTRIES 16) | runs/channel_second_place.rst |
 | top cells, own logic | 54,000 at most (1.5 x 36,000) | 85,056 without buffers (miss) | runs/ |
-| setup at placement, partition | WNS no worse than about -50 ps | -453 ps (reset tree, fixed since) | runs/ |
+| setup at placement, partition | WNS no worse than about -50 ps | -38 ps in full and half (ideal clocks) | runs/channel_second_place.rst |
 | rate-mux output phases | at least 500 ps | 500 ps shortest over 8 switches | `make rate-switch` |
 | clock insertion and skew, IR drop, SLVT share, utilization | see the plan | not measured yet: no clock tree or routing | |
 
