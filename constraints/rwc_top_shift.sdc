@@ -51,7 +51,7 @@ set_max_delay 1000 -ignore_clock_latency -from $async_inputs
 set_false_path -hold -from $async_inputs
 
 # Synchronizer first stages
-# They keep their 1.0 ns bound in shift too, so the check matches every mode.
+# They keep their 1.0 ns bound in shift too. Both ends run on scan_clk here,
+# so their hold stays checked.
 set first_stages [get_pins -hierarchical */meta*/D]
 set_max_delay 1000 -ignore_clock_latency -to $first_stages
-set_false_path -hold -to $first_stages

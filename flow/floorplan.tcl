@@ -8,7 +8,7 @@ initialize_floorplan -site $site \
 source $platform_dir/openRoad/make_tracks.tcl
 
 # Pins of one group spread evenly over an edge span, on the layer's tracks.
-# Each entry of names is a port name or a bus; buses go bit by bit from bit 0.
+# Each entry of names is a port, a bus or a pattern; bits go in order from bit 0.
 proc place_pin_row {names edge from to {layer ""}} {
     global pin_layer die_width die_height
     if {$layer eq ""} { set layer $pin_layer }
@@ -29,7 +29,7 @@ proc place_pin_row {names edge from to {layer ""}} {
     foreach name $names {
         set bits [lsort -dictionary [lmap term [$block getBTerms] {
             set term_name [$term getName]
-            if {$term_name ne $name && ![string match "$name\\\[*\\\]" $term_name]} continue
+            if {$term_name ne $name && ![string match "$name\\\[*\\\]" $term_name] && ![string match $name $term_name]} continue
             set term_name
         }]]
         if {![llength $bits]} { error "place_pin_row: no port matches $name" }

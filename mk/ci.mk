@@ -10,7 +10,7 @@ ci: ci-function ci-place ci-early check-floorplan-fails xcheck xcheck-fails rate
 
 # Testbench, design rules and the lock at both levels
 ci-function:
-	$(SIGNOFF) run signoff/rwc_channel.toml --only lock,design,bench --out $(SO_OUT)/ci_rwc_channel
+	$(SIGNOFF) run signoff/rwc_channel.toml --only lock,design,bench,mutants --out $(SO_OUT)/ci_rwc_channel
 	$(SIGNOFF) run signoff/rwc_top.toml --only lock,design,bench --out $(SO_OUT)/ci_rwc_top
 
 # Constraints and taps before routing: the placed partition, the top's netlist

@@ -41,11 +41,11 @@ produce the figure.
      - channel_second_place.rst
    * - 3
      - rwc_top
-     - global placement
+     - global route
+     - -970
+     - -1,020,002
      - \-
-     - \-
-     - \-
-     - \-
+     - 0
      - \-
      - \-
      - top_first_place.rst

@@ -201,24 +201,28 @@ def clock_root(inst):
 
 
 def next_hop(net):
-    """The scan flop whose SI this net reaches, or the port, through buffers and inverters."""
-    waiting, seen = [net], set()
+    """What this net reaches through buffers and inverters: the next scan flop's SI,
+    else a scan_out port, else a partition's scan input."""
+    waiting, seen, found = [net], set(), {}
     while waiting:
         net = waiting.pop()
         if net is None or net.getName() in seen:
             continue
         seen.add(net.getName())
-        ports = [port.getName() for port in net.getBTerms() if port.getIoType() == "OUTPUT"]
-        if ports:
-            return "port", ports[0]
+        for port in net.getBTerms():
+            if port.getIoType() == "OUTPUT" and port.getName().startswith("scan_out"):
+                found.setdefault("port", port.getName())
         for iterm in loads(net):
             inst = iterm.getInst()
             if inst.getMaster().isBlock():
-                return "partition", inst.getName()
-            if iterm.getMTerm().getName() == "SI":
-                return "flop", inst
-            if re.match(r"(BUF|INV|HB)", inst.getMaster().getName()):
+                found.setdefault("partition", inst.getName())
+            elif iterm.getMTerm().getName() == "SI":
+                found.setdefault("flop", inst)
+            elif re.match(r"(BUF|INV|HB)", inst.getMaster().getName()):
                 waiting += [out.getNet() for out in inst.getITerms() if out.isOutputSignal()]
+    for kind in ("flop", "port", "partition"):
+        if kind in found:
+            return kind, found[kind]
     return "none", None
 
 

@@ -8,7 +8,7 @@ set slvt_max_pct 25
 
 # floorplan
 set die_width 148.5
-set die_height 69.12
+set die_height 74.25
 set macro_halo 2.0
 set core_margin 1.08
 set utilization_pct 60

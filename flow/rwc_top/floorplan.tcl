@@ -126,8 +126,7 @@ foreach term [$block getBTerms] {
 }
 
 # Fabric port at the south centre, under the miss engine
-place_pin_row {rtr_in_flit rtr_in_valid rtr_in_vc rtr_in_type rtr_in_tag rtr_in_credit
-               rtr_out_flit rtr_out_valid rtr_out_vc rtr_out_credit rtr_ready} south \
+place_pin_row {rtr_in_* rtr_out_* rtr_ready} south \
     [expr {$centre_left + 2.0}] [expr {$centre_right - 2.0}]
 
 # Clocks, reset and test at the SW corner, fab_clk nearest the corner

@@ -8,10 +8,10 @@ is four identical channel partitions (`rwc_channel`) along the north edge and a
 shared top (`rwc_top`) with four banks, the crossbars, the miss and put engines,
 translation and configuration, in ASAP7 at 1.0 GHz.
 
-![rwc_top after global placement](runs/rwc_top_place.png)
+![rwc_top after placement and global route](runs/rwc_top_place.png)
 
-The design is **not signed off**. The RTL, the testbench and both levels
-through placement exist; clock trees, routing and the full sign-off run are
+The design is **not signed off**. The RTL, the testbench, both levels
+through placement and the top's global route exist; clock trees, routing and the full sign-off run are
 still to come. The table below says what is measured so far and by which run.
 
 ## Targets and results
@@ -27,6 +27,8 @@ still to come. The table below says what is measured so far and by which run.
 | top cells, own logic | 54,000 at most (1.5 x 36,000) | 85,056 without buffers (miss) | runs/ |
 | setup at placement, partition | WNS no worse than about -50 ps | -38 ps in full and half (ideal clocks) | runs/channel_second_place.rst |
 | rate-mux output phases | at least 500 ps | 500 ps shortest over 8 switches | `make rate-switch` |
+| setup at placement, top | WNS no worse than about -50 ps | -970 ps (put engine to wd_pull across the spine) | runs/top_first_place.rst |
+| global route, top | no overflow | 0 overflow | runs/top_first_place.rst |
 | clock insertion and skew, IR drop, SLVT share, utilization | see the plan | not measured yet: no clock tree or routing | |
 
 Each figure that rests on the typical-only SRAM models is an estimate.
