@@ -63,7 +63,10 @@ needed only for `make model`.
 `make ci` runs `signoff run --only lock,design,bench` at both levels, the
 partition through global placement with its checks, `signoff run --early` on the
 placed partition and on the top's netlist, the floorplan check on a bad input,
-and the four-state and rate-switch simulations with their failing inputs.
+and the four-state and rate-switch simulations with their failing inputs. It
+runs four jobs at once and takes about 40 minutes on 15 cores, twice the 20
+that CI aims at, mostly the top's synthesis for its early check. Mutants run
+at the partition level only so far.
 
 `build/` is a link to a folder outside the checkout; every result is rebuilt by
 `make` from committed files.
