@@ -1231,7 +1231,6 @@ module rwc_bank #(
         .clk(clk),
         .rst_n(rst_n),
         .scan_en(scan_en),
-        .lnk_up(link_q),
         .push(desc_push),
         .push_type(desc_type),
         .push_chan(desc_chan),

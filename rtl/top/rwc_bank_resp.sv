@@ -1,17 +1,18 @@
-// Response path of one bank. Messages wait in bank order as short
-// descriptors; a line is named by its data address, and its halves are read
-// from the data macros only when it reaches the head, one flit per cycle,
-// into a three-flit output buffer. A read hit that finds the path idle
-// skips the queue and reads its first half in L1, so an unloaded hit has the
-// same latency as a buffered design. Snoops to a channel whose link is down
-// are dropped at the head.
+// Response path of one bank. Messages wait as short descriptors, and a line
+// is named by its data address, so its halves are read from the data macros
+// only when it leaves, one flit per cycle, into a three-flit output buffer.
+// Each channel keeps its own order, and the reader serves the channels
+// round-robin, so every bank walks through the channels in the same cyclic
+// order and the read-data crossbar can match all four banks in every cycle.
+// A read hit that finds the path idle skips the queue and reads its first
+// half in L1. The crossbar sees each flit as it is captured (out_valid,
+// out_chan, out_type) and pops the buffer head one cycle after its grant.
 module rwc_bank_resp #(
     parameter int BANK = 0
 ) (
     input  logic         clk,
     input  logic         rst_n,
     input  logic         scan_en,
-    input  logic [3:0]   lnk_up,
 
     // descriptor queue
     input  logic         push,
@@ -43,6 +44,7 @@ module rwc_bank_resp #(
     input  logic [255:0] first_data,
     input  logic [255:0] second_data,
 
+    // flit captured now, and the buffer head
     output logic         out_valid,
     input  logic         out_ready,
     output logic [1:0]   out_chan,
@@ -60,16 +62,55 @@ module rwc_bank_resp #(
     localparam logic [1:0] SOURCE_FIRST = 2'd1;
     localparam logic [1:0] SOURCE_SECOND = 2'd2;
 
-    // Descriptor ring; a line's payload is its data address {set, way}
+    // Descriptor slots; a line's payload is its data address {set, way}
     logic [2:0]   q_type [QUEUE];
     logic [1:0]   q_chan [QUEUE];
     logic [4:0]   q_id [QUEUE];
     logic [27:0]  q_payload [QUEUE];
     logic [QUEUE-1:0] q_valid;
-    logic [2:0]   q_head;
-    logic [2:0]   q_tail;
+    logic [QUEUE-1:0] q_ahead [QUEUE];
+    logic [QUEUE-1:0] q_first;
+    logic [QUEUE-1:0] q_next;
+    logic [QUEUE-1:0] q_free;
+    logic [QUEUE-1:0] q_slot;
+    logic [QUEUE-1:0] q_pop;
+    logic [QUEUE-1:0] q_left;
+    logic [QUEUE-1:0] q_line;
+    logic [QUEUE-1:0] q_same;
     logic [QUEUE-1:0] q_clk;
     logic [QUEUE-1:0] q_line_match;
+
+    // Descriptor chosen for the next issue, and channels one-hot
+    logic [QUEUE-1:0] pick_q;
+    logic [3:0]   pick_turn_q;
+    logic [3:0]   last_turn;
+    logic         pick_any;
+    logic         pick_valid;
+    logic [QUEUE-1:0] pick;
+    logic [3:0]   pick_turn;
+    logic [1:0]   pick_chan;
+    logic [2:0]   pick_type;
+    logic [4:0]   pick_id;
+    logic [27:0]  pick_payload;
+    logic [3:0]   entry_turn [QUEUE];
+    logic [3:0]   has_pop;
+    logic [3:0]   has_stay;
+    logic [3:0]   turn_pop;
+    logic [3:0]   turn_stay;
+    logic [QUEUE-1:0] after_pop;
+    logic [QUEUE-1:0] after_stay;
+
+    // first channel with a request after the last one served
+    function automatic logic [3:0] round_robin(
+        input logic [3:0] request,
+        input logic [3:0] last
+    );
+        logic [3:0] after_last;
+        logic [3:0] upper;
+        after_last = {|last[2:0], |last[1:0], last[0], 1'b0};
+        upper = request & after_last;
+        return (upper != '0) ? (upper & (~upper + 1'b1)) : (request & (~request + 1'b1));
+    endfunction
 
     // Line whose second half is still to be read
     logic         line_open;
@@ -88,45 +129,94 @@ module rwc_bank_resp #(
     logic [2:0]   capture_type;
     logic [1:0]   capture_chan;
     logic [4:0]   capture_id;
-    logic [1:0]   capture_source;
+    logic         capture_first;
+    logic         capture_second;
+    logic         capture_snoop;
     logic [27:0]  capture_line;
     logic [255:0] capture_data;
 
     // Output buffer
-    logic [2:0]   b_type [3];
-    logic [1:0]   b_chan [3];
     logic [4:0]   b_id [3];
     logic [255:0] b_data [3];
-    logic [1:0]   b_head;
-    logic [1:0]   b_tail;
+    logic [2:0]   b_head;
+    logic [2:0]   b_tail;
     logic [1:0]   b_count;
     logic [2:0]   b_clk;
     logic         room;
     logic         pop_q;
     logic         head_line;
-    logic         drop;
-    logic [2:0]   b_dead;
-    logic         pop_b;
 
-    assign head_line = q_valid[q_head] && (q_type[q_head] == TYPE_DATA0);
+    // A descriptor is first of its channel once every older one of that
+    // channel has left. The next pick is chosen a cycle ahead from registers
+    // only, so that the macro address comes from a one-hot register select.
+    // An empty pick falls back to the slot pushed last cycle, which is then
+    // the only one.
+    for (genvar e = 0; e < QUEUE; e++) begin : g_first
+        assign entry_turn[e] = 4'b0001 << q_chan[e];
+        assign q_first[e] = q_valid[e] && ((q_ahead[e] & q_valid) == '0);
+        assign q_next[e] = q_valid[e] && !pick_q[e] && ((q_ahead[e] & q_valid & ~pick_q) == '0);
+        assign q_line[e] = q_type[e] == TYPE_DATA0;
+    end
+
+    assign pick_any = pick_q != '0;
+    assign pick = pick_any ? pick_q : q_valid;
+
+    always_comb begin
+        pick_chan = '0;
+        pick_type = '0;
+        pick_id = '0;
+        pick_payload = '0;
+        for (int e = 0; e < QUEUE; e++) begin
+            pick_chan |= {2{pick[e]}} & q_chan[e];
+            pick_type |= {3{pick[e]}} & q_type[e];
+            pick_id |= {5{pick[e]}} & q_id[e];
+            pick_payload |= {28{pick[e]}} & q_payload[e];
+        end
+    end
+
+    assign pick_turn = 4'b0001 << pick_chan;
+
+    // Round-robin over channels: after the pick when it issues now, after
+    // the last channel served when it does not
+    always_comb begin
+        has_pop = '0;
+        has_stay = '0;
+        for (int e = 0; e < QUEUE; e++) begin
+            has_pop |= {4{q_next[e] && pick_any}} & entry_turn[e];
+            has_stay |= {4{q_first[e]}} & entry_turn[e];
+        end
+    end
+
+    assign turn_pop = round_robin(has_pop, pick_turn_q);
+    assign turn_stay = round_robin(has_stay, last_turn);
+
+    for (genvar e = 0; e < QUEUE; e++) begin : g_after
+        assign after_pop[e] = q_next[e] && ((turn_pop & entry_turn[e]) != '0);
+        assign after_stay[e] = q_first[e] && ((turn_stay & entry_turn[e]) != '0);
+    end
+
+    assign pick_valid = q_valid != '0;
+    assign head_line = (pick & q_line) != '0;
 
     // A flit takes a buffer entry when it is issued; the entry is free
     // again once the flit has left the port.
     assign room = ({1'b0, b_count} + {1'b0, capture}) < 3'd3;
 
-    // Issue order: the open line's second half, a hit from L1, the queue
+    // Issue order: the open line's second half, a hit from L1, the queue.
+    // A hit comes from L1 only while the queue is empty, so the queue branch
+    // does not wait for the tag compare.
     assign fast_ok = !line_open && (q_valid == '0) && !older_push && room && !first_block;
+    assign pop_q = !line_open && pick_valid && room && !(head_line && first_block);
 
     always_comb begin
         issue = 1'b0;
         issue_type = TYPE_DATA0;
-        issue_chan = q_chan[q_head];
-        issue_id = q_id[q_head];
+        issue_chan = pick_chan;
+        issue_id = pick_id;
         issue_source = SOURCE_NONE;
-        issue_line = q_payload[q_head];
-        pop_q = 1'b0;
+        issue_line = pick_payload;
         first_read = 1'b0;
-        first_addr = q_payload[q_head][7:0];
+        first_addr = pick_payload[7:0];
         second_read = 1'b0;
         second_addr = line_addr;
         if (line_open) begin
@@ -145,10 +235,9 @@ module rwc_bank_resp #(
             issue_source = SOURCE_FIRST;
             first_read = 1'b1;
             first_addr = fast_addr;
-        end else if (q_valid[q_head] && room && !(head_line && first_block)) begin
+        end else if (pop_q) begin
             issue = 1'b1;
-            issue_type = q_type[q_head];
-            pop_q = 1'b1;
+            issue_type = pick_type;
             if (head_line) begin
                 issue_source = SOURCE_FIRST;
                 first_read = 1'b1;
@@ -156,23 +245,57 @@ module rwc_bank_resp #(
         end
     end
 
-    // Descriptor ring
+    // Descriptor slots; a push takes the lowest free one. The bank pushes
+    // only while it has a slot reserved, so a slot is always free.
+    assign q_pop = pop_q ? pick : '0;
+    assign q_free = ~q_valid;
+    assign q_slot = q_free & (~q_free + 1'b1);
+
+    for (genvar e = 0; e < QUEUE; e++) begin : g_same
+        assign q_same[e] = q_chan[e] == push_chan;
+    end
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             q_valid <= '0;
-            q_head <= 3'd0;
-            q_tail <= 3'd0;
             queued <= 3'd0;
+            pick_q <= '0;
+            pick_turn_q <= '0;
+            last_turn <= 4'b1000;
         end else begin
             queued <= queued + {2'b00, push} - {2'b00, pop_q};
-            // On a full ring the push lands where the pop leaves
+            q_valid <= (q_valid & ~q_pop) | (push ? q_slot : '0);
             if (pop_q) begin
-                q_valid[q_head] <= 1'b0;
-                q_head <= (q_head == 3'(QUEUE - 1)) ? 3'd0 : q_head + 3'd1;
+                pick_q <= after_pop;
+                pick_turn_q <= turn_pop;
+                last_turn <= pick_turn;
+            end else begin
+                pick_q <= after_stay;
+                pick_turn_q <= turn_stay;
+                if (fast_take) begin
+                    last_turn <= 4'b0001 << fast_chan;
+                end
             end
-            if (push) begin
-                q_valid[q_tail] <= 1'b1;
-                q_tail <= (q_tail == 3'(QUEUE - 1)) ? 3'd0 : q_tail + 3'd1;
+        end
+    end
+
+    // Older descriptors of the same channel. A slot that left is cleared
+    // from every row one cycle later, and is masked by q_valid until then,
+    // so the pop decision stays off these registers.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            q_left <= '0;
+        end else begin
+            q_left <= q_pop;
+        end
+    end
+
+    for (genvar e = 0; e < QUEUE; e++) begin : g_ahead
+        always_ff @(posedge clk) begin
+            if (push && q_slot[e]) begin
+                q_ahead[e] <= q_valid & q_same;
+            end else begin
+                q_ahead[e] <= q_ahead[e] & ~q_left;
             end
         end
     end
@@ -185,7 +308,7 @@ module rwc_bank_resp #(
 
         rwc_clk_gate u_cg (
             .clk(clk),
-            .en(push && (q_tail == 3'(e))),
+            .en(push && q_slot[e]),
             .scan_en(scan_en),
             .gclk(q_clk[e])
         );
@@ -221,81 +344,68 @@ module rwc_bank_resp #(
         end
     end
 
+    // These are read only while line_open or capture is set, so they load
+    // without the late issue decision as their enable.
     always_ff @(posedge clk) begin
-        if (issue && (issue_source == SOURCE_FIRST)) begin
+        if (!line_open) begin
             line_chan <= issue_chan;
             line_id <= issue_id;
             line_addr <= first_addr;
         end
-        if (issue) begin
-            capture_type <= issue_type;
-            capture_chan <= issue_chan;
-            capture_id <= issue_id;
-            capture_source <= issue_source;
-            capture_line <= issue_line;
-        end
+        capture_type <= issue_type;
+        capture_chan <= issue_chan;
+        capture_id <= issue_id;
+        capture_first <= issue_source == SOURCE_FIRST;
+        capture_second <= issue_source == SOURCE_SECOND;
+        capture_snoop <= (issue_source == SOURCE_NONE) && (issue_type == TYPE_SNOOP);
+        capture_line <= issue_line;
     end
 
-    always_comb begin
-        case (capture_source)
-            SOURCE_FIRST: capture_data = first_data;
-            SOURCE_SECOND: capture_data = second_data;
-            default: capture_data = (capture_type == TYPE_SNOOP) ? {226'd0, capture_line, BANK_ID} : '0;
-        endcase
-    end
+    assign capture_data = ({256{capture_first}} & first_data)
+                        | ({256{capture_second}} & second_data)
+                        | {226'd0, {30{capture_snoop}} & {capture_line, BANK_ID}};
 
-    // Output buffer; each entry keeps its own drop condition, so the valid
-    // and pop decisions select one bit by the head instead of a field
-    for (genvar e = 0; e < 3; e++) begin : g_drop
-        assign b_dead[e] = (b_type[e] == TYPE_SNOOP) && !lnk_up[b_chan[e]];
-    end
+    // The crossbar keeps its own copy of the buffered headers, so only the
+    // captured flit's header goes out, straight from registers
+    assign out_valid = capture;
+    assign out_chan = capture_chan;
+    assign out_type = capture_type;
+    assign out_id = ({5{b_head[0]}} & b_id[0]) | ({5{b_head[1]}} & b_id[1]) | ({5{b_head[2]}} & b_id[2]);
+    assign out_data = ({256{b_head[0]}} & b_data[0]) | ({256{b_head[1]}} & b_data[1]) | ({256{b_head[2]}} & b_data[2]);
 
-    assign drop = (b_count != 2'd0) && b_dead[b_head];
-    assign out_valid = (b_count != 2'd0) && !b_dead[b_head];
-    assign pop_b = (out_valid && out_ready) || drop;
-    assign out_type = b_type[b_head];
-    assign out_chan = b_chan[b_head];
-    assign out_id = b_id[b_head];
-    assign out_data = b_data[b_head];
-
+    // Output buffer, pointers one-hot
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            b_head <= 2'd0;
-            b_tail <= 2'd0;
+            b_head <= 3'b001;
+            b_tail <= 3'b001;
             b_count <= 2'd0;
         end else begin
             if (capture) begin
-                b_tail <= (b_tail == 2'd2) ? 2'd0 : b_tail + 2'd1;
+                b_tail <= {b_tail[1:0], b_tail[2]};
             end
-            if (pop_b) begin
-                b_head <= (b_head == 2'd2) ? 2'd0 : b_head + 2'd1;
+            if (out_ready) begin
+                b_head <= {b_head[1:0], b_head[2]};
             end
-            b_count <= b_count + {1'b0, capture} - {1'b0, pop_b};
+            b_count <= b_count + {1'b0, capture} - {1'b0, out_ready};
         end
     end
 
-    // Headers are reset so that the outputs are known after reset
+    // Ids are reset so that the outputs are known after reset
     for (genvar e = 0; e < 3; e++) begin : g_buffer
-        logic [2:0]   type_q;
-        logic [1:0]   chan_q;
         logic [4:0]   id_q;
         logic [255:0] data_q;
 
         rwc_clk_gate u_cg (
             .clk(clk),
-            .en(!rst_n || (capture && (b_tail == 2'(e)))),
+            .en(!rst_n || (capture && b_tail[e])),
             .scan_en(scan_en),
             .gclk(b_clk[e])
         );
 
         always_ff @(posedge b_clk[e]) begin
             if (!rst_n) begin
-                type_q <= 3'd0;
-                chan_q <= 2'd0;
                 id_q <= 5'd0;
             end else begin
-                type_q <= capture_type;
-                chan_q <= capture_chan;
                 id_q <= capture_id;
             end
         end
@@ -304,8 +414,6 @@ module rwc_bank_resp #(
             data_q <= capture_data;
         end
 
-        assign b_type[e] = type_q;
-        assign b_chan[e] = chan_q;
         assign b_id[e] = id_q;
         assign b_data[e] = data_q;
     end

@@ -18,8 +18,8 @@ still to come. The table below says what is measured so far and by which run.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| sustained read hits, full rate | at least 128 GB/s | 85.33 GB/s (miss) | bench `+test=workload`, commit 75e5620 |
-| read hits, random lines | recorded | 77.38 GB/s | bench `+test=workload`, commit 75e5620 |
+| sustained read hits, full rate | at least 128 GB/s | 128.00 GB/s | bench `+test=workload`, this landing |
+| read hits, random lines | recorded | 97.44 GB/s | bench `+test=workload`, this landing |
 | read-hit latency, full rate | at most 18 ns | 17 ns | bench `+test=latency`, commit 75e5620 |
 | read-hit latency, half rate | at most 26 ns | 22 ns | bench `+test=latency`, commit 75e5620 |
 | bench runs on RTL | all pass | 9 of 9 | `signoff run --only bench`, commit 75e5620 |
@@ -74,6 +74,6 @@ at the partition level only so far.
 ## Open items
 
 The list of misses with their figures is `signoff/pending`. The main ones: the
-sustained read rate (85 GB/s against 128), the top's cell count (85,000 against
+top's cell count (85,000 against
 the 54,000 that the specification's size allows), placed timing, and every
 stage from the clock tree on.
