@@ -11,7 +11,10 @@ YOSYS := yosys
 PYTHON := python3
 KLAYOUT := klayout
 
-ROUTE_THREADS := 8
+# Detailed routing repeats exactly only at a fixed thread count. The two
+# levels are routed side by side on a 15-core machine.
+ROUTE_THREADS_rwc_channel := 8
+ROUTE_THREADS_rwc_top := 6
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
             $(foreach ram,fakeram_256x128 fakeram_256x64 fakeram7_128x64,$(PLATFORM_DIR)/lef/$(ram).lef)
@@ -100,11 +103,18 @@ $(BUILD)/$(1)/4_1_tree.odb: $(BUILD)/$(1)/3_3_place.odb $$($(1)_settings) $$($(1
 $(BUILD)/$(1)/4_2_repair.odb: $(BUILD)/$(1)/4_1_tree.odb $$($(1)_settings) $$($(1)_backend) $$(call hashes,flow/cts_repair.tcl constraints/$(1)_full.sdc)
 	$$(call openroad,$(1),flow/cts_repair.tcl,4_2_repair,INPUT_DB=$$< SDC=constraints/$(1)_full.sdc CORNERS="slow fast")
 
-$(BUILD)/$(1)/5_1_groute.odb: $(BUILD)/$(1)/4_2_repair.odb $$($(1)_settings) $$($(1)_backend) $$(call hashes,flow/groute.tcl constraints/$(1)_full.sdc)
+# Hold in the other modes, one session each, ahead of routing
+$(BUILD)/$(1)/4_3_hold_half.odb: $(BUILD)/$(1)/4_2_repair.odb $$($(1)_settings) $$($(1)_backend) $$(call hashes,flow/hold_repair.tcl constraints/$(1)_half.sdc)
+	$$(call openroad,$(1),flow/hold_repair.tcl,4_3_hold_half,INPUT_DB=$$< MODE=half OUTPUT_DB=4_3_hold_half.odb CORNERS="slow fast")
+
+$(BUILD)/$(1)/4_4_hold_shift.odb: $(BUILD)/$(1)/4_3_hold_half.odb $$($(1)_settings) $$($(1)_backend) $$(call hashes,flow/hold_repair.tcl constraints/$(1)_shift.sdc)
+	$$(call openroad,$(1),flow/hold_repair.tcl,4_4_hold_shift,INPUT_DB=$$< MODE=shift OUTPUT_DB=4_4_hold_shift.odb CORNERS="slow fast")
+
+$(BUILD)/$(1)/5_1_groute.odb: $(BUILD)/$(1)/4_4_hold_shift.odb $$($(1)_settings) $$($(1)_backend) $$(call hashes,flow/groute.tcl constraints/$(1)_full.sdc)
 	$$(call openroad,$(1),flow/groute.tcl,5_1_groute,INPUT_DB=$$< SDC=constraints/$(1)_full.sdc CORNERS="slow fast")
 
 $(BUILD)/$(1)/5_2_route.odb: $(BUILD)/$(1)/5_1_groute.odb $$($(1)_settings) $$(call hashes,flow/droute.tcl)
-	$$(call openroad,$(1),flow/droute.tcl,5_2_route,INPUT_DB=$$< THREADS=$(ROUTE_THREADS))
+	$$(call openroad,$(1),flow/droute.tcl,5_2_route,INPUT_DB=$$< THREADS=$(ROUTE_THREADS_$(1)))
 
 # ECO on the routed database, one mode a round: the repair stages time mode
 # full only, so the other modes' hold misses are mended here

@@ -42,13 +42,18 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 
 # Host link, north
-set link [at_mean_arrival lnk_full]
+# The top has no link registers of its own, so its link budgets count from
+# the link clock at its pin, and the partition pin sits right under that port.
+# The north ports are therefore timed against the clock at the partition's
+# pin, not against the mean arrival at its link registers (about 400 ps later
+# at SS). This holds each input about 230 ps at FF inside the partition, and
+# gives each output that much less time.
 set north_inputs [get_ports -filter "direction == input" {rx_* tx_*}]
 set north_outputs [get_ports -filter "direction == output" {rx_* tx_* rate_now ready}]
-set_input_delay {*}$link -max 430 $north_inputs
-set_input_delay {*}$link -min 0 $north_inputs
-set_output_delay {*}$link -max 430 $north_outputs
-set_output_delay {*}$link -min 0 $north_outputs
+set_input_delay -clock lnk_full -max 430 $north_inputs
+set_input_delay -clock lnk_full -min 0 $north_inputs
+set_output_delay -clock lnk_full -max 430 $north_outputs
+set_output_delay -clock lnk_full -min 0 $north_outputs
 
 # Top spine, south
 set fab [at_mean_arrival fab_clk]
@@ -98,9 +103,12 @@ set_false_path -hold -from $tx_words -to [get_clocks lnk_full]
 
 # Rate mux status into the link clock
 # The lnk_half side's enable (half_on, half_pre) changes only while the gated
-# lnk_full source is stopped, and is stable again long before the first
-# lnk_full edge after a switch, so no lnk_full register ever samples it while
-# it moves. The path keeps the crossing bound, without a hold check.
+# lnk_full source is stopped. The first lnk_full edge after it moves comes at
+# least four lnk_full cycles later (the two-stage acknowledge synchronizer,
+# full_pre and full_en), so no lnk_full register samples it while it moves.
+# The path takes a bound of 2.0 ns, half of that, and no hold check. In mode
+# half the same path lies within lnk_half and needs about 400 ps of hold delay
+# at SS, which a bound of 1.0 ns would not leave room for.
 set half_status [get_cells {u_ratemux/half_on* u_ratemux/half_pre*}]
-set_max_delay 1000 -ignore_clock_latency -from $half_status -to [get_clocks lnk_full]
+set_max_delay 2000 -ignore_clock_latency -from $half_status -to [get_clocks lnk_full]
 set_false_path -hold -from $half_status -to [get_clocks lnk_full]

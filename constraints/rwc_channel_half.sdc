@@ -43,13 +43,18 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 
 # Host link, north
-set link [at_mean_arrival lnk_half]
+# The top has no link registers of its own, so its link budgets count from
+# the link clock at its pin, and the partition pin sits right under that port.
+# The north ports are therefore timed against the clock at the partition's
+# pin, not against the mean arrival at its link registers (about 400 ps later
+# at SS). This holds each input about 230 ps at FF inside the partition, and
+# gives each output that much less time.
 set north_inputs [get_ports -filter "direction == input" {rx_* tx_*}]
 set north_outputs [get_ports -filter "direction == output" {rx_* tx_* rate_now ready}]
-set_input_delay {*}$link -max 830 $north_inputs
-set_input_delay {*}$link -min 0 $north_inputs
-set_output_delay {*}$link -max 830 $north_outputs
-set_output_delay {*}$link -min 0 $north_outputs
+set_input_delay -clock lnk_half -max 830 $north_inputs
+set_input_delay -clock lnk_half -min 0 $north_inputs
+set_output_delay -clock lnk_half -max 830 $north_outputs
+set_output_delay -clock lnk_half -min 0 $north_outputs
 
 # Top spine, south
 set fab [at_mean_arrival fab_clk]
@@ -99,9 +104,12 @@ set_false_path -hold -from $tx_words -to [get_clocks lnk_half]
 
 # Rate mux status into the link clock
 # The lnk_full side's enable (full_en, full_pre) changes only while the gated
-# lnk_half source is stopped, and is stable again long before the first
-# lnk_half edge after a switch, so no lnk_half register ever samples it while
-# it moves. The path keeps the crossing bound, without a hold check.
+# lnk_half source is stopped. The first lnk_half edge after it moves comes at
+# least four lnk_half cycles later (the two-stage request synchronizer,
+# half_pre and half_on), so no lnk_half register samples it while it moves.
+# The path takes a bound of 2.0 ns, a quarter of that, and no hold check. In
+# mode full the same path lies within lnk_full and needs about 400 ps of hold
+# delay at SS, which a bound of 1.0 ns would not leave room for.
 set full_status [get_cells {u_ratemux/full_en* u_ratemux/full_pre*}]
-set_max_delay 1000 -ignore_clock_latency -from $full_status -to [get_clocks lnk_half]
+set_max_delay 2000 -ignore_clock_latency -from $full_status -to [get_clocks lnk_half]
 set_false_path -hold -from $full_status -to [get_clocks lnk_half]

@@ -275,6 +275,16 @@ paths, the reset handshake and the ``ready`` status. The asynchronous inputs
 (``chI_rate_half``, ``lnk_rst_n``, ``fab_rst_n``) get the same bound to their
 first synchronizer stage.
 
+The idle side's enables of the rate mux (``half_on`` and ``half_pre`` in mode
+``full``, ``full_en`` and ``full_pre`` in mode ``half``) are the exception.
+They feed ``stop_soon`` and ``rate_now``, and in the other mode the same path
+lies within one clock, from the raw source near the pins to registers about
+400 ps down the tree (SS), so it carries that much hold delay. An idle enable
+only moves while the running side's gated clock is stopped, and the first
+edge after it moves comes at least four cycles of that clock later (two
+synchronizer stages and two enable registers). These paths get a bound of
+2.0 ns instead.
+
 Every crossing is a two-stage ``rwc_sync``. The chance that a flop is still
 undecided falls exponentially with the time it is given to resolve (A New
 Mesochronous Clocking Scheme for Synchronization in System-on-Chip, section
@@ -540,7 +550,8 @@ derate                   5% early and late on cells and nets, 10% on the
                          typical-only SRAMs
 corners                  setup and hold at SS (0.63 V, 100 C), hold at FF (0.77 V),
                          power and IR at TT (0.70 V)
-crossings                ``set_max_delay 1.0`` with the hold check removed, every mode
+crossings                ``set_max_delay 1.0`` with the hold check removed, every mode;
+                         2.0 ns on the idle side's rate-mux enables (see below)
 SLVT                     at most 25% of cells at each level
 =======================  ===========================================================
 
@@ -552,24 +563,33 @@ a neighbour with matched insertion sees the block (R16). Port registers are
 kept close to that mean. Minimum delays are 0. Every port is driven by
 ``BUFx4_ASAP7_75t_R`` and loaded with 5 fF, clocks included.
 
-=====================================  ==================  ===========  ============
-ports                                  clock               input (ns)   output (ns)
-=====================================  ==================  ===========  ============
-``chI_*`` at the top                   ``lnk_fullI``       0.40         0.40
-``chI_*`` at the top                   ``lnk_halfI``       0.80         0.80
-``rtr_*``                              ``fab_clk``         0.50         0.55
-every port, mode ``shift``             ``scan_clk``        3.0          3.0
-partition north ports                  ``lnk_full``        0.41         0.41
-partition north ports                  ``lnk_half``        0.81         0.81
-partition south ports                  ``fab_clk``         0.50         0.50
-=====================================  ==================  ===========  ============
+=====================================  ==================  ===========  ============  ==========
+ports                                  clock               input (ns)   output (ns)   counted from
+=====================================  ==================  ===========  ============  ==========
+``chI_*`` at the top                   ``lnk_fullI``       0.40         0.40          mean (pin)
+``chI_*`` at the top                   ``lnk_halfI``       0.80         0.80          mean (pin)
+``rtr_*``                              ``fab_clk``         0.50         0.55          mean
+every port, mode ``shift``             ``scan_clk``        3.0          3.0           mean
+partition north ports                  ``lnk_full``        0.43         0.43          pin
+partition north ports                  ``lnk_half``        0.83         0.83          pin
+partition south ports                  ``fab_clk``         0.50         0.50          mean
+=====================================  ==================  ===========  ============  ==========
 
-The top reaches the partition's north pins through 2 um stubs, so the
-partition takes the top's north budgets tightened by 10 ps. On the south edge
-both sides of every path are registers (the partition's boundary registers and
-the top's spine registers), and we split the cycle evenly between the two
-levels. Our flat timing checks the whole path, because the sign-off at the top
-times a partition only through its Liberty view.
+The link clocks reach no register of the top's own, only the partitions'
+registers behind their rate muxes. So at the top the mean arrival of a link
+clock is its pin, and the north budgets count from the pin edge. The
+partition's north pins sit a few um under the top ports, behind the top's
+port buffer and a short M5 wire (about 30 ps at SS), so the partition takes
+the top's budgets less 30 ps and times its north ports against the clock at
+its own pin as well. Its link registers sit about 400 ps (SS) and 230 ps (FF)
+behind that pin. Each north input is therefore held inside the partition by
+delay cells worth about 230 ps at FF, and each north output must reach its
+pin within 540 ps of the pin edge at SS.
+
+On the south edge both sides of every path are registers (the partition's
+boundary registers and the top's spine registers), and we split the cycle
+evenly between the two levels. Our flat timing checks the whole path, because
+the sign-off at the top times a partition only through its Liberty view.
 
 Read-hit latency
 ~~~~~~~~~~~~~~~~

@@ -19,15 +19,18 @@ foreach line [split [read [open constraints/${design}_full.sdc]] \n] {
 }
 eval [join $lines \n]
 
-# The routed partition is extracted. A placed one gets a trial clock tree in
-# this session only, since the unbuffered clock nets would otherwise show
-# over a nanosecond of insertion.
+# The routed partition is extracted. A database with its tree built is
+# estimated. A placed one gets a trial clock tree in this session only, since
+# the unbuffered clock nets would otherwise show over a nanosecond of
+# insertion.
 if {[string match "*/final/*" $::env(INPUT_DB)]} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     set_propagated_clock [all_clocks]
+} elseif {[regexp {/[45]_[^/]*\.odb$} $::env(INPUT_DB)]} {
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
 } else {
-    set_wire_rc -clock -layer M5
     clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R} -sink_clustering_enable
     set_propagated_clock [all_clocks]
     estimate_parasitics -placement

@@ -16,6 +16,14 @@ foreach inst [$block getInsts] {
         $inst swapMaster [$db findMaster $cts_gate_cell]
     }
 }
+# The clock muxes' OR and AO22 cells sit on every register's path, so they
+# take the LVT variant of the same footprint
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {u_(merge/u_or|test_mux/u_mux)$} [$inst getName]] && [string match *_ASAP7_75t_R $master]} {
+        $inst swapMaster [$db findMaster [string map {_75t_R _75t_L} $master]]
+    }
+}
 foreach port {fab_clk lnk_full lnk_half scan_clk} {
     set term [$block findBTerm $port]
     if {$term eq "NULL"} continue
@@ -27,10 +35,6 @@ foreach port {fab_clk lnk_full lnk_half scan_clk} {
 }
 
 # Clock trees
-# Clock wires go on M5 and up (set_routing_layers -clock in open.tcl), so the
-# estimate uses M5's resistance instead of the platform's 51 ohm/um.
-set_wire_rc -clock -layer M5
-
 # A level with a trunk script places its own trunk and taps first, and the
 # tree builder then builds only below the taps and the clock gates
 set trunk_script $::env(FLOW_DIR)/$::env(LEVEL)/clock_trunk.tcl

@@ -16,9 +16,12 @@ report_clock_latency -include_internal_latency
 unset_case_analysis [get_ports scan_en]
 repair_design
 if {$repair_setup} {
-    repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
-} else {
-    repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+    repair_timing -setup -setup_margin $setup_margin
+    if {$repair_hold} {
+        repair_hold_timing -hold_margin $hold_margin
+    }
+} elseif {$repair_hold} {
+    repair_hold_timing -hold_margin $hold_margin -allow_setup_violations
 }
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement

@@ -8,6 +8,12 @@ read_sdc constraints/${design}_$mode.sdc
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use
 
+if {!$repair_hold} {
+    puts "eco $mode: no hold repair at this level"
+    write_db $out_dir/$::env(OUTPUT_DB)
+    exit
+}
+
 set block [ord::get_db_block]
 proc placement {} {
     global block
@@ -26,7 +32,7 @@ estimate_parasitics -placement
 report_worst_slack -min
 # Extraction reads slews up to 7% above the placement estimate
 repair_design -slew_margin 15 -cap_margin 10
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_hold_timing -hold_margin $eco_hold_margin
 
 # Only new and resized cells may move: every cell that was there before is
 # locked while the placement is legalized, and free again afterwards
@@ -48,9 +54,7 @@ foreach inst $locked {
 }
 
 # Every net of a cell that was added or resized loses its wires, so the router
-# connects it again. No other cell moved, and other nets keep their wires: a
-# big net (scan_en's, say) routed again can find its pins' access points
-# taken by the wires around them (DRT-1231).
+# connects it again. No other cell moved, and other nets keep their wires.
 set changed {}
 dict for {name place} [placement] {
     if {[dict exists $before $name] && [dict get $before $name] eq $place} continue
@@ -64,30 +68,17 @@ foreach inst $changed {
         dict set touched [$net getName] $net
     }
 }
-# The scan enable's nets go too: their SE pins lost their access points in
-# every trial that kept those wires (DRT-1231)
-foreach term [list [$block findBTerm scan_en]] {
-    set waiting [list [$term getNet]]
-    while {[llength $waiting]} {
-        set net [lindex $waiting 0]
-        set waiting [lrange $waiting 1 end]
-        dict set touched [$net getName] $net
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set cell [$iterm getInst]
-            if {![string match BUF* [[$cell getMaster] getName]]} continue
-            foreach out [$cell getITerms] {
-                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend waiting [$out getNet] }
-            }
-        }
-    }
-}
 dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 puts "eco $mode: [llength $changed] cells added or moved, [dict size $touched] nets to route again"
 global_route -end_incremental
+if {![llength $changed]} {
+    puts "eco $mode: nothing to route"
+    write_db $out_dir/$::env(OUTPUT_DB)
+    exit
+}
 
 # The router can still stop on a pin of an untouched net whose access points
 # the wires around it now cover (DRT-1231). That net loses its wires too, and

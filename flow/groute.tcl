@@ -20,9 +20,12 @@ global_route -end_incremental -congestion_report_file $report_dir/groute_congest
 
 estimate_parasitics -global_routing
 if {$repair_setup} {
-    repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
-} else {
-    repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+    repair_timing -setup -setup_margin $setup_margin
+    if {$repair_hold} {
+        repair_hold_timing -hold_margin $hold_margin
+    }
+} elseif {$repair_hold} {
+    repair_hold_timing -hold_margin $hold_margin -allow_setup_violations
 }
 global_route -start_incremental
 detailed_placement

@@ -38,3 +38,14 @@ proc sram_libs {} {
 
 # Flops without a scan twin, and the kit's own exclusions
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQNx1* DHLx* DLLx*}
+
+# Delay cells, which the exclusions above bar, are freed for hold repair
+# alone. HB4xp67 gives 41 ps at FF where BUFx2 gives 19, so a north input
+# held against its pin takes six cells instead of twelve.
+set hold_cells {*/HB?xp67_ASAP7_75t_R */HB?xp67_ASAP7_75t_L}
+proc repair_hold_timing {args} {
+    global hold_cells
+    unset_dont_use [get_lib_cells $hold_cells]
+    repair_timing -hold -max_buffer_percent 40 {*}$args
+    set_dont_use [get_lib_cells $hold_cells]
+}

@@ -58,18 +58,22 @@ period_ns = 1.0
 uncertainty_ns = [0.010, 0.030]
 
 # Port budgets derived from the top: the north budget less 30 ps of top wiring,
-# and the south ports registered at both ends with half the cycle each way
+# and the south ports registered at both ends with half the cycle each way.
+# The top has no link registers, so its north budgets count from the link
+# clock pin, and the partition's north ports are timed against its pin too.
 [[timing.port]]
 name = ["rx_*", "tx_*", "rate_now", "ready"]
 modes = ["full"]
 input_ns = [0.0, 0.43]
 output_ns = [0.0, 0.43]
+against = "pin"
 
 [[timing.port]]
 name = ["rx_*", "tx_*", "rate_now", "ready"]
 modes = ["half"]
 input_ns = [0.0, 0.83]
 output_ns = [0.0, 0.83]
+against = "pin"
 
 [[timing.port]]
 name = ["req_*", "wd_*", "rsp_*", "fab_ready", "fab_rst_n", "lnk_up", "scan_*"]

@@ -3,17 +3,23 @@
 # clock tree
 set cts_root_buffer BUFx16f_ASAP7_75t_L
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set cts_cluster_size 30
-set cts_cluster_diameter 60
+# Leaves of 30 sinks over 20 um in the tx FIFO read 83 ps of clock slew at
+# TT after routing, against 60
+set cts_cluster_size 24
+set cts_cluster_diameter 30
 set cts_gate_cell ICGx4_ASAP7_75t_L
 set cts_port_buffer BUFx12f_ASAP7_75t_L
 
 # repair, in ps
 set setup_margin 10
 set hold_margin 5
+set mode_hold_margin 15
 
 # ECO on the routed database, in ps
 set eco_hold_margin 5
 
 # Setup repair after the tree
 set repair_setup 1
+
+# Hold repair in modes half and shift ahead of routing
+set repair_hold 1

@@ -11,6 +11,7 @@ set cts_port_buffer BUFx12f_ASAP7_75t_L
 # repair, in ps
 set setup_margin 10
 set hold_margin 5
+set mode_hold_margin 15
 
 # ECO on the routed database, in ps
 set eco_hold_margin 5
@@ -19,4 +20,9 @@ set eco_hold_margin 5
 # RTL (bank victim allocation), and a two-corner pass over 90,000 cells made
 # no progress in 25 minutes.
 set repair_setup 0
+
+# Hold repair. The top's first routed pass repairs no hold: 17,329 buffers
+# made global route overflow, and the north inputs' share of them belongs in
+# the partition, whose views of that pass did not hold them yet.
+set repair_hold 0
 

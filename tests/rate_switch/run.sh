@@ -13,6 +13,8 @@ usage: tests/rate_switch/run.sh --netlist FILE | --rtl [options]
   --expect-fail TEXT   pass only if the run ends in failure with TEXT in its report
   --out DIR            work folder (default build/rate_switch)
   --timeout SECONDS    limit for each tool (default 1800)
+  --no-late-outputs    netlist on the kit's flop models as they are, whose outputs
+                       race the clock tree (shows that the guard matters)
 EOF
 }
 
@@ -26,6 +28,7 @@ defines=()
 expect_fail=""
 out=$root/build/rate_switch
 limit=1800
+late_outputs=1
 
 while [ $# -gt 0 ]; do
     case $1 in
@@ -37,6 +40,7 @@ while [ $# -gt 0 ]; do
         --expect-fail) expect_fail=$2; shift 2 ;;
         --out) out=$2; shift 2 ;;
         --timeout) limit=$2; shift 2 ;;
+        --no-late-outputs) late_outputs=0; shift ;;
         -h|--help) usage; exit 0 ;;
         *) usage; echo "rate_switch: unknown argument $1" >&2; exit 2 ;;
     esac
@@ -62,6 +66,7 @@ for file in "$cells"/asap7sc7p5t_*.v "$cells"/empty.v; do
 done
 
 tag=$kind-seed$seed${expect_fail:+-negative}
+[ $kind = netlist ] && [ $late_outputs = 0 ] && tag=$tag-no-late-outputs
 for define in "${defines[@]}"; do
     tag=$tag-${define#-D}
 done
@@ -84,6 +89,40 @@ else
     [ -f "$netlist" ] || fail "missing netlist $netlist"
     sed -E 's/(_ASAP7_75t_)(SL|L)\b/\1R/g' "$netlist" > "$work/netlist.v"
     sources+=("$work/netlist.v")
+fi
+
+# Flop outputs late in the time step
+# With zero delay a flop near the clock pins (the rate mux's own) changes its
+# output before a flop deep in the routed clock tree has seen the same edge,
+# so a work copy of the kit's sequential models moves every flop output by a
+# nonblocking assignment, after the edge has reached every flop. A delay in
+# time cannot be used: the models' 1ns/10ps timescale allows 10 ps at least,
+# and the testbench needs rate_now and the port outputs to move at the mux
+# output edge itself. Clock gates keep zero delay, because their output is a
+# clock.
+if [ $kind = netlist ] && [ $late_outputs = 1 ]; then
+    sequential=$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v
+    [ -f "$sequential" ] || fail "missing kit model $sequential"
+    awk '/^module (DFF|SDF)/ { flop = 1 }
+         /^module (DHL|DLL|ICG)/ { flop = 0 }
+         flop && /^\tbuf \(Q/ {
+             split($0, parts, /[(,) ]+/)
+             print "\treg late;"
+             print "\talways @(" parts[3] ") late <= " parts[3] ";"
+             print "\tbuf (" parts[2] ", late);"
+             delayed++
+             next
+         }
+         { print }
+         END { print "// flop outputs moved late: " delayed + 0 }' \
+        "$sequential" > "$work/sequential_cells.v"
+    flops=$(grep -c '^module \(DFF\|SDF\)' "$sequential")
+    grep -q "^// flop outputs moved late: $flops\$" "$work/sequential_cells.v" \
+        || fail "the late output did not reach all $flops flop models"
+    for index in "${!kit[@]}"; do
+        [ "${kit[$index]}" = "$sequential" ] && kit[$index]=$work/sequential_cells.v
+    done
+    echo "rate_switch: every flop output moves after the clock tree ($flops flop models)"
 fi
 
 echo "rate_switch: $kind${netlist:+ $netlist}"
