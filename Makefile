@@ -12,9 +12,9 @@ PYTHON := python3
 KLAYOUT := klayout
 
 # Detailed routing repeats exactly only at a fixed thread count. The two
-# levels are routed side by side on a 15-core machine.
+# levels are routed one after the other: the top alone takes 32 GB.
 ROUTE_THREADS_rwc_channel := 8
-ROUTE_THREADS_rwc_top := 6
+ROUTE_THREADS_rwc_top := 8
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
             $(foreach ram,fakeram_256x128 fakeram_256x64 fakeram7_128x64,$(PLATFORM_DIR)/lef/$(ram).lef)

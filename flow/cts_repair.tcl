@@ -3,6 +3,11 @@
 source $::env(FLOW_DIR)/open.tcl
 set_dont_use $dont_use
 
+# The scan flops are barred from synthesis, but repair may size them and swap
+# their threshold flavour: a north output register is an SDFHx1 whose QN then
+# needs an inverter and a port buffer within 130 ps of its clock at SS
+unset_dont_use [get_lib_cells {*/SDFHx*}]
+
 # Port budgets follow the built tree
 set ::clock_tree_built 1
 read_sdc $::env(SDC)

@@ -6,6 +6,11 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use
 
+# The scan flops are barred from synthesis, but repair may size them and swap
+# their threshold flavour: a north output register is an SDFHx1 whose QN then
+# needs an inverter and a port buffer within 130 ps of its clock at SS
+unset_dont_use [get_lib_cells {*/SDFHx*}]
+
 global_route -congestion_iterations 30 -verbose \
     -congestion_report_file $report_dir/groute_congestion.rpt
 

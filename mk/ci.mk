@@ -22,7 +22,9 @@ ci-early: $(BUILD)/rwc_channel/3_3_place.odb $(BUILD)/rwc_top/1_synth.v
 # Four-state reset check and rate-switch simulation, both in Icarus
 XCHECK := tests/xcheck/run.sh --out $(BUILD)/xcheck
 RATE_SWITCH := tests/rate_switch/run.sh --out $(BUILD)/rate_switch
-CHANNEL_NETLIST := $(BUILD)/rwc_channel/1_synth.v
+# The synthesized netlist by default; make rate-switch CHANNEL_NETLIST=... for
+# the routed one, as the sign-off target does
+CHANNEL_NETLIST ?= $(BUILD)/rwc_channel/1_synth.v
 
 xcheck: xcheck-channel xcheck-top
 

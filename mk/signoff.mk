@@ -7,6 +7,7 @@ SIGNOFF_CORES := 8
 
 signoff: signoff-rwc_channel signoff-rwc_top
 	$(MAKE) own-checks CHECK_STAGE=final
+	$(MAKE) rate-switch CHANNEL_NETLIST=$(BUILD)/rwc_channel/final/rwc_channel.v
 
 signoff-rwc_channel: $(BUILD)/rwc_channel/final/rwc_channel.gds
 	$(SIGNOFF) run signoff/rwc_channel.toml -j $(SIGNOFF_CORES) --out $(SO_OUT)/rwc_channel
