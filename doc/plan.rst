@@ -133,6 +133,17 @@ corrected, through a two-entry buffer that merges by set, is forwarded to
 reads, and writes the single-port macro in a cycle without a read. A full
 buffer stalls the lookup for one cycle.
 
+Some decisions are made a cycle ahead, so that the merge and the macro
+controls start from registers. L1 compares the line with the miss and victim
+tables as they will be in L2. The forced write-back of a full buffer is a
+register, set in L2 when the merge finds that its entry changes and the buffer
+will be full without its set. A victim that the merge evicts is held in a
+register (L3) and enters the victim table a cycle later, so a WRITE of that
+line in L2 checks the register as well, and a READ counts the held victim
+when it reserves its own victim entry in L0. A read that finds the response
+path idle reads its first half in L1 while the tags are compared, and only
+the capture of that half waits for the hit.
+
 A READ that misses sets its requester's presence bit when its miss register is
 allocated. A WRITE that meets an open miss register for its line clears that
 fill's install bit, so the fill still answers its READ but is not installed,

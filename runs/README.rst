@@ -69,5 +69,15 @@ produce the figure.
      - \-
      - \-
      - top_first_route.rst
+   * - 6
+     - rwc_top
+     - detailed placement (bank pipeline)
+     - -41.2
+     - -128
+     - \-
+     - \-
+     - \-
+     - \-
+     - top_second_place.rst
 
 Bench runs on the RTL are recorded in bench.rst.

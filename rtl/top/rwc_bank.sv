@@ -2,7 +2,8 @@
 // entries) and the ordering of every line it owns. A lookup reads the tag
 // and snoop-filter words in L0, compares tags and corrects the snoop-filter
 // word in L1, and merges the snoop-filter entry in L2, where its response
-// takes its place in bank order; line halves are read when the response
+// takes its place in bank order; a victim that the merge evicts enters the
+// snoop tables from a register in L3. Line halves are read when the response
 // leaves. Changed entries go back to the macro through a two-entry
 // write-back buffer. Lookups that must wait for a write, a miss or a table
 // entry are parked and replayed; fills take three lookup slots.
@@ -146,10 +147,11 @@ module rwc_bank #(
     logic         l2_way;
     logic [51:0]  l2_entries;
     logic         l2_fixed;
-    logic         l2_forward;
     logic         l2_err_c;
     logic         l2_err_u;
     logic         l2_fast;
+    logic [3:0]   l2_mt_match;
+    logic [3:0]   l2_victim_match;
 
     // merged word (L3) and the second half of a hit
     logic         m_valid;
@@ -157,6 +159,9 @@ module rwc_bank #(
     logic [51:0]  m_entries;
     logic         m_changed;
     logic         m_target;
+    logic         mv_valid;
+    logic [27:0]  mv_line;
+    logic [3:0]   mv_mask;
 
     // fill sequence
     logic         fill_step1;
@@ -245,6 +250,7 @@ module rwc_bank #(
     logic         hazard;
     logic [1:0]   writes_ahead;
     logic [1:0]   reads_ahead;
+    logic [1:0]   victims_ahead;
     logic [1:0]   misses_ahead;
     logic [1:0]   parks_ahead;
     logic [3:0]   queue_committed;
@@ -297,26 +303,30 @@ module rwc_bank #(
     logic [19:0]  victim_tag;
     logic [3:0]   victim_presence;
     logic         victim_way;
-    logic [3:0]   l2_mt_match;
+    logic [3:0]   l1_mt_match;
+    logic [3:0]   l1_victim_match;
+    logic         l1_same_l2;
     logic         l2_cancel;
     logic         l2_line_push;
     logic         l2_miss_alloc;
     logic         l2_wr_alloc;
     logic         l2_victim_alloc;
-    logic [3:0]   l2_victim_match;
+    logic         l2_new_victim;
 
     // write-back buffer
     logic [1:0]   wb_valid;
     logic [15:0]  wb_sets;
     logic [103:0] wb_datas;
-    logic         wb_full;
-    logic         wb_insert_match;
+    logic         wb_next_full;
+    logic         wb_next_match;
+    logic         wb_force_q;
     logic [7:0]   wb_drain_set;
     logic [51:0]  wb_drain_data;
     logic         wb_drain_target;
     logic [5:0]   check0;
     logic [5:0]   check1;
     logic [1:0]   inject_flip;
+    logic         inject_armed;
     logic         inject_fire;
     logic         inject_wait;
 
@@ -346,6 +356,7 @@ module rwc_bank #(
     logic [2:0]   w_free_count;
     logic [111:0] v_lines;
     logic [2:0]   v_free_count;
+    logic [1:0]   v_tail;
 
     // replay
     logic [3:0]   rp_valid;
@@ -423,10 +434,13 @@ module rwc_bank #(
     assign l2_wr = !l2_read;
 
     // The tag macro is taken by a write's invalidation in L1 and by the
-    // three fill steps; the snoop-filter macro by a forced write-back.
+    // three fill steps; the snoop-filter macro by a forced write-back. The
+    // forced write-back is a register set in L2, when the merge knows that
+    // its entry changes and the buffer knows that it will be full without
+    // that set, so the macro's controls start from registers.
     assign fill_busy = fill_step1 || fill_step2 || fill_step3;
     assign tag_busy = l1_valid && l1_wr;
-    assign wb_force = m_valid && m_changed && wb_full && !wb_insert_match;
+    assign wb_force = wb_force_q;
     assign l0_block = fill_busy || tag_busy || wb_force || sweep;
     assign sf_read = l0_valid && !l0_block;
     assign wb_drain = !sweep && (wb_valid != 2'b00) && !sf_read;
@@ -452,13 +466,14 @@ module rwc_bank #(
     // L2. While a fill waits, reads of its cache set are held so that the
     // set's pending responses can drain before the fill overwrites a way.
     assign reads_ahead = {1'b0, l1_valid && l1_read} + {1'b0, l2_valid && l2_read};
+    assign victims_ahead = reads_ahead + {1'b0, mv_valid};
     assign misses_ahead = {1'b0, l1_valid && l1_read} + {1'b0, l2_valid && l2_read && !l2_hit};
     assign parks_ahead = {1'b0, l1_valid && l1_may_park} + {1'b0, l2_valid && l2_may_park};
     assign queue_committed = {1'b0, queued} + {3'd0, l1_valid && l1_read} + {3'd0, l2_line_push} + {3'd0, fill_busy};
     assign queue_ahead = {1'b0, l1_valid && l1_read} + {1'b0, l2_line_push} + {1'b0, fill_busy};
     assign queue_short = !enough(3'(QUEUE) - queued, queue_ahead);
     assign fill_set_hold = fill_want && (l0_line[6:0] == fill_offer_line[6:0]);
-    assign victim_short = !enough(v_free_count, reads_ahead);
+    assign victim_short = !enough(v_free_count, victims_ahead);
     assign miss_short = !enough(mt_free_count, misses_ahead);
     assign may_park = l0_read && !l0_replay
                       && ((same_l1 && l1_read) || (same_l2 && l2_read && !l2_hit) || miss_short);
@@ -610,8 +625,9 @@ module rwc_bank #(
     assign sf_from_macro = {sf_bad1 ? 26'd0 : sf_fixed1, sf_bad0 ? 26'd0 : sf_fixed0};
 
     // Newer copies of the set than the macro read: the merged word of the
-    // lookup two ahead, then the write-back buffer. The lookup one ahead is
-    // forwarded in L2. Errors count only when the macro word is used.
+    // lookup one ahead, taken straight from its merge into the L2 register,
+    // then that of the lookup two ahead, then the write-back buffer. Errors
+    // count only when the macro word is used.
     assign fwd_m = m_valid && (m_set == l1_line[7:0]);
     assign fwd_wb[0] = wb_valid[0] && (wb_sets[7:0] == l1_line[7:0]);
     assign fwd_wb[1] = wb_valid[1] && (wb_sets[15:8] == l1_line[7:0]);
@@ -628,6 +644,19 @@ module rwc_bank #(
         end else begin
             l1_entries = sf_from_macro;
         end
+    end
+
+    // The miss-table and victim matches of the merge stage are formed here
+    // from the tables as they will be in L2, so that no table compare sits
+    // in front of the merge. A miss allocated now is of the lookup in L2,
+    // and a victim entered now takes the ring's tail.
+    assign l1_same_l2 = l2_line == l1_line;
+
+    for (genvar k = 0; k < 4; k++) begin : g_l1_match
+        assign l1_mt_match[k] = (mt_valid[k] && !mt_freed[k] && (mt_line[k] == l1_line))
+                                || (mt_alloc_at[k] && l1_same_l2);
+        assign l1_victim_match[k] = (mv_valid && (v_tail == 2'(k))) ? (mv_line == l1_line)
+                                                                    : (v_lines[28*k +: 28] == l1_line);
     end
 
     always_ff @(posedge clk) begin
@@ -655,31 +684,25 @@ module rwc_bank #(
         l2_line <= l1_line;
         l2_hit <= tag_hit;
         l2_way <= !hit0;
-        l2_entries <= l1_entries;
+        l2_entries <= fwd_l2 ? merged : l1_entries;
         l2_fixed <= use_macro && (sf_corr0 || sf_corr1 || sf_bad0 || sf_bad1);
-        l2_forward <= fwd_l2;
         l2_err_c <= use_macro && (sf_corr0 || sf_corr1);
         l2_err_u <= use_macro && (sf_bad0 || sf_bad1);
         l2_fast <= fast_take;
+        l2_mt_match <= l1_mt_match;
+        l2_victim_match <= l1_victim_match;
     end
 
     // ------------------------------------------------------------------
     // L2: snoop-filter merge, table updates, first half into the queue
     // ------------------------------------------------------------------
 
-    for (genvar k = 0; k < 4; k++) begin : g_l2_match
-        assign l2_mt_match[k] = mt_valid[k] && (mt_line[k] == l2_line);
-        assign l2_victim_match[k] = v_lines[28*k +: 28] == l2_line;
-    end
-
     // A read miss parks while its line is already missing or the table is full
     assign mt_full = mt_valid == 4'b1111;
     assign l2_cancel = l2_valid && l2_read && !l2_hit && ((l2_mt_match != 4'b0000) || mt_full);
 
     rwc_bank_sfmerge u_merge (
-        .stored(l2_entries),
-        .forwarded(m_entries),
-        .use_forwarded(l2_forward),
+        .current(l2_entries),
         .is_read(l2_read),
         .is_write(l2_op == OP_WRITE),
         .cancel(l2_cancel),
@@ -700,9 +723,15 @@ module rwc_bank #(
     assign l2_wr_alloc = l2_valid && l2_wr;
     assign l2_victim_alloc = l2_valid && victim && ((victim_presence & link_q) != 4'b0000);
 
+    // A write in L2 of the line that the victim register holds waits for
+    // that victim's snoops too
+    assign l2_new_victim = mv_valid && (mv_line == l2_line);
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             m_valid <= 1'b0;
+            mv_valid <= 1'b0;
+            wb_force_q <= 1'b0;
             victim_way <= 1'b0;
             err_corrected <= 1'b0;
             err_uncorrectable <= 1'b0;
@@ -710,6 +739,8 @@ module rwc_bank #(
             wr_put_valid <= 1'b0;
         end else begin
             m_valid <= l2_valid;
+            mv_valid <= l2_victim_alloc;
+            wb_force_q <= l2_valid && (merge_changed || l2_fixed) && wb_next_full && !wb_next_match;
             if (l2_valid && victim) begin
                 victim_way <= !victim_way;
             end
@@ -732,6 +763,8 @@ module rwc_bank #(
         m_entries <= merged;
         m_changed <= merge_changed || l2_fixed;
         m_target <= merge_target;
+        mv_line <= {victim_tag, l2_line[7:0]};
+        mv_mask <= victim_presence;
         wr_line <= {l2_line, BANK_ID};
         wr_put_chan <= l2_chan;
         wr_put_id <= l2_id;
@@ -753,11 +786,12 @@ module rwc_bank #(
         .valid(wb_valid),
         .sets(wb_sets),
         .datas(wb_datas),
-        .full(wb_full),
-        .insert_match(wb_insert_match),
         .drain_set(wb_drain_set),
         .drain_data(wb_drain_data),
-        .drain_target(wb_drain_target)
+        .drain_target(wb_drain_target),
+        .probe_set(l2_line[7:0]),
+        .next_full(wb_next_full),
+        .next_match(wb_next_match)
     );
 
     rwc_secded_enc u_enc0 (
@@ -772,9 +806,11 @@ module rwc_bank #(
 
     // Error injection flips data bits of the entry that the lookup changed,
     // after its check bits are computed. The armed level is ignored after
-    // one injection until the decoder has cleared it.
-    assign inject_fire = wb_drain && (inject_mode != 2'b00) && !inject_wait;
-    assign inject_flip = inject_fire ? (inject_mode[1] ? 2'b11 : 2'b01) : 2'b00;
+    // one injection until the decoder has cleared it. The flip follows the
+    // armed level alone, because the macro takes the word only in a drain.
+    assign inject_armed = (inject_mode != 2'b00) && !inject_wait;
+    assign inject_fire = wb_drain && inject_armed;
+    assign inject_flip = inject_armed ? (inject_mode[1] ? 2'b11 : 2'b01) : 2'b00;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -845,11 +881,12 @@ module rwc_bank #(
         .write_line(l2_line),
         .write_mask(snoop_mask),
         .write_victims(l2_victim_match),
+        .write_new_victim(l2_new_victim),
         .write_acked(ack_done && (l2_op == OP_WRITE)),
         .write_ack_error(ack_done_error),
-        .victim_alloc(l2_victim_alloc),
-        .victim_line({victim_tag, l2_line[7:0]}),
-        .victim_mask(victim_presence),
+        .victim_alloc(mv_valid),
+        .victim_line(mv_line),
+        .victim_mask(mv_mask),
         .rsp_valid(rsp_q_valid),
         .rsp_chan(rsp_q_chan),
         .rsp_line(rsp_q_line),
@@ -879,6 +916,7 @@ module rwc_bank #(
         .write_freed(w_freed),
         .write_free_count(w_free_count),
         .victim_lines(v_lines),
+        .victim_tail(v_tail),
         .victim_free_count(v_free_count)
     );
 
@@ -1288,6 +1326,7 @@ module rwc_bank #(
         .check_set(fill_offer_line[6:0]),
         .set_pending(set_pending),
         .fast_ok(fast_ok),
+        .fast_lookup(l1_valid && l1_read),
         .fast_take(fast_take),
         .fast_chan(l1_chan),
         .fast_id(l1_id),

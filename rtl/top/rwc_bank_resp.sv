@@ -29,6 +29,7 @@ module rwc_bank_resp #(
 
     // read hit taken straight from L1
     output logic         fast_ok,
+    input  logic         fast_lookup,
     input  logic         fast_take,
     input  logic [1:0]   fast_chan,
     input  logic [4:0]   fast_id,
@@ -204,7 +205,10 @@ module rwc_bank_resp #(
 
     // Issue order: the open line's second half, a hit from L1, the queue.
     // A hit comes from L1 only while the queue is empty, so the queue branch
-    // does not wait for the tag compare.
+    // does not wait for the tag compare. While the path is idle the first
+    // half of every read in L1 is read, and only the capture waits for its
+    // hit, which keeps the tag compare off the macro's enable and address
+    // but for the way bit.
     assign fast_ok = !line_open && (q_valid == '0) && !older_push && room && !first_block;
     assign pop_q = !line_open && pick_valid && room && !(head_line && first_block);
 
@@ -228,12 +232,12 @@ module rwc_bank_resp #(
                 issue_source = SOURCE_SECOND;
                 second_read = 1'b1;
             end
-        end else if (fast_take) begin
-            issue = 1'b1;
+        end else if (fast_ok) begin
+            issue = fast_take;
             issue_chan = fast_chan;
             issue_id = fast_id;
             issue_source = SOURCE_FIRST;
-            first_read = 1'b1;
+            first_read = fast_lookup;
             first_addr = fast_addr;
         end else if (pop_q) begin
             issue = 1'b1;

@@ -19,6 +19,7 @@ module rwc_bank_snoop (
     input  logic [27:0]  write_line,
     input  logic [3:0]   write_mask,
     input  logic [3:0]   write_victims,
+    input  logic         write_new_victim,
     input  logic         write_acked,
     input  logic         write_ack_error,
 
@@ -65,6 +66,7 @@ module rwc_bank_snoop (
     output logic [3:0]   write_freed,
     output logic [2:0]   write_free_count,
     output logic [111:0] victim_lines,
+    output logic [1:0]   victim_tail,
     output logic [2:0]   victim_free_count
 );
 
@@ -143,6 +145,7 @@ module rwc_bank_snoop (
     assign w_alloc_at = write_alloc ? (4'b0001 << w_alloc_index) : 4'b0000;
     assign v_alloc_at = victim_alloc ? (4'b0001 << v_tail) : 4'b0000;
     assign victim_free_count = 3'd4 - v_count;
+    assign victim_tail = v_tail;
 
     // Snoop responses: the oldest victim that waits for this answer takes
     // it, because a line can be snooped twice through the victim table;
@@ -331,12 +334,14 @@ module rwc_bank_snoop (
     end
 
     for (genvar k = 0; k < 4; k++) begin : g_write
-        // A channel whose link is down is taken as having answered
+        // A channel whose link is down is taken as having answered. A victim
+        // of the write's line that enters the ring now is not busy yet, so
+        // the write names it through write_new_victim.
         always_ff @(posedge clk) begin
             if (w_alloc_at[k]) begin
                 w_pending[k] <= write_mask & lnk_up;
                 w_send[k] <= write_mask & lnk_up;
-                w_victims[k] <= write_victims & victim_busy;
+                w_victims[k] <= (write_victims & victim_busy) | (write_new_victim ? v_alloc_at : 4'b0000);
                 w_acked[k] <= write_acked || (ack_valid && !write_inval && (ack_chan == write_chan) && (ack_id == write_id));
                 w_ack_error[k] <= write_acked ? write_ack_error : ack_error;
             end else begin

@@ -11,11 +11,14 @@ module rwc_bank_wb (
     output logic [1:0]   valid,
     output logic [15:0]  sets,
     output logic [103:0] datas,
-    output logic         full,
-    output logic         insert_match,
     output logic [7:0]   drain_set,
     output logic [51:0]  drain_data,
-    output logic         drain_target
+    output logic         drain_target,
+
+    // the buffer as it will be in the next cycle, seen by a set that inserts then
+    input  logic [7:0]   probe_set,
+    output logic         next_full,
+    output logic         next_match
 );
 
     logic [7:0]  entry_set [2];
@@ -27,11 +30,11 @@ module rwc_bank_wb (
     logic [1:0]  free_after;
     logic [1:0]  write;
     logic [1:0]  entry_clk;
+    logic [1:0]  next_valid;
+    logic [1:0]  kept_match;
 
-    assign full = valid[0] && valid[1];
     assign match[0] = valid[0] && (entry_set[0] == insert_set);
     assign match[1] = valid[1] && (entry_set[1] == insert_set);
-    assign insert_match = match[0] || match[1];
 
     // Drain entry 0 first
     assign drain_index = !valid[0];
@@ -47,13 +50,22 @@ module rwc_bank_wb (
     assign write[0] = insert && (match[0] || (!match[1] && free_after[0]));
     assign write[1] = insert && !write[0] && (match[1] || free_after[1]);
 
+    assign next_valid = (valid & ~drained) | write;
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             valid <= 2'b00;
         end else begin
-            valid <= (valid & ~drained) | write;
+            valid <= next_valid;
         end
     end
+
+    // Lookahead for the next insert. An entry written now holds the insert's
+    // set, so its compare is the insert's, made in parallel.
+    assign kept_match[0] = valid[0] && !drained[0] && (entry_set[0] == probe_set);
+    assign kept_match[1] = valid[1] && !drained[1] && (entry_set[1] == probe_set);
+    assign next_full = next_valid == 2'b11;
+    assign next_match = ((write != 2'b00) && (insert_set == probe_set)) || ((kept_match & ~write) != 2'b00);
 
     for (genvar i = 0; i < 2; i++) begin : g_entry
         rwc_clk_gate u_cg (

@@ -51,10 +51,11 @@ views is an estimate.
 
 ## RTL freeze
 
-The RTL is frozen at commit 7db279b. Later RTL changes need a reason from a
-report, a review or a failing test, named in the commit message. The known
-reason waiting is the top's setup at the bank's L2 victim allocation
-(`signoff/pending`, `rwc_top:slack`).
+The RTL was frozen at commit 7db279b. Later RTL changes need a reason from a
+report, a review or a failing test, named in the commit message. The one
+change since is the bank pipeline, for the top's placed setup
+(runs/top_second_place.rst): -303 ps before, -41 ps after, in modes full and
+half.
 
 ## Layout of the repository
 
