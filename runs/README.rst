@@ -79,5 +79,15 @@ produce the figure.
      - \-
      - \-
      - top_second_place.rst
+   * - 7
+     - rwc_channel
+     - detailed route, GDS, sign-off
+     - -31.0
+     - -272
+     - -49 (shift)
+     - 0
+     - 0
+     - 6,802 (65%)
+     - channel_second_route.rst
 
 Bench runs on the RTL are recorded in bench.rst.

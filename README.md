@@ -11,9 +11,10 @@ translation and configuration, in ASAP7 at 1.0 GHz.
 ![rwc_top after the clock tree and global route](runs/rwc_top_route.png)
 
 The design is **not signed off**. The partition is routed, has GDS and has been
-through a whole `signoff run` in all three modes; the top has its clock trunk
-and is routed further as the table says. `signoff/pending` lists every miss
-with its figure.
+through a whole `signoff run` in all three modes, where it is open on slack
+alone (tens of ps, listed). The top is placed within 41 ps of the period with
+the current RTL; its routed pass is described under Open items. `signoff/pending`
+lists every miss with its figure.
 
 ## Targets and results
 
@@ -24,28 +25,29 @@ with its figure.
 | read-hit latency, full rate | at most 18 ns | 17 ns | bench `+test=latency`, commit 7db279b |
 | read-hit latency, half rate | at most 26 ns | 22 ns | bench `+test=latency`, commit 7db279b |
 | bench runs on RTL | all pass | 9 of 9, both levels | `signoff run --only bench`, commit 7db279b |
-| mutants, partition | 26 of 30, control 14 of 20 | 29 of 30, control 19 of 20 | partition sign-off run, runs/channel_first_route.rst |
+| mutants, partition | 26 of 30, control 14 of 20 | 29 of 30, control 19 of 20 | partition sign-off run, runs/channel_second_route.rst |
 | mutants, top | 26 of 30, control 14 of 20 | 26 of 30, control 17 of 20 | `--only mutants`, commit 7db279b |
 | coverage, partition | 90% lines and branches | 100% and 100% | partition sign-off run |
 | coverage, top | 90% lines and branches | 99.9% and 99.6% (two written exclusions) | `--only coverage`, commit 7db279b |
-| partition cells | about 23,000 | 29,379 at synthesis (TRACKER_ENTRIES 16), 32,549 placed | partition sign-off run |
-| top cells, own logic | 54,000 at most (1.5 x 36,000) | 79,140 without buffers (miss) | synthesis, commit 6ec5e17 |
-| partition setup, routed | slack at least 0 at SS | +17.6 ps in full and half | partition sign-off run |
-| partition hold, routed | slack at least 0 | -278 ps in half, -66 ps in shift (miss; the ECO rounds did not finish) | partition sign-off run, runs/channel_eco.rst |
-| top setup after the clock tree | slack at least 0 | -433 ps (bank L2 victim allocation) | runs/top_first_route.rst |
-| clock insertion, partition link tree | at most 420 ps through the mux | 400 ps mean at SS | partition sign-off run |
+| partition cells | about 23,000 | 29,379 at synthesis (TRACKER_ENTRIES 16), 33,355 placed | partition sign-off run |
+| top cells, own logic | 54,000 at most (1.5 x 36,000) | 79,431 without buffers (miss) | synthesis, commit 234e349 |
+| partition setup, routed | slack at least 0 at SS | -31.0 ps in full on 25 north inputs, +2.6 ps in half (miss) | partition sign-off run |
+| partition hold, routed | slack at least 0 | -6.8 ps in full, -6.3 ps in half, -49.4 ps in shift, at 3 to 6 endpoints (miss) | partition sign-off run |
+| partition clock slew at TT | at most 60 ps | 51.2 ps | partition sign-off run |
+| top setup, placed, ideal clocks | within about 50 ps of the period | -41.2 ps in full and half | runs/top_second_place.rst, commit 234e349 |
+| clock insertion, partition link tree | at most 420 ps through the mux | 374 ps mean at SS (full), 372 ps (half) | partition sign-off run |
 | clock insertion, fab_clk from the SW pin | at most 600 ps | about 640 ps to the partitions' registers (miss) | runs/top_first_route.rst |
-| port-register skew, partition | at most 50 ps | 18 ps | partition sign-off run |
-| IR drop, partition | at most 0.5% | 0.371% | partition sign-off run |
-| power, partition (workload) | recorded | 7.13 mW | partition sign-off run |
-| rate-mux output phases | at least 500 ps | 500 ps shortest over 8 switches on RTL and the synthesized partition; the routed netlist fails (listed) | `tests/rate_switch/run.sh`, this landing |
-| scan shift, partition | every chain | 8 of 8 chains on the routed netlist, 1,483 to 1,533 flops | `scripts/scan_shift/run.py`, this landing |
+| port-register skew, partition | at most 50 ps | within the limit (clocks check passes) | partition sign-off run |
+| IR drop, partition | at most 0.5% | 0.366% | partition sign-off run |
+| power, partition (workload) | recorded | 7.52 mW | partition sign-off run |
+| rate-mux output phases | at least 500 ps | 500 ps shortest over 8 switches, flits and credits counted, on RTL, the synthesized and the routed partition | `tests/rate_switch/run.sh`, this landing |
+| scan shift, partition | every chain | 8 of 8 chains on the routed netlist | `scripts/scan_shift/run.py`, this landing |
 | DRC and LVS, partition | clean | 0 DRC markers beyond the stock deck's, LVS pass | partition sign-off run |
 
 "Partition sign-off run" is the whole `signoff run signoff/rwc_channel.toml`
 on the routed partition of this landing, recorded in runs/signoff.csv
-(runs/channel_first_route.rst). It is open on hold in modes half and shift,
-clock slew at TT and three data slews, and passes every other check. Each
+(runs/channel_second_route.rst). It is open on slack alone (the figures
+above) and passes every other check. Each
 figure that rests on the typical-only SRAM models or on the partition's timing
 views is an estimate.
 
@@ -113,9 +115,10 @@ to fail on a bad one (`make own-checks-fails`).
 
 The list of misses with their figures is `signoff/pending`. The main ones: the
 top's cell count (79,000 against the 54,000 that the specification's size
-allows), the top's setup at the bank's L2 victim allocation, the fab_clk
-insertion from the SW corner, chain lengths of 1,500 and 2,500 flops against
-about 1,000, and the top's sign-off run.
+allows), the top's clock trunk (the fabric port's registers sit up to 240 ps
+behind the mean, and insertion from the SW corner is over 600 ps), the
+top's hold repair, chain lengths of 1,500 and 2,500 flops against about
+1,000, and the top's sign-off run.
 
 Weaknesses found by the bench and not yet answered:
 
@@ -127,6 +130,11 @@ Weaknesses found by the bench and not yet answered:
   acknowledgement seems unable to arrive before its WRITE's entry.
 - Error injection reaches data bits 0 and 1 only, so correction of the other
   positions is not exercised at RTL.
-- The rate-switch simulation of the routed partition netlist fails while the
-  synthesized netlist passes; the zero-delay run has no clock-to-output delay
-  on the flops, so races across the clock tree are not ruled out as the cause.
+- The bench never reaches a WRITE in L2 directly behind the READ that evicts
+  its line, and victims occur only in the directed and link-reset runs, so
+  the bank's L3 victim register is barely exercised. The Murphi pipeline
+  model leaves victims out.
+- The rate-switch testbench needs `rate_now` to move exactly at a mux output
+  edge, so it runs the netlist without cell delays. Flop outputs move after
+  every clock edge of the zero-delay tree (without that the routed netlist
+  fails, 4 of 8 switches); the real skew is left to static timing.
