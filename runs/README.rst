@@ -89,5 +89,15 @@ produce the figure.
      - 0
      - 6,802 (65%)
      - channel_second_route.rst
+   * - 8
+     - rwc_top
+     - detailed route, GDS, partial sign-off
+     - -496 (global route)
+     - -367,284 (global route)
+     - -275 (global route)
+     - 0
+     - 0
+     - 88,185 (54%)
+     - top_second_route.rst
 
 Bench runs on the RTL are recorded in bench.rst.

@@ -93,5 +93,9 @@ The rate-switch simulation now passes on this routed netlist (8 switches,
 shortest phase 500.0 ps), and the scan shift simulation passes through all
 8 chains (1,613 shift cycles, 138 s).
 
+The picture (runs/rwc_channel_route.png, cells of the routed database) shows
+the north inputs' delay cells as the dense band along the north-west edge,
+over the rx port registers.
+
 Not done: the ECO rounds, so the slack misses remain; flat timing and the
 level report on this database.

@@ -54,3 +54,51 @@ With no hold repair global route ended without overflow (21.8% usage) at
 then killed for memory (``Out of memory: Killed process 32154 (openroad.bin)
 ... anon-rss:31910640kB``) beside the partition's detailed route (15.7 GB).
 The two levels now route one after the other, the top on 8 threads.
+
+The second detailed route ran alone on 8 threads and ended clean after 2 h
+35 min, with a peak of 33.9 GB::
+
+    [INFO DRT-0199]   Number of violations = 44857.
+    ... 7270, 4966, 170, 14
+    [INFO DRT-0199]   Number of violations = 0.
+
+The ECO rounds copy the database at this level (no hold repair), so the
+final database, netlist and GDS were written from the routed one directly.
+
+Sign-off
+--------
+
+The first sign-off runs read the written netlist with Yosys and stopped::
+
+    final.v:105745: ERROR: Cannot add cell `\fab_trunk_0' because a signal
+    with the same name was already created
+
+The trunk script names each buffer's output net after the buffer. The finish
+stage now gives any net that shares an instance's name a suffix (288 nets
+here); only names change, so the GDS was kept.
+
+Four partial runs were then started side by side (``--only``, each with its
+own output folder): logic, layout, timing, and the decks. What had finished
+when this landed:
+
+=============  ======================================================================
+check          result
+=============  ======================================================================
+equiv          pass (the routed netlist against the RTL of commit 01b2e6c)
+structure      pass
+lvs            pass (the kit has no LVS deck; metal traced to cell pins)
+grid           pass
+placement      pass
+antenna        pass (the kit has no antenna rules)
+size           open: 79,140 cells without buffers against 54,000
+crossings      open: 9 asynchronous inputs without a [[crossing]] entry
+rtl            open: 1,997 of 20,044 registers' next states differ from the RTL
+               (first ``u_bank0.u_replay.wait_miss``), not traced yet
+power, ir      stopped on the netlist name clash, not run again
+timing, drc    not finished
+=============  ======================================================================
+
+The routed top carries no hold repair and the RTL before the bank pipeline
+change, so its timing is known to fail: -496 ps setup and -275 ps hold at
+global route. Next: the trunk branch to the south centre, hold repair in
+every mode on the partition's new views, the current RTL, and a whole run.

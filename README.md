@@ -13,7 +13,9 @@ translation and configuration, in ASAP7 at 1.0 GHz.
 The design is **not signed off**. The partition is routed, has GDS and has been
 through a whole `signoff run` in all three modes, where it is open on slack
 alone (tens of ps, listed). The top is placed within 41 ps of the period with
-the current RTL; its routed pass is described under Open items. `signoff/pending`
+the current RTL. A first routed top (RTL before the bank change, no hold
+repair) has GDS, and partial sign-off runs of it pass equivalence, LVS, grid
+and placement (runs/top_second_route.rst). `signoff/pending`
 lists every miss with its figure.
 
 ## Targets and results
@@ -35,6 +37,7 @@ lists every miss with its figure.
 | partition hold, routed | slack at least 0 | -6.8 ps in full, -6.3 ps in half, -49.4 ps in shift, at 3 to 6 endpoints (miss) | partition sign-off run |
 | partition clock slew at TT | at most 60 ps | 51.2 ps | partition sign-off run |
 | top setup, placed, ideal clocks | within about 50 ps of the period | -41.2 ps in full and half | runs/top_second_place.rst, commit 234e349 |
+| top detailed route | no violations | 0 violations after 2 h 35 min (RTL of 01b2e6c) | runs/top_second_route.rst |
 | clock insertion, partition link tree | at most 420 ps through the mux | 374 ps mean at SS (full), 372 ps (half) | partition sign-off run |
 | clock insertion, fab_clk from the SW pin | at most 600 ps | about 640 ps to the partitions' registers (miss) | runs/top_first_route.rst |
 | port-register skew, partition | at most 50 ps | within the limit (clocks check passes) | partition sign-off run |
@@ -96,9 +99,11 @@ on the placed partition and on the top's netlist, the floorplan check on a bad
 input, and the four-state and rate-switch simulations with their failing
 inputs. On a fresh clone it took 8 minutes with four jobs on this machine.
 
-`make signoff` has not been run end to end yet: in this landing the
-partition's back-end stages and sign-off runs were started one at a time, and
-the top stopped at global route.
+`make signoff` has not been run end to end yet. In this landing the
+partition was built by `make` to its routed database; its final database,
+GDS and views were written from that without the ECO rounds, and the top's
+stages ran one at a time from its saved tree. The top's detailed route needs
+about 32 GB, so the two levels must not route at the same time.
 
 Each stage saves its database under `build/LEVEL/`, and a stage reruns only
 when the content of one of its inputs changed. `build/` is a link to a folder
