@@ -98,6 +98,16 @@ power, ir      stopped on the netlist name clash, not run again
 timing, drc    not finished
 =============  ======================================================================
 
+The timing run had written its reports for modes ``full`` and ``half`` and
+part of ``shift`` (extracted parasitics, the partition's new views) but not
+its verdict. From those reports: setup -470.3 ps at SS, on the old RTL's
+victim allocation (``u_bank3/l2_line[16]`` to ``u_snoop/v_pending[0][0]``),
+which the bank change removes; hold -99.4 ps at FF inside a bank
+(``u_bank2/l1_replay`` to ``l2_replay``, taps of the trunk apart); hold
+-103.4 ps at SS in mode ``shift``. No link clock group is among the worst
+hold paths, so the partition's held north inputs serve the top as intended,
+though that is read from the reports, not from a finished check.
+
 The routed top carries no hold repair and the RTL before the bank pipeline
 change, so its timing is known to fail: -496 ps setup and -275 ps hold at
 global route. Next: the trunk branch to the south centre, hold repair in
