@@ -16,13 +16,15 @@ set mode_hold_margin 15
 # ECO on the routed database, in ps
 set eco_hold_margin 5
 
-# Setup repair after the tree. The top skips it: its worst paths are in the
-# RTL (bank victim allocation), and a two-corner pass over 90,000 cells made
-# no progress in 25 minutes.
-set repair_setup 0
+# Setup repair after the tree. The bank pipeline leaves the top within about
+# 40 ps of the period at placement, so repair after the tree has small misses
+# to mend (the pass before the bank change made no progress in 25 minutes on
+# misses of 300 ps that lay in the RTL).
+set repair_setup 1
 
-# Hold repair. The top's first routed pass repairs no hold: 17,329 buffers
-# made global route overflow, and the north inputs' share of them belongs in
-# the partition, whose views of that pass did not hold them yet.
-set repair_hold 0
+# Hold repair. The partition's views now hold its north inputs inside the
+# partition, and clock wires are estimated at M5, so the top repairs its own
+# hold: the first routed pass, which repaired none, missed hold by 275 ps at
+# global route.
+set repair_hold 1
 
