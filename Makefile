@@ -116,16 +116,18 @@ $(BUILD)/$(1)/5_1_groute.odb: $(BUILD)/$(1)/4_4_hold_shift.odb $$($(1)_settings)
 $(BUILD)/$(1)/5_2_route.odb: $(BUILD)/$(1)/5_1_groute.odb $$($(1)_settings) $$(call hashes,flow/droute.tcl)
 	$$(call openroad,$(1),flow/droute.tcl,5_2_route,INPUT_DB=$$< THREADS=$(ROUTE_THREADS_$(1)))
 
-# ECO on the routed database, one mode a round: the repair stages time mode
-# full only, so the other modes' hold misses are mended here
+# ECO on the routed database, one mode a round with extracted parasitics: the
+# repair stages time mode full only, so the other modes' hold misses are
+# mended here. The half and shift rounds leave their nets to the full round,
+# which routes once at the level's thread count.
 $(BUILD)/$(1)/5_3_eco_half.odb: $(BUILD)/$(1)/5_2_route.odb $$($(1)_settings) $$($(1)_backend) $$(call hashes,flow/eco.tcl constraints/$(1)_half.sdc)
-	$$(call openroad,$(1),flow/eco.tcl,5_3_eco_half,INPUT_DB=$$< MODE=half OUTPUT_DB=5_3_eco_half.odb CORNERS="slow fast")
+	$$(call openroad,$(1),flow/eco.tcl,5_3_eco_half,INPUT_DB=$$< MODE=half OUTPUT_DB=5_3_eco_half.odb CORNERS="slow fast" ROUTE=0)
 
 $(BUILD)/$(1)/5_4_eco_shift.odb: $(BUILD)/$(1)/5_3_eco_half.odb $$($(1)_settings) $$($(1)_backend) $$(call hashes,flow/eco.tcl constraints/$(1)_shift.sdc)
-	$$(call openroad,$(1),flow/eco.tcl,5_4_eco_shift,INPUT_DB=$$< MODE=shift OUTPUT_DB=5_4_eco_shift.odb CORNERS="slow fast")
+	$$(call openroad,$(1),flow/eco.tcl,5_4_eco_shift,INPUT_DB=$$< MODE=shift OUTPUT_DB=5_4_eco_shift.odb CORNERS="slow fast" ROUTE=0)
 
 $(BUILD)/$(1)/5_5_eco_full.odb: $(BUILD)/$(1)/5_4_eco_shift.odb $$($(1)_settings) $$($(1)_backend) $$(call hashes,flow/eco.tcl constraints/$(1)_full.sdc)
-	$$(call openroad,$(1),flow/eco.tcl,5_5_eco_full,INPUT_DB=$$< MODE=full OUTPUT_DB=5_5_eco_full.odb CORNERS="slow fast")
+	$$(call openroad,$(1),flow/eco.tcl,5_5_eco_full,INPUT_DB=$$< MODE=full OUTPUT_DB=5_5_eco_full.odb CORNERS="slow fast" THREADS=$(ROUTE_THREADS_$(1)))
 
 $(BUILD)/$(1)/final/$(1).odb: $(BUILD)/$(1)/5_5_eco_full.odb $$($(1)_settings) $$(call hashes,flow/finish.tcl)
 	$$(call openroad,$(1),flow/finish.tcl,6_finish,INPUT_DB=$$<)

@@ -25,12 +25,99 @@ proc placement {} {
 }
 set before [placement]
 
-# The router's guides no longer match every routed net, so the repair works
-# on placement estimates and keeps a margin for the difference
+# Parasitics of the routed nets are extracted, with the platform's via
+# resistances (the technology LEF has none), and read for every corner. On
+# the partition's routed database this read the same worst slacks as the
+# sign-off command (setup -31.05 ps, hold -6.77 ps in mode full), where
+# placement estimates read +2.8 and -20.4 ps. Nets that the repair adds or
+# changes have no parasitics until they are routed, so it keeps its margin.
+proc extract_routed {name} {
+    global platform_dir out_dir
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $out_dir/$name.spef
+    if {[info exists ::env(CORNERS)] && [llength $::env(CORNERS)] > 1} {
+        foreach corner $::env(CORNERS) {
+            read_spef -corner $corner $out_dir/$name.spef
+        }
+    } else {
+        read_spef $out_dir/$name.spef
+    }
+    file delete $out_dir/$name.spef
+}
+set tech [ord::get_db_tech]
+foreach {line via ohms} [regexp -all -inline -line {^set_layer_rc -via (V\d+) -resistance (\S+)} [read [open $platform_dir/setRC.tcl]]] {
+    [$tech findLayer $via] setResistance [expr {$ohms * 1000.0}]
+}
+define_process_corner -ext_model_index 0 X
 global_route -start_incremental
-estimate_parasitics -placement
+extract_routed eco_${mode}_before
+report_worst_slack -max
 report_worst_slack -min
-# Extraction reads slews up to 7% above the placement estimate
+
+# Hold cells that cost setup
+# Hold repair in several sessions can stack more delay ahead of an input than
+# hold needs: the partition's north inputs missed setup by 31 ps at SS behind
+# six hold cells. In mode full, a hold cell on a path that misses setup is
+# taken out when the hold slack through it at the fast corner exceeds its own
+# delay there by the mode hold margin, at most one cell a path. The cells are
+# chosen on the whole timing first and taken out afterwards, since an edit
+# ends the paths that were found.
+set trim_nets [dict create]
+proc trim_hold_cells {} {
+    global block mode_hold_margin trim_nets
+    set chosen [dict create]
+    # the hold cells on each path are read first: a timing query on a pin can
+    # end the paths that were found
+    set candidates {}
+    foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 2000 -endpoint_path_count 1] {
+        set names {}
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output"} continue
+            set name [get_full_name [get_cells -of_objects $pin]]
+            if {[string match hold* $name]} { lappend names $name }
+        }
+        lappend candidates $names
+    }
+    foreach names $candidates {
+        set best ""
+        foreach name $names {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL" || ![string match HB* [[$inst getMaster] getName]]} continue
+            if {[dict exists $chosen $name] || [[[$inst findITerm Y] getNet] getBTerms] ne ""} continue
+            set delay [expr {[get_property [get_pins $name/Y] arrival_min_rise] - [get_property [get_pins $name/A] arrival_min_rise]}]
+            set spare [expr {[get_property [get_pins $name/Y] slack_min] - $delay}]
+            if {$spare > $mode_hold_margin && ($best eq "" || $spare > [lindex $best 1])} {
+                set best [list $name $spare]
+            }
+        }
+        if {$best ne ""} { dict set chosen {*}$best }
+    }
+    dict for {name spare} $chosen {
+        set inst [$block findInst $name]
+        set upstream [[$inst findITerm A] getNet]
+        set output [[$inst findITerm Y] getNet]
+        set loads [lmap iterm [$output getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+        foreach iterm $loads { $iterm disconnect }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        foreach iterm $loads { $iterm connect $upstream }
+        dict set trim_nets [$upstream getName] 1
+    }
+    return [dict size $chosen]
+}
+if {$mode eq "full"} {
+    for {set pass 0} {$pass < 3} {incr pass} {
+        set count [trim_hold_cells]
+        puts "eco $mode: pass $pass took out $count hold cells on paths that miss setup"
+        report_worst_slack -max
+        report_worst_slack -min
+        if {!$count} break
+    }
+}
+
+# Nets that the repair adds or changes have no extracted parasitics until
+# they are routed, so slew and capacitance keep a margin
 repair_design -slew_margin 15 -cap_margin 10
 repair_hold_timing -hold_margin $eco_hold_margin
 
@@ -68,17 +155,39 @@ foreach inst $changed {
         dict set touched [$net getName] $net
     }
 }
+# and so does every net whose hold cell was taken out
+foreach name [dict keys $trim_nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} { dict set touched $name $net }
+}
 dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 puts "eco $mode: [llength $changed] cells added or moved, [dict size $touched] nets to route again"
 global_route -end_incremental
-if {![llength $changed]} {
+
+# A round may leave its nets to the last round's route (ROUTE = 0), since
+# each detailed route of the partition passes over every net: one round
+# took 20 minutes a pass at four threads. The round that routes counts the
+# nets that earlier rounds left without wires.
+if {[info exists ::env(ROUTE)] && !$::env(ROUTE)} {
+    puts "eco $mode: [dict size $touched] nets left for a later round to route"
+    write_db $out_dir/$::env(OUTPUT_DB)
+    exit
+}
+set unrouted 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { incr unrouted }
+}
+puts "eco $mode: $unrouted nets without wires"
+if {!$unrouted} {
     puts "eco $mode: nothing to route"
     write_db $out_dir/$::env(OUTPUT_DB)
     exit
 }
+if {[info exists ::env(THREADS)]} { set_thread_count $::env(THREADS) }
 
 # The router can still stop on a pin of an untouched net whose access points
 # the wires around it now cover (DRT-1231). That net loses its wires too, and
@@ -102,7 +211,7 @@ for {set round 0} {[catch {detailed_route -output_drc $report_dir/eco_${mode}_dr
     puts "eco $mode: $found nets freed for pin access, routing again"
 }
 
-estimate_parasitics -placement
-report_worst_slack -min
+extract_routed eco_${mode}_after
 report_worst_slack -max
+report_worst_slack -min
 write_db $out_dir/$::env(OUTPUT_DB)

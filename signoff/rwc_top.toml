@@ -46,3 +46,21 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement"
+
+# Asynchronous inputs
+[[crossing]]
+scheme = "reset"
+from = ["fab_rst_n"]
+reason = "fabric reset, asserted asynchronously and released through the fab_clk reset synchronizer at the clock root"
+
+[[crossing]]
+scheme = "other"
+from = ["ch*_rate_half"]
+to = ["u_channel*.rate_half"]
+reason = "rate request from the host, asynchronous by the interface specification (Rate switch); it goes straight to the partition's rate_half pin, whose two-flop synchronizer the partition's own sign-off judges as a synchroniser"
+
+[[crossing]]
+scheme = "other"
+from = ["lnk_rst_n"]
+to = ["u_channel*.lnk_rst_n"]
+reason = "link reset of each channel, asynchronous by the interface specification; it goes straight to the partition's lnk_rst_n pin, whose reset synchronizers the partition's own sign-off judges as a reset crossing"
