@@ -131,19 +131,22 @@ proc branch_point {pins} {
     return [expr {([lindex $pins 0 0] + [lindex $pins end 0]) / 2}]
 }
 
-proc trunk_branch {name net x pins} {
-    global trunk_y trunk_cell leaves
+# Branches along y down to one leaf a pin; a leaf that has a pin drives it.
+# Each leaf is recorded in the dict named store with its net and x.
+proc trunk_branch {name net x pins y store} {
+    global trunk_cell
+    upvar #0 $store leaves
     if {[llength $pins] == 1} {
         lassign [lindex $pins 0] pin_x iterm
-        $iterm connect $net
+        if {$iterm ne ""} { $iterm connect $net }
         dict set leaves $name [list $net $pin_x]
         return
     }
     set half [expr {[llength $pins] / 2}]
     foreach side {w e} part [list [lrange $pins 0 $half-1] [lrange $pins $half end]] {
         set child_x [branch_point $part]
-        set child_net [trunk_path $name$side $trunk_cell $net [list [list $x $trunk_y] [list $child_x $trunk_y]]]
-        trunk_branch $name$side $child_net $child_x $part
+        set child_net [trunk_path $name$side $trunk_cell $net [list [list $x $y] [list $child_x $y]]]
+        trunk_branch $name$side $child_net $child_x $part $y $store
     }
 }
 
@@ -151,7 +154,31 @@ lassign [centre [$root_mux findITerm Y]] mux_x mux_y
 set root_x [branch_point $pins]
 set net [trunk_path fab_trunk $trunk_cell $root_net [list [list $mux_x $mux_y] [list $mux_x $trunk_y] [list $root_x $trunk_y]]]
 set leaves {}
-trunk_branch fab_trunk_ $net $root_x $pins
+trunk_branch fab_trunk_ $net $root_x $pins $trunk_y leaves
+
+# South trunk
+# Sinks in the SRAM row (the banks' logic and the fabric port) hang on a
+# second H-tree of the same shape, run from the root mux east along the
+# row's sinks. From the spine's hubs their taps lay up to 170 um further,
+# which put the fabric port's registers about 100 ps past the aim at SS in
+# the trunk's own estimate, and its inputs missed setup after hold repair.
+set sram_top 0.0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $sram_masters} {
+        set sram_top [expr {max($sram_top, [ord::dbu_to_microns [[$inst getBBox] yMax]])}]
+    }
+}
+set south_ys {}
+foreach iterm [concat $registers $gates] {
+    set y [lindex [centre $iterm] 1]
+    if {$y < $sram_top} { lappend south_ys $y }
+}
+set south_leaves {}
+if {[llength $south_ys]} {
+    set south_y [mean $south_ys]
+    set net [trunk_path fab_south $trunk_cell $root_net [list [list $mux_x $mux_y] [list $mux_x $south_y] [list $root_x $south_y]]]
+    trunk_branch fab_south_ $net $root_x [lmap pin $pins { list [lindex $pin 0] "" }] $south_y south_leaves
+}
 
 # Top sinks by leaf
 # Each sink joins the leaf of the nearest partition pin, then a cell of that
@@ -164,12 +191,6 @@ trunk_branch fab_trunk_ $net $root_x $pins
 set tap_size 250
 set sram_tap_size 1
 set gate_tap_size 12
-set sram_top 0.0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] in $sram_masters} {
-        set sram_top [expr {max($sram_top, [ord::dbu_to_microns [[$inst getBBox] yMax]])}]
-    }
-}
 set spine_middle [expr {($sram_top + $partition_bottom) / 2}]
 
 set cells {}
@@ -201,15 +222,27 @@ foreach iterm [concat $registers $gates] {
 set below {register 110.0 small 70.0 sram 32.0 gate 150.0 wide_gate 200.0}
 
 # Hub at each leaf, then a path from the hub to every tap
+# A sink in the SRAM row takes the south trunk's leaf of the same name.
 set taps {}
 set hubs {}
+set hub_y {}
 dict for {leaf entry} $leaves {
     lassign $entry net x
     dict set hubs $leaf [clock_buffer ${leaf}_hub $tap_cell $net $x $trunk_y]
+    dict set hub_y $leaf $trunk_y
+}
+dict for {leaf entry} $south_leaves {
+    lassign $entry net x
+    dict set hubs $leaf [clock_buffer ${leaf}_hub $tap_cell $net $x $south_y]
+    dict set hub_y $leaf $south_y
 }
 dict for {key members} $cells {
     lassign $key leaf kind cell
     set lx [lindex [dict get $leaves $leaf] 1]
+    if {[string index $cell end] eq "0" && [dict size $south_leaves]} {
+        set leaf [string map {fab_trunk_ fab_south_} $leaf]
+    }
+    set ly [dict get $hub_y $leaf]
     set members [lsort -real -index 0 $members]
     set limit [dict get [list register $tap_size sram $sram_tap_size gate $gate_tap_size wide_gate $gate_tap_size] $kind]
     set count [expr {int(ceil([llength $members] / double($limit)))}]
@@ -219,7 +252,7 @@ dict for {key members} $cells {
         set tx [mean [lmap member $group { lindex $member 0 }]]
         set ty [mean [lmap member $group { lindex $member 1 }]]
         set name ${leaf}_${kind}_${cell}_$part
-        set net [trunk_path $name $tap_cell [dict get $hubs $leaf] [list [list $lx $trunk_y] [list $tx $trunk_y] [list $tx $ty]]]
+        set net [trunk_path $name $tap_cell [dict get $hubs $leaf] [list [list $lx $ly] [list $tx $ly] [list $tx $ty]]]
         set tap_net [clock_buffer ${name}_tap $tap_cell $net $tx $ty]
         foreach member $group {
             [lindex $member 2] connect $tap_net
@@ -272,7 +305,7 @@ for {set round 0} {$round < 6} {incr round} {
     }
 
     if {$round == 0} {
-        dict for {leaf entry} $leaves {
+        dict for {leaf entry} [dict merge $leaves $south_leaves] {
             set least Inf
             dict for {name value} $shortfall {
                 if {[lindex [dict get $taps $name] 0] eq $leaf} { set least [expr {min($least, $value)}] }
