@@ -118,13 +118,14 @@ $(BUILD)/$(1)/5_2_route.odb: $(BUILD)/$(1)/5_1_groute.odb $$($(1)_settings) $$(c
 
 # ECO on the routed database, one mode a round with extracted parasitics: the
 # repair stages time mode full only, so the other modes' hold misses are
-# mended here. The half and shift rounds leave their nets to the full round,
-# which routes once at the level's thread count.
+# mended here. Each round routes what it touched. (Rounds that left their nets
+# to the last round's route, ROUTE=0, ended in a router crash: the guides of
+# a new session no longer matched the routed nets.)
 $(BUILD)/$(1)/5_3_eco_half.odb: $(BUILD)/$(1)/5_2_route.odb $$($(1)_settings) $$($(1)_backend) $$(call hashes,flow/eco.tcl constraints/$(1)_half.sdc)
-	$$(call openroad,$(1),flow/eco.tcl,5_3_eco_half,INPUT_DB=$$< MODE=half OUTPUT_DB=5_3_eco_half.odb CORNERS="slow fast" ROUTE=0)
+	$$(call openroad,$(1),flow/eco.tcl,5_3_eco_half,INPUT_DB=$$< MODE=half OUTPUT_DB=5_3_eco_half.odb CORNERS="slow fast" THREADS=$(ROUTE_THREADS_$(1)))
 
 $(BUILD)/$(1)/5_4_eco_shift.odb: $(BUILD)/$(1)/5_3_eco_half.odb $$($(1)_settings) $$($(1)_backend) $$(call hashes,flow/eco.tcl constraints/$(1)_shift.sdc)
-	$$(call openroad,$(1),flow/eco.tcl,5_4_eco_shift,INPUT_DB=$$< MODE=shift OUTPUT_DB=5_4_eco_shift.odb CORNERS="slow fast" ROUTE=0)
+	$$(call openroad,$(1),flow/eco.tcl,5_4_eco_shift,INPUT_DB=$$< MODE=shift OUTPUT_DB=5_4_eco_shift.odb CORNERS="slow fast" THREADS=$(ROUTE_THREADS_$(1)))
 
 $(BUILD)/$(1)/5_5_eco_full.odb: $(BUILD)/$(1)/5_4_eco_shift.odb $$($(1)_settings) $$($(1)_backend) $$(call hashes,flow/eco.tcl constraints/$(1)_full.sdc)
 	$$(call openroad,$(1),flow/eco.tcl,5_5_eco_full,INPUT_DB=$$< MODE=full OUTPUT_DB=5_5_eco_full.odb CORNERS="slow fast" THREADS=$(ROUTE_THREADS_$(1)))

@@ -167,10 +167,12 @@ dict for {name net} $touched {
 puts "eco $mode: [llength $changed] cells added or moved, [dict size $touched] nets to route again"
 global_route -end_incremental
 
-# A round may leave its nets to the last round's route (ROUTE = 0), since
-# each detailed route of the partition passes over every net: one round
-# took 20 minutes a pass at four threads. The round that routes counts the
-# nets that earlier rounds left without wires.
+# A round may leave its nets to a later round's route (ROUTE = 0), since
+# each detailed route of the partition passes over every net (20 minutes a
+# pass at four threads). make does not use it: on the partition, the full
+# round's route after two such rounds stopped with a segmentation fault after
+# checkConnectivity errors on nets that no round had touched. The round that
+# routes counts the nets that earlier rounds left without wires.
 if {[info exists ::env(ROUTE)] && !$::env(ROUTE)} {
     puts "eco $mode: [dict size $touched] nets left for a later round to route"
     write_db $out_dir/$::env(OUTPUT_DB)

@@ -99,5 +99,25 @@ produce the figure.
      - 0
      - 88,185 (54%)
      - top_second_route.rst
+   * - 9
+     - rwc_channel
+     - ECO rounds on the routed database (not routed)
+     - -7.2 (extracted, before route)
+     - \-
+     - +4.4 (full, extracted)
+     - \-
+     - \-
+     - \-
+     - channel_eco.rst
+   * - 10
+     - rwc_top
+     - global route (current RTL, south trunk, setup and hold repair)
+     - +6.4 (global route)
+     - 0
+     - +4.9 (global route)
+     - 0
+     - \-
+     - 88,511 with macros (54%)
+     - top_third_route.rst
 
 Bench runs on the RTL are recorded in bench.rst.

@@ -53,3 +53,48 @@ an ECO of 41 buffers into a route of nets that span the partition, and the
 router's passes then cost nearly as much as a first route. The next try is to
 repair the half and shift modes before detailed routing, as extra sessions
 after ``4_2_repair``, and to keep the ECO for what is left.
+
+Second attempt: extracted parasitics, hold cells that cost setup
+----------------------------------------------------------------
+
+Run 9. ``flow/eco.tcl`` now extracts the routed nets with the platform's
+rules and via resistances and reads the result for both corners. On the
+routed partition (the database of the sign-off run in channel_second_route.rst)
+that read the same worst slacks as the sign-off command, where placement
+estimates did not::
+
+    placement estimate:  worst slack max 2.78    worst slack min -20.37
+    extracted:           worst slack max -31.05  worst slack min -6.77
+
+The setup misses are north inputs behind six HB4xp67 hold cells (0.43 ns of
+input delay, 1.31 ns at the register at SS). In mode full, the round now
+takes out a hold cell on a path that misses setup when the hold slack through
+it at FF exceeds its own delay by the mode hold margin (15 ps)::
+
+    eco full: pass 0 took out 23 hold cells on paths that miss setup
+    worst slack max -7.17
+    worst slack min 4.35
+    eco full: pass 1 took out 0 hold cells on paths that miss setup
+
+The half round added 7 hold cells (worst hold -6.25 ps before, extracted).
+The shift round then read no hold miss (+6.21 ps), where the sign-off run had
+read -49.4 ps in shift on the database before; the half round's unrouted nets
+had no parasitics in that reading, and the difference was not traced. The
+full round added 1 hold cell.
+
+Routing the change did not work out:
+
+- In one session, half round: the router passed over every net (20 minutes
+  a pass at 4 threads, 894 then 667 markers, one DRT-1231 retry) and was
+  stopped after 50 minutes.
+- Rounds that left their nets to the full round's route (``ROUTE=0``): the
+  full round's route stopped with a segmentation fault after
+  ``checkConnectivity`` errors on nets that no round touched
+  (``Error: clknet_leaf_6_net2035 3 pin not visited #guides = 17``): a new
+  session's incremental global route wrote guides that no longer matched the
+  routed nets.
+
+``make`` keeps one route per round. The routed partition in use is still the
+one before any ECO, with the misses that its sign-off run listed. The
+remaining -7.2 ps setup at SS is on paths whose hold cells have less than
+15 ps to spare at FF; they were not read further.

@@ -8,15 +8,18 @@ is four identical channel partitions (`rwc_channel`) along the north edge and a
 shared top (`rwc_top`) with four banks, the crossbars, the miss and put engines,
 translation and configuration, in ASAP7 at 1.0 GHz.
 
-![rwc_top after the clock tree and global route](runs/rwc_top_route.png)
+![rwc_top after the clock tree and global route, run 10](runs/rwc_top_route.png)
 
 The design is **not signed off**. The partition is routed, has GDS and has been
 through a whole `signoff run` in all three modes, where it is open on slack
-alone (tens of ps, listed). The top is placed within 41 ps of the period with
-the current RTL. A first routed top (RTL before the bank change, no hold
-repair) has GDS, and partial sign-off runs of it pass equivalence, LVS, grid
-and placement (runs/top_second_route.rst). `signoff/pending`
-lists every miss with its figure.
+alone (tens of ps, listed). The top with the current RTL, setup and hold
+repair and a second clock trunk along the SRAM row closes at global route
+(+6.4 ps setup, +4.9 ps hold, estimates, run 10 in runs/top_third_route.rst);
+its detailed route had not ended at this landing. An earlier routed top (RTL
+before the bank change, no hold repair) has GDS, and partial sign-off runs of
+it pass equivalence, LVS, grid and placement (runs/top_second_route.rst). No
+whole sign-off run of a routed top has finished. `signoff/pending` lists
+every miss with its figure.
 
 ## Targets and results
 
@@ -37,6 +40,7 @@ lists every miss with its figure.
 | partition hold, routed | slack at least 0 | -6.8 ps in full, -6.3 ps in half, -49.4 ps in shift, at 3 to 6 endpoints (miss) | partition sign-off run |
 | partition clock slew at TT | at most 60 ps | 51.2 ps | partition sign-off run |
 | top setup, placed, ideal clocks | within about 50 ps of the period | -41.2 ps in full and half | runs/top_second_place.rst, commit 234e349 |
+| top setup and hold, global route | slack at least 0 | +6.4 ps setup, +4.9 ps hold in full, SS and FF (estimates) | run 10, runs/top_third_route.rst, commit 280e965 |
 | top detailed route | no violations | 0 violations after 2 h 35 min (RTL of 01b2e6c) | runs/top_second_route.rst |
 | clock insertion, partition link tree | at most 420 ps through the mux | 374 ps mean at SS (full), 372 ps (half) | partition sign-off run |
 | clock insertion, fab_clk from the SW pin | at most 600 ps | about 640 ps to the partitions' registers (miss) | runs/top_first_route.rst |
@@ -99,11 +103,14 @@ on the placed partition and on the top's netlist, the floorplan check on a bad
 input, and the four-state and rate-switch simulations with their failing
 inputs. On a fresh clone it took 8 minutes with four jobs on this machine.
 
-`make signoff` has not been run end to end yet. In this landing the
-partition was built by `make` to its routed database; its final database,
-GDS and views were written from that without the ECO rounds, and the top's
-stages ran one at a time from its saved tree. The top's detailed route needs
-about 32 GB, so the two levels must not route at the same time.
+`make signoff` has not been run end to end yet. In this landing the top
+(run 10) ran stage by stage from a worktree at commit 280e965, on the
+partition's views from its routed database, because `make` would first run
+the partition's ECO rounds, whose detailed route did not finish
+(runs/channel_eco.rst). The partition's final database, GDS and views are
+still the ones written from its routed database without ECO rounds. The
+top's detailed route needs about 32 GB, so the two levels must not route at
+the same time.
 
 Each stage saves its database under `build/LEVEL/`, and a stage reruns only
 when the content of one of its inputs changed. `build/` is a link to a folder
@@ -120,9 +127,9 @@ to fail on a bad one (`make own-checks-fails`).
 
 The list of misses with their figures is `signoff/pending`. The main ones: the
 top's cell count (79,000 against the 54,000 that the specification's size
-allows), the top's clock trunk (the fabric port's registers sit up to 240 ps
-behind the mean, and insertion from the SW corner is over 600 ps), the
-top's hold repair, chain lengths of 1,500 and 2,500 flops against about
+allows), the top's clock trunk (insertion and skew not yet read on a routed top with
+the new south trunk; the spine's clock-gate taps come out late in the
+trunk's estimate), the partition's ECO route, chain lengths of 1,500 and 2,500 flops against about
 1,000, and the top's sign-off run.
 
 Weaknesses found by the bench and not yet answered:
