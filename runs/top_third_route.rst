@@ -7,7 +7,8 @@ one corner a session, with setup and hold repair after the tree
 (``flow/rwc_top/backend.tcl``: ``repair_setup 1``, ``repair_hold 1``). The
 stages ran one at a time from a worktree at commit 280e965, not through
 ``make``, because ``make`` would first rebuild the partition through its ECO
-rounds. Detailed routing started at the landing and had not ended.
+rounds. Detailed routing started shortly before the landing and ends with
+it; the next pass restarts it from the saved global-route database.
 
 Synthesis: 85,492 standard cells, 79,431 without buffers, 20,497 flops, 254
 clock gates, 9.5% SLVT.
@@ -93,6 +94,17 @@ database.
 Open
 ----
 
-- Detailed route, finish and GDS of this pass run after the landing
-  (``5_2_route`` started at 14:32); no sign-off run has read it.
+- Detailed route, finish and GDS of this pass: ``5_2_route`` started at
+  14:32 (11,236 markers at 30% of the first pass, 24 GB) and is stopped by
+  the landing. No sign-off run has read this top.
 - The ECO rounds are left out of this pass (see channel_eco.rst).
+
+Crossings
+---------
+
+The top's asynchronous inputs now have entries in ``signoff/rwc_top.toml``.
+``signoff run --only crossings`` on the routed top of run 8 (its netlist has
+the same crossings) passed::
+
+    PASS  crossings    7 of 7 items passed, 267 s
+            note: listed with a reason, and not verified: other/ch*_rate_half, other/lnk_rst_n

@@ -15,7 +15,7 @@ through a whole `signoff run` in all three modes, where it is open on slack
 alone (tens of ps, listed). The top with the current RTL, setup and hold
 repair and a second clock trunk along the SRAM row closes at global route
 (+6.4 ps setup, +4.9 ps hold, estimates, run 10 in runs/top_third_route.rst);
-its detailed route had not ended at this landing. An earlier routed top (RTL
+its detailed route, started at this landing, ends with it. An earlier routed top (RTL
 before the bank change, no hold repair) has GDS, and partial sign-off runs of
 it pass equivalence, LVS, grid and placement (runs/top_second_route.rst). No
 whole sign-off run of a routed top has finished. `signoff/pending` lists
