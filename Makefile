@@ -117,20 +117,23 @@ $(BUILD)/$(1)/5_2_route.odb: $(BUILD)/$(1)/5_1_groute.odb $$($(1)_settings) $$(c
 	$$(call openroad,$(1),flow/droute.tcl,5_2_route,INPUT_DB=$$< THREADS=$(ROUTE_THREADS_$(1)))
 
 # ECO on the routed database, one mode a round with extracted parasitics: the
-# repair stages time mode full only, so the other modes' hold misses are
-# mended here. Each round routes what it touched. (Rounds that left their nets
-# to the last round's route, ROUTE=0, ended in a router crash: the guides of
-# a new session no longer matched the routed nets.)
-$(BUILD)/$(1)/5_3_eco_half.odb: $(BUILD)/$(1)/5_2_route.odb $$($(1)_settings) $$($(1)_backend) $$(call hashes,flow/eco.tcl constraints/$(1)_half.sdc)
-	$$(call openroad,$(1),flow/eco.tcl,5_3_eco_half,INPUT_DB=$$< MODE=half OUTPUT_DB=5_3_eco_half.odb CORNERS="slow fast" THREADS=$(ROUTE_THREADS_$(1)))
+# repair stages time mode full only, so what routing leaves missed is mended
+# here. Mode full goes first, since its round also takes out or shrinks hold
+# cells that cost setup (weighed against every mode's hold slack); the half
+# and shift rounds then repair their own hold misses. Each round routes what
+# it touched. (Rounds that left their nets to the last round's route,
+# ROUTE=0, ended in a router crash: the guides of a new session no longer
+# matched the routed nets.)
+$(BUILD)/$(1)/5_3_eco_full.odb: $(BUILD)/$(1)/5_2_route.odb $$($(1)_settings) $$($(1)_backend) $$(call hashes,flow/eco.tcl flow/extract.tcl flow/hold_slacks.tcl $(foreach mode,$(MODES),constraints/$(1)_$(mode).sdc))
+	$$(call openroad,$(1),flow/eco.tcl,5_3_eco_full,INPUT_DB=$$< MODE=full OUTPUT_DB=5_3_eco_full.odb CORNERS="slow fast" THREADS=$(ROUTE_THREADS_$(1)))
 
-$(BUILD)/$(1)/5_4_eco_shift.odb: $(BUILD)/$(1)/5_3_eco_half.odb $$($(1)_settings) $$($(1)_backend) $$(call hashes,flow/eco.tcl constraints/$(1)_shift.sdc)
-	$$(call openroad,$(1),flow/eco.tcl,5_4_eco_shift,INPUT_DB=$$< MODE=shift OUTPUT_DB=5_4_eco_shift.odb CORNERS="slow fast" THREADS=$(ROUTE_THREADS_$(1)))
+$(BUILD)/$(1)/5_4_eco_half.odb: $(BUILD)/$(1)/5_3_eco_full.odb $$($(1)_settings) $$($(1)_backend) $$(call hashes,flow/eco.tcl flow/extract.tcl constraints/$(1)_half.sdc)
+	$$(call openroad,$(1),flow/eco.tcl,5_4_eco_half,INPUT_DB=$$< MODE=half OUTPUT_DB=5_4_eco_half.odb CORNERS="slow fast" THREADS=$(ROUTE_THREADS_$(1)))
 
-$(BUILD)/$(1)/5_5_eco_full.odb: $(BUILD)/$(1)/5_4_eco_shift.odb $$($(1)_settings) $$($(1)_backend) $$(call hashes,flow/eco.tcl constraints/$(1)_full.sdc)
-	$$(call openroad,$(1),flow/eco.tcl,5_5_eco_full,INPUT_DB=$$< MODE=full OUTPUT_DB=5_5_eco_full.odb CORNERS="slow fast" THREADS=$(ROUTE_THREADS_$(1)))
+$(BUILD)/$(1)/5_5_eco_shift.odb: $(BUILD)/$(1)/5_4_eco_half.odb $$($(1)_settings) $$($(1)_backend) $$(call hashes,flow/eco.tcl flow/extract.tcl constraints/$(1)_shift.sdc)
+	$$(call openroad,$(1),flow/eco.tcl,5_5_eco_shift,INPUT_DB=$$< MODE=shift OUTPUT_DB=5_5_eco_shift.odb CORNERS="slow fast" THREADS=$(ROUTE_THREADS_$(1)))
 
-$(BUILD)/$(1)/final/$(1).odb: $(BUILD)/$(1)/5_5_eco_full.odb $$($(1)_settings) $$(call hashes,flow/finish.tcl)
+$(BUILD)/$(1)/final/$(1).odb: $(BUILD)/$(1)/5_5_eco_shift.odb $$($(1)_settings) $$(call hashes,flow/finish.tcl)
 	$$(call openroad,$(1),flow/finish.tcl,6_finish,INPUT_DB=$$<)
 
 $(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/final/$(1).odb $(3) $$(call hashes,flow/gds.py)

@@ -25,30 +25,10 @@ proc placement {} {
 }
 set before [placement]
 
-# Parasitics of the routed nets are extracted, with the platform's via
-# resistances (the technology LEF has none), and read for every corner. On
-# the partition's routed database this read the same worst slacks as the
-# sign-off command (setup -31.05 ps, hold -6.77 ps in mode full), where
-# placement estimates read +2.8 and -20.4 ps. Nets that the repair adds or
-# changes have no parasitics until they are routed, so it keeps its margin.
-proc extract_routed {name} {
-    global platform_dir out_dir
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $out_dir/$name.spef
-    if {[info exists ::env(CORNERS)] && [llength $::env(CORNERS)] > 1} {
-        foreach corner $::env(CORNERS) {
-            read_spef -corner $corner $out_dir/$name.spef
-        }
-    } else {
-        read_spef $out_dir/$name.spef
-    }
-    file delete $out_dir/$name.spef
-}
-set tech [ord::get_db_tech]
-foreach {line via ohms} [regexp -all -inline -line {^set_layer_rc -via (V\d+) -resistance (\S+)} [read [open $platform_dir/setRC.tcl]]] {
-    [$tech findLayer $via] setResistance [expr {$ohms * 1000.0}]
-}
-define_process_corner -ext_model_index 0 X
+# Parasitics of the routed nets, extracted (extract.tcl). Nets that the
+# repair adds or changes have no parasitics until they are routed, so it
+# keeps its margin.
+source $::env(FLOW_DIR)/extract.tcl
 global_route -start_incremental
 extract_routed eco_${mode}_before
 report_worst_slack -max
@@ -57,15 +37,36 @@ report_worst_slack -min
 # Hold cells that cost setup
 # Hold repair in several sessions can stack more delay ahead of an input than
 # hold needs: the partition's north inputs missed setup by 31 ps at SS behind
-# six hold cells. In mode full, a hold cell on a path that misses setup is
-# taken out when the hold slack through it at the fast corner exceeds its own
-# delay there by the mode hold margin, at most one cell a path. The cells are
-# chosen on the whole timing first and taken out afterwards, since an edit
-# ends the paths that were found.
-set trim_nets [dict create]
-proc trim_hold_cells {} {
-    global block mode_hold_margin trim_nets
-    set chosen [dict create]
+# six hold cells. In mode full, on a path that misses setup, a hold cell is
+# taken out when its hold slack exceeds its own delay by the mode hold
+# margin; failing that, the one with the most slack moves to a smaller delay
+# cell if its hold slack stays above the margin. The hold slack is the worst
+# of this mode and the other modes: each of those is timed on the same
+# database in a session of its own (hold_slacks.tcl), since a session holds
+# one mode's constraints. At most one cell a path changes in a pass; the
+# cells are chosen on the whole timing first and changed afterwards, since an
+# edit ends the paths that were found.
+set other_slacks [dict create]
+proc read_other_slacks {} {
+    global mode other_slacks out_dir report_dir
+    foreach other {full half shift} {
+        if {$other eq $mode} continue
+        set file $report_dir/eco_hold_slacks_$other.txt
+        file delete $file
+        exec env MODE=$other SLACK_FILE=$file LOG_NAME=eco_hold_slacks_$other CORNERS=$::env(CORNERS) \
+            openroad -no_init -threads 4 -exit $::env(FLOW_DIR)/hold_slacks.tcl > $out_dir/logs/eco_hold_slacks_$other.log 2>@1
+        if {![file exists $file]} { error "eco $mode: no hold slacks from mode $other" }
+        set count 0
+        foreach {name slack} [read [open $file]] {
+            if {![dict exists $other_slacks $name] || $slack < [dict get $other_slacks $name]} {
+                dict set other_slacks $name $slack
+            }
+            incr count
+        }
+        puts "eco $mode: hold slacks of $count hold cells read from mode $other"
+    }
+}
+proc hold_cells_on_failing_paths {} {
     # the hold cells on each path are read first: a timing query on a pin can
     # end the paths that were found
     set candidates {}
@@ -77,16 +78,31 @@ proc trim_hold_cells {} {
             set name [get_full_name [get_cells -of_objects $pin]]
             if {[string match hold* $name]} { lappend names $name }
         }
-        lappend candidates $names
+        if {[llength $names]} { lappend candidates $names }
     }
-    foreach names $candidates {
+    return $candidates
+}
+# hold slack over every mode, and the cell's own delay at the fast corner
+proc hold_cell_slack {name} {
+    global other_slacks
+    set slack [get_property [get_pins $name/Y] slack_min]
+    if {[dict exists $other_slacks $name]} { set slack [expr {min($slack, [dict get $other_slacks $name])}] }
+    return $slack
+}
+proc hold_cell_delay {name} {
+    return [expr {[get_property [get_pins $name/Y] arrival_min_rise] - [get_property [get_pins $name/A] arrival_min_rise]}]
+}
+set trim_nets [dict create]
+proc trim_hold_cells {} {
+    global block mode_hold_margin trim_nets
+    set chosen [dict create]
+    foreach names [hold_cells_on_failing_paths] {
         set best ""
         foreach name $names {
             set inst [$block findInst $name]
             if {$inst eq "NULL" || ![string match HB* [[$inst getMaster] getName]]} continue
             if {[dict exists $chosen $name] || [[[$inst findITerm Y] getNet] getBTerms] ne ""} continue
-            set delay [expr {[get_property [get_pins $name/Y] arrival_min_rise] - [get_property [get_pins $name/A] arrival_min_rise]}]
-            set spare [expr {[get_property [get_pins $name/Y] slack_min] - $delay}]
+            set spare [expr {[hold_cell_slack $name] - [hold_cell_delay $name]}]
             if {$spare > $mode_hold_margin && ($best eq "" || $spare > [lindex $best 1])} {
                 set best [list $name $spare]
             }
@@ -106,10 +122,53 @@ proc trim_hold_cells {} {
     }
     return [dict size $chosen]
 }
+# A smaller delay cell of the same flavour (HB4 to HB3 and so on). The swap
+# stays if the hold slack over every mode stays above the margin: this mode's
+# is timed again, and another mode's is taken to fall by as much as the
+# cell's own delay fell here.
+set shrunk [dict create]
+proc shrink_hold_cells {} {
+    global block mode_hold_margin shrunk other_slacks
+    set count 0
+    foreach names [hold_cells_on_failing_paths] {
+        set best ""
+        foreach name $names {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL" || ([dict exists $shrunk $name] && ![dict get $shrunk $name])} continue
+            if {![regexp {^HB(\d)(xp67_ASAP7_75t_.)$} [[$inst getMaster] getName] -> size tail] || $size < 2} continue
+            set slack [hold_cell_slack $name]
+            if {$best eq "" || $slack > [lindex $best 1]} { set best [list $name $slack $size $tail] }
+        }
+        if {$best eq ""} continue
+        lassign $best name slack size tail
+        set delay [hold_cell_delay $name]
+        replace_cell $name HB[expr {$size - 1}]$tail
+        set fall [expr {$delay - [hold_cell_delay $name]}]
+        set here [get_property [get_pins $name/Y] slack_min]
+        set other [expr {[dict exists $other_slacks $name] ? [dict get $other_slacks $name] - $fall : $here}]
+        if {min($here, $other) < $mode_hold_margin} {
+            replace_cell $name HB${size}$tail
+            dict set shrunk $name 0
+        } else {
+            if {[dict exists $other_slacks $name]} { dict set other_slacks $name $other }
+            dict set shrunk $name 1
+            incr count
+        }
+    }
+    return $count
+}
 if {$mode eq "full"} {
+    read_other_slacks
     for {set pass 0} {$pass < 3} {incr pass} {
         set count [trim_hold_cells]
         puts "eco $mode: pass $pass took out $count hold cells on paths that miss setup"
+        report_worst_slack -max
+        report_worst_slack -min
+        if {!$count} break
+    }
+    for {set pass 0} {$pass < 4} {incr pass} {
+        set count [shrink_hold_cells]
+        puts "eco $mode: pass $pass moved $count hold cells on paths that miss setup to a smaller delay cell"
         report_worst_slack -max
         report_worst_slack -min
         if {!$count} break

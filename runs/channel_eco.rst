@@ -98,3 +98,36 @@ Routing the change did not work out:
 one before any ECO, with the misses that its sign-off run listed. The
 remaining -7.2 ps setup at SS is on paths whose hold cells have less than
 15 ps to spare at FF; they were not read further.
+
+Third attempt: every mode in one session
+----------------------------------------
+
+OpenROAD 26Q2 carries OpenSTA's scenes (a mode and a corner each), so one
+session could time ``full``, ``half`` and ``shift`` at SS and FF together
+and repair hold in all of them against setup in all of them. On the
+partition's database after the per-mode hold stages (``4_4_hold_shift``,
+placement estimates) it read what the per-mode sessions had hidden: in mode
+full the north input ``rx_flit[89]`` sat behind seven HB4xp67 cells, added
+by the full, half and shift sessions in turn, and missed setup by 203 ps::
+
+    430.00  430.00 v input external delay
+    128.77  564.13 v hold5436/Y (HB4xp67_ASAP7_75t_R)
+    ...
+    145.48 1500.23 v hold4938/Y (HB4xp67_ASAP7_75t_R)
+    -202.69   slack (VIOLATED)
+
+It could not carry the sign-off constraints, though. Their port budgets
+(``at_mean_arrival``) give input delays a reference pin, and with two or
+more modes loaded OpenSTA stopped with a segmentation fault in
+``ArrivalVisitor::enqueueRefPinInputDelays``; with one thread the shift
+constraints stopped on ``ORD-2018 Pin is not ITerm or BTerm``, and with full
+and half alone the full scenes read slacks of 1e42 ps. Read before the
+scenes were defined, the budgets lost their reference pins and hold read
+120 ps short on the south inputs. The scenes were therefore left out.
+
+``flow/eco.tcl`` keeps one mode a session, with mode full first. Its round
+reads every hold cell's hold slack in modes half and shift from sessions of
+their own on the same database (``flow/hold_slacks.tcl``) and weighs each
+cell that it takes out or shrinks against the worst of the three modes. A
+cell that can't come out may move to a smaller delay cell (HB4 to HB3 and so
+on) if its hold slack stays above the margin.

@@ -1,0 +1,20 @@
+# Hold slack at the output of every hold cell in one mode, on the extracted
+# routed database, at the slow and fast corners: written for the ECO round of
+# another mode, so that it takes out or shrinks no hold cell that this mode
+# still needs (one line a cell: name, worst hold slack in ps)
+
+source $::env(FLOW_DIR)/open.tcl
+source $::env(FLOW_DIR)/extract.tcl
+set ::clock_tree_built 1
+read_sdc constraints/${design}_$::env(MODE).sdc
+set_propagated_clock [all_clocks]
+extract_routed hold_slacks_$::env(MODE)
+
+set out [open $::env(SLACK_FILE).tmp w]
+foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![string match hold* $name] || ![string match HB* [[$inst getMaster] getName]]} continue
+    puts $out "$name [get_property [get_pins $name/Y] slack_min]"
+}
+close $out
+file rename -force $::env(SLACK_FILE).tmp $::env(SLACK_FILE)
