@@ -226,12 +226,13 @@ dict for {name net} $touched {
 puts "eco $mode: [llength $changed] cells added or moved, [dict size $touched] nets to route again"
 global_route -end_incremental
 
-# A round may leave its nets to a later round's route (ROUTE = 0), since
-# each detailed route of the partition passes over every net (20 minutes a
-# pass at four threads). make does not use it: on the partition, the full
-# round's route after two such rounds stopped with a segmentation fault after
-# checkConnectivity errors on nets that no round had touched. The round that
-# routes counts the nets that earlier rounds left without wires.
+# A round may leave its nets to a later round's route (ROUTE = 0): a detailed
+# route of the partition passes over the whole die whatever it has to route
+# (12 minutes of pin access and 80 minutes for the first pass at four
+# threads). Such rounds once ended in a router crash on nets that no round
+# had touched, whose guides no longer matched their wires; the round that
+# routes now clears the guides of every net that has wires (below), so that
+# the router takes up only the nets that earlier rounds left without wires.
 if {[info exists ::env(ROUTE)] && !$::env(ROUTE)} {
     puts "eco $mode: [dict size $touched] nets left for a later round to route"
     write_db $out_dir/$::env(OUTPUT_DB)
@@ -249,6 +250,15 @@ if {!$unrouted} {
     exit
 }
 if {[info exists ::env(THREADS)]} { set_thread_count $::env(THREADS) }
+
+# Only the nets without wires keep their guides. With every net's guides in
+# place the router routed every net again over the wires that stayed, and
+# its first pass on the partition stood at 592,914 violations at 30%.
+set cleared 0
+foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL" && [llength [$net getGuides]]} { $net clearGuides; incr cleared }
+}
+puts "eco $mode: guides cleared on $cleared routed nets"
 
 # The router can still stop on a pin of an untouched net whose access points
 # the wires around it now cover (DRT-1231). That net loses its wires too, and
