@@ -251,9 +251,11 @@ if {!$unrouted} {
 }
 if {[info exists ::env(THREADS)]} { set_thread_count $::env(THREADS) }
 
-# Only the nets without wires keep their guides. With every net's guides in
-# place the router routed every net again over the wires that stayed, and
-# its first pass on the partition stood at 592,914 violations at 30%.
+# Only the nets without wires keep their guides, so that track assignment
+# takes only those nets (425 wires on the partition, against 318,000 with
+# every net's guides in place). The first pass still stood at about 592,900
+# violations at 30% of the die either way (runs/channel_eco.rst), which is
+# not yet understood: no chain of rounds has routed to the end.
 set cleared 0
 foreach net [$block getNets] {
     if {[$net getWire] ne "NULL" && [llength [$net getGuides]]} { $net clearGuides; incr cleared }

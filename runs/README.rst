@@ -119,5 +119,15 @@ produce the figure.
      - \-
      - 88,511 with macros (54%)
      - top_third_route.rst
+   * - 11
+     - rwc_channel
+     - rebuilt from an empty build folder: detailed route, GDS, sign-off
+     - -31.9
+     - -314
+     - -64.0 (shift)
+     - 0
+     - 0
+     - 6,802 (65%)
+     - channel_third_route.rst
 
 Bench runs on the RTL are recorded in bench.rst.

@@ -131,3 +131,46 @@ their own on the same database (``flow/hold_slacks.tcl``) and weighs each
 cell that it takes out or shrinks against the worst of the three modes. A
 cell that can't come out may move to a smaller delay cell (HB4 to HB3 and so
 on) if its hold slack stays above the margin.
+
+Fourth attempt: run 11
+----------------------
+
+On the partition rebuilt in run 11 (runs/channel_third_route.rst) the full
+round read setup -31.93 ps and hold -7.78 ps, read the hold slacks of 2,313
+hold cells from modes half and shift, took out 29 hold cells (setup -5.62
+ps before routing; no cell could shrink without breaking another mode's
+hold), inserted 12 buffers on 6 nets over the slew limit and 8 hold cells::
+
+    eco full: pass 0 took out 29 hold cells on paths that miss setup
+    worst slack max -5.62
+    eco full: 20 cells added or moved, 63 nets to route again
+
+Its first detailed route routed every net again: track assignment took the
+same 318,000 wires as the first route, and the first pass stood at 592,914
+violations at 30% after 11 minutes, so it was stopped. The guides of every
+net stay in the routed database, and the router takes every net that has
+guides. With the guides of the 33,608 routed nets cleared, track assignment
+took 425 wires and the first pass found no violations at 10% and 20%; but a
+pass still walks the whole die, 12 minutes of pin access and about 8
+minutes for every tenth of the first pass at four threads.
+
+The rounds were then chained as ``make`` now runs them: full and half
+without routing, shift routing all of it at eight threads. The half round
+found no hold miss (+6.46 ps, setup +2.95 ps), the shift round one
+(-10.61 ps) and one hold cell. Its route took 437 wires into track
+assignment, yet its first pass stood at 592,909 violations at 30% of the
+die and 955,627 at 60%, nearly the count of the attempt that kept every
+guide (592,914 at 30%). So the violations do not come from the nets being
+routed; the router finds them in the routed database itself once its
+workers reach that part of the die, and the first route of the same
+database had ended with none. The cause was not found, and the route was
+stopped after 25 minutes. No ECO round has yet routed.
+
+The shift round does not see what sign-off sees. In an openroad session
+with the partition's shift constraints, on the same extracted database,
+``report_checks -from scan_in[7]`` finds no path, with one corner or two,
+where the sign-off command reports ``scan_in[7]`` 64 ps short of hold at
+SS. The port budgets' reference register differs as well
+(``u_rx_narrow/rbin[0]`` in the session, a register of ``u_tx_wide`` in
+sign-off). So the flow's shift hold stages have never repaired the
+``scan_in`` paths; the cause inside the session was not found.

@@ -10,15 +10,18 @@ translation and configuration, in ASAP7 at 1.0 GHz.
 
 ![rwc_top after the clock tree and global route, run 10](runs/rwc_top_route.png)
 
-The design is **not signed off**. The partition is routed, has GDS and has been
-through a whole `signoff run` in all three modes, where it is open on slack
-alone (tens of ps, listed). The top with the current RTL, setup and hold
-repair and a second clock trunk along the SRAM row closes at global route
-(+6.4 ps setup, +4.9 ps hold, estimates, run 10 in runs/top_third_route.rst);
-its detailed route, started at this landing, ends with it. An earlier routed top (RTL
-before the bank change, no hold repair) has GDS, and partial sign-off runs of
-it pass equivalence, LVS, grid and placement (runs/top_second_route.rst). No
-whole sign-off run of a routed top has finished. `signoff/pending` lists
+The design is **not signed off**. The partition was rebuilt from an empty
+build folder by `make` (run 11): it is routed with no violations, has GDS, and
+its whole `signoff run` in all three modes passes 24 checks and fails on
+slack (tens of ps in full and half, 64 ps of hold on the scan inputs in
+shift), one scan pin's slew and the record of figures (runs/channel_third_route.rst).
+The ECO rounds that would mend the slack repair it before routing (setup
+-31.9 to -5.6 ps) but have not yet routed (runs/channel_eco.rst). The top
+was rebuilt on that partition's views up to its repair stages; run 10 had
+closed it at global route (+6.4 ps setup, +4.9 ps hold, estimates,
+runs/top_third_route.rst). No whole sign-off run of a routed top has
+finished. An earlier routed top (RTL before the bank change) has GDS and
+partial sign-off runs (runs/top_second_route.rst). `signoff/pending` lists
 every miss with its figure.
 
 ## Targets and results
@@ -36,8 +39,9 @@ every miss with its figure.
 | coverage, top | 90% lines and branches | 99.9% and 99.6% (two written exclusions) | `--only coverage`, commit 7db279b |
 | partition cells | about 23,000 | 29,379 at synthesis (TRACKER_ENTRIES 16), 33,355 placed | partition sign-off run |
 | top cells, own logic | 54,000 at most (1.5 x 36,000) | 79,431 without buffers (miss) | synthesis, commit 234e349 |
-| partition setup, routed | slack at least 0 at SS | -31.0 ps in full on 25 north inputs, +2.6 ps in half (miss) | partition sign-off run |
-| partition hold, routed | slack at least 0 | -6.8 ps in full, -6.3 ps in half, -49.4 ps in shift, at 3 to 6 endpoints (miss) | partition sign-off run |
+| partition setup, routed | slack at least 0 at SS | -31.9 ps in full on 31 north inputs, -0.1 ps in half (miss) | partition sign-off run, run 11 |
+| partition hold, routed | slack at least 0 | -7.8 ps in full, -7.2 ps in half, -64.0 ps in shift, at 2 to 7 endpoints (miss) | partition sign-off run, run 11 |
+| partition slew | at most 320 ps | 326.9 ps on one scan input at SS (miss) | partition sign-off run, run 11 |
 | partition clock slew at TT | at most 60 ps | 51.2 ps | partition sign-off run |
 | top setup, placed, ideal clocks | within about 50 ps of the period | -41.2 ps in full and half | runs/top_second_place.rst, commit 234e349 |
 | top setup and hold, global route | slack at least 0 | +6.4 ps setup, +4.9 ps hold in full, SS and FF (estimates) | run 10, runs/top_third_route.rst, commit 280e965 |
@@ -45,18 +49,18 @@ every miss with its figure.
 | clock insertion, partition link tree | at most 420 ps through the mux | 374 ps mean at SS (full), 372 ps (half) | partition sign-off run |
 | clock insertion, fab_clk from the SW pin | at most 600 ps | about 640 ps to the partitions' registers (miss) | runs/top_first_route.rst |
 | port-register skew, partition | at most 50 ps | within the limit (clocks check passes) | partition sign-off run |
-| IR drop, partition | at most 0.5% | 0.366% | partition sign-off run |
-| power, partition (workload) | recorded | 7.52 mW | partition sign-off run |
-| rate-mux output phases | at least 500 ps | 500 ps shortest over 8 switches, flits and credits counted, on RTL, the synthesized and the routed partition | `tests/rate_switch/run.sh`, this landing |
-| scan shift, partition | every chain | 8 of 8 chains on the routed netlist | `scripts/scan_shift/run.py`, this landing |
+| IR drop, partition | at most 0.5% | 0.367% | partition sign-off run, run 11 |
+| power, partition (workload) | recorded | 7.52 mW | partition sign-off run, run 11 |
+| rate-mux output phases | at least 500 ps | 500 ps shortest over 8 switches, flits and credits counted, on RTL, the synthesized and the routed partition | `tests/rate_switch/run.sh`, routed netlist of run 11 |
+| scan shift, partition | every chain | 8 of 8 chains on the routed netlist | `scripts/scan_shift/run.py`, routed netlist of run 11 |
 | DRC and LVS, partition | clean | 0 DRC markers beyond the stock deck's, LVS pass | partition sign-off run |
 
 "Partition sign-off run" is the whole `signoff run signoff/rwc_channel.toml`
-on the routed partition of this landing, recorded in runs/signoff.csv
-(runs/channel_second_route.rst). It is open on slack alone (the figures
-above) and passes every other check. Each
-figure that rests on the typical-only SRAM models or on the partition's timing
-views is an estimate.
+on the partition routed in run 11 (runs/channel_third_route.rst), whose
+figures are in runs/signoff.csv. It fails on slack, one scan pin's slew and
+the record (the file then held run 7's figures), and passes every other
+check. Each figure that rests on the typical-only SRAM models or on the
+partition's timing views is an estimate.
 
 ## RTL freeze
 
@@ -89,7 +93,7 @@ and the machine's `signoff` command, which is the project's sign-off. rumur is
 needed only for `make model`.
 
     make synth              # both levels
-    make final-rwc_channel  # the partition to GDS, ECO rounds included
+    make final-rwc_channel  # the partition to GDS (ECO=1: with the ECO rounds, not yet routed through)
     make final-rwc_top      # the top to GDS, on the routed partition's views
     make signoff            # both levels to GDS, the sign-off command on each, then the own checks
     make own-checks         # scan shift through every chain, flat timing, level targets
@@ -103,12 +107,16 @@ on the placed partition and on the top's netlist, the floorplan check on a bad
 input, and the four-state and rate-switch simulations with their failing
 inputs. On a fresh clone it took 8 minutes with four jobs on this machine.
 
-`make signoff` has not been run end to end yet. In this landing the top
-(run 10) ran stage by stage from a worktree at commit 280e965, on the
-partition's views from its routed database, because `make` would first run
-the partition's ECO rounds, whose detailed route did not finish
-(runs/channel_eco.rst). The partition's final database, GDS and views are
-still the ones written from its routed database without ECO rounds. The
+`make signoff` has not been run end to end yet. In run 11 `make` rebuilt
+the partition from an empty build folder through its detailed route; the
+final database, GDS and views were then written by `make` with the routed
+database held fixed (`-o`), and the top's stages ran from the command lines
+that `make -n` printed. Twice in that pass `make`, asked for later targets,
+started the partition over from synthesis although no input had changed in
+content and every stamp was older than the synthesized netlist; `make -o` on
+the routed database did not prevent it, and the cause was not found
+(runs/channel_third_route.rst). The final database comes from the detailed
+route unless `ECO=1` is given, since no chain of ECO rounds has routed. The
 top's detailed route needs about 32 GB, so the two levels must not route at
 the same time.
 
@@ -129,8 +137,12 @@ The list of misses with their figures is `signoff/pending`. The main ones: the
 top's cell count (79,000 against the 54,000 that the specification's size
 allows), the top's clock trunk (insertion and skew not yet read on a routed top with
 the new south trunk; the spine's clock-gate taps come out late in the
-trunk's estimate), the partition's ECO route, chain lengths of 1,500 and 2,500 flops against about
-1,000, and the top's sign-off run.
+trunk's estimate), the partition's ECO route (its router finds about 593,000
+violations in the routed database itself, whatever it routes), the flow's
+shift hold stages (in an openroad
+session `report_checks` finds no path from `scan_in[7]`, which sign-off finds 64 ps short of hold), chain lengths of
+1,500 and 2,500 flops against about 1,000, `make` restarting the partition
+from synthesis unasked, and the top's sign-off run.
 
 Weaknesses found by the bench and not yet answered:
 
