@@ -129,5 +129,15 @@ produce the figure.
      - 0
      - 6,802 (65%)
      - channel_third_route.rst
+   * - 12
+     - rwc_top
+     - global route (on the partition of run 11)
+     - +9.9 (global route)
+     - 0
+     - +5.2 (global route)
+     - 0
+     - \-
+     - 88,509 with macros (54%)
+     - top_fourth_route.rst
 
 Bench runs on the RTL are recorded in bench.rst.

@@ -8,7 +8,7 @@ is four identical channel partitions (`rwc_channel`) along the north edge and a
 shared top (`rwc_top`) with four banks, the crossbars, the miss and put engines,
 translation and configuration, in ASAP7 at 1.0 GHz.
 
-![rwc_top after the clock tree and global route, run 10](runs/rwc_top_route.png)
+![rwc_top after the clock tree and global route, run 12](runs/rwc_top_route.png)
 
 The design is **not signed off**. The partition was rebuilt from an empty
 build folder by `make` (run 11): it is routed with no violations, has GDS, and
@@ -16,10 +16,10 @@ its whole `signoff run` in all three modes passes 24 checks and fails on
 slack (tens of ps in full and half, 64 ps of hold on the scan inputs in
 shift), one scan pin's slew and the record of figures (runs/channel_third_route.rst).
 The ECO rounds that would mend the slack repair it before routing (setup
--31.9 to -5.6 ps) but have not yet routed (runs/channel_eco.rst). The top
-was rebuilt on that partition's views up to its repair stages; run 10 had
-closed it at global route (+6.4 ps setup, +4.9 ps hold, estimates,
-runs/top_third_route.rst). No whole sign-off run of a routed top has
+-31.9 to -5.6 ps) but have not yet routed (runs/channel_eco.rst). The top,
+rebuilt on that partition's views, closes at global route (+9.9 ps setup,
++5.2 ps hold in mode full, estimates, no overflow; run 12 in
+runs/top_fourth_route.rst); its detailed route has not been started. No whole sign-off run of a routed top has
 finished. An earlier routed top (RTL before the bank change) has GDS and
 partial sign-off runs (runs/top_second_route.rst). `signoff/pending` lists
 every miss with its figure.
@@ -44,7 +44,7 @@ every miss with its figure.
 | partition slew | at most 320 ps | 326.9 ps on one scan input at SS (miss) | partition sign-off run, run 11 |
 | partition clock slew at TT | at most 60 ps | 51.2 ps | partition sign-off run |
 | top setup, placed, ideal clocks | within about 50 ps of the period | -41.2 ps in full and half | runs/top_second_place.rst, commit 234e349 |
-| top setup and hold, global route | slack at least 0 | +6.4 ps setup, +4.9 ps hold in full, SS and FF (estimates) | run 10, runs/top_third_route.rst, commit 280e965 |
+| top setup and hold, global route | slack at least 0 | +9.9 ps setup, +5.2 ps hold in full, SS and FF (estimates) | run 12, runs/top_fourth_route.rst |
 | top detailed route | no violations | 0 violations after 2 h 35 min (RTL of 01b2e6c) | runs/top_second_route.rst |
 | clock insertion, partition link tree | at most 420 ps through the mux | 374 ps mean at SS (full), 372 ps (half) | partition sign-off run |
 | clock insertion, fab_clk from the SW pin | at most 600 ps | about 640 ps to the partitions' registers (miss) | runs/top_first_route.rst |
