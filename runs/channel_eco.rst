@@ -164,7 +164,11 @@ guide (592,914 at 30%). So the violations do not come from the nets being
 routed; the router finds them in the routed database itself once its
 workers reach that part of the die, and the first route of the same
 database had ended with none. The cause was not found, and the route was
-stopped after 25 minutes. No ECO round has yet routed.
+stopped after 25 minutes. No ECO round has yet routed. A lead for the next
+try: most of the router's marker warnings in that pass name port nets
+(``rxw_rdata[244]``, ``rxw_wdata[219]`` and others, nine warnings each),
+several near the north edge (y = 68.1 um of 74.25), none of which the ECO
+touched.
 
 The shift round does not see what sign-off sees. In an openroad session
 with the partition's shift constraints, on the same extracted database,
