@@ -2,7 +2,11 @@
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.SECONDARY:
+# No file is intermediate. A bare .SECONDARY makes every target secondary,
+# and make then weighs a secondary file's prerequisites against the goal's
+# date: asked for the top's GDS it remade the partition from synthesis with
+# every input older than its output ("due to: unknown reasons").
+.NOTINTERMEDIATE:
 
 BUILD := build
 HASH := $(BUILD)/.hash

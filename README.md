@@ -107,16 +107,17 @@ on the placed partition and on the top's netlist, the floorplan check on a bad
 input, and the four-state and rate-switch simulations with their failing
 inputs. On a fresh clone it took 8 minutes with four jobs on this machine.
 
-`make signoff` has not been run end to end yet. In run 11 `make` rebuilt
-the partition from an empty build folder through its detailed route; the
-final database, GDS and views were then written by `make` with the routed
-database held fixed (`-o`), and the top's stages ran from the command lines
-that `make -n` printed. Twice in that pass `make`, asked for later targets,
-started the partition over from synthesis although no input had changed in
-content and every stamp was older than the synthesized netlist; `make -o` on
-the routed database did not prevent it, and the cause was not found
-(runs/channel_third_route.rst). The final database comes from the detailed
-route unless `ECO=1` is given, since no chain of ECO rounds has routed. The
+`make signoff` has not been run end to end yet. In run 11 `make` twice
+started the partition over from synthesis, asked for the top's targets, with
+every input older than its output. The cause was a bare `.SECONDARY:`, which
+makes every target secondary: make then weighs a secondary file's
+prerequisites against the date of the goal, which does not exist yet, and
+remakes the chain "due to: unknown reasons" (`make --debug=why` on a copy of
+the build folder with empty files of the same dates). The Makefile now
+declares no file intermediate (`.NOTINTERMEDIATE:`, GNU make 4.4), and the
+same copy then runs only the top's detailed route, finish and GDS. The final
+database comes from the detailed route unless `ECO=1` is given, since no
+chain of ECO rounds has routed. The
 top's detailed route needs about 32 GB, so the two levels must not route at
 the same time.
 
@@ -141,8 +142,7 @@ trunk's estimate), the partition's ECO route (its router finds about 593,000
 violations in the routed database itself, whatever it routes), the flow's
 shift hold stages (in an openroad
 session `report_checks` finds no path from `scan_in[7]`, which sign-off finds 64 ps short of hold), chain lengths of
-1,500 and 2,500 flops against about 1,000, `make` restarting the partition
-from synthesis unasked, and the top's sign-off run.
+1,500 and 2,500 flops against about 1,000, and the top's sign-off run.
 
 Weaknesses found by the bench and not yet answered:
 
