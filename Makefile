@@ -113,10 +113,10 @@ $(BUILD)/$(1)/4_2_repair.odb: $(BUILD)/$(1)/4_1_tree.odb $$($(1)_settings) $$($(
 	$$(call openroad,$(1),flow/cts_repair.tcl,4_2_repair,INPUT_DB=$$< SDC=constraints/$(1)_full.sdc CORNERS="slow fast")
 
 # Hold in the other modes, one session each, ahead of routing
-$(BUILD)/$(1)/4_3_hold_half.odb: $(BUILD)/$(1)/4_2_repair.odb $$($(1)_settings) $$($(1)_backend) $$(call hashes,flow/hold_repair.tcl constraints/$(1)_half.sdc)
+$(BUILD)/$(1)/4_3_hold_half.odb: $(BUILD)/$(1)/4_2_repair.odb $$($(1)_settings) $$($(1)_backend) $$(call hashes,flow/hold_repair.tcl flow/shift_gates.tcl constraints/$(1)_half.sdc)
 	$$(call openroad,$(1),flow/hold_repair.tcl,4_3_hold_half,INPUT_DB=$$< MODE=half OUTPUT_DB=4_3_hold_half.odb CORNERS="slow fast")
 
-$(BUILD)/$(1)/4_4_hold_shift.odb: $(BUILD)/$(1)/4_3_hold_half.odb $$($(1)_settings) $$($(1)_backend) $$(call hashes,flow/hold_repair.tcl constraints/$(1)_shift.sdc)
+$(BUILD)/$(1)/4_4_hold_shift.odb: $(BUILD)/$(1)/4_3_hold_half.odb $$($(1)_settings) $$($(1)_backend) $$(call hashes,flow/hold_repair.tcl flow/shift_gates.tcl constraints/$(1)_shift.sdc)
 	$$(call openroad,$(1),flow/hold_repair.tcl,4_4_hold_shift,INPUT_DB=$$< MODE=shift OUTPUT_DB=4_4_hold_shift.odb CORNERS="slow fast")
 
 $(BUILD)/$(1)/5_1_groute.odb: $(BUILD)/$(1)/4_4_hold_shift.odb $$($(1)_settings) $$($(1)_backend) $$(call hashes,flow/groute.tcl constraints/$(1)_full.sdc)
@@ -132,13 +132,13 @@ $(BUILD)/$(1)/5_2_route.odb: $(BUILD)/$(1)/5_1_groute.odb $$($(1)_settings) $$(c
 # and shift rounds then repair their own hold misses. The first two rounds
 # leave what they touched unrouted (ROUTE=0) and the last routes it all,
 # since each detailed route passes over the whole die.
-$(BUILD)/$(1)/5_3_eco_full.odb: $(BUILD)/$(1)/5_2_route.odb $$($(1)_settings) $$($(1)_backend) $$(call hashes,flow/eco.tcl flow/extract.tcl flow/hold_slacks.tcl $(foreach mode,$(MODES),constraints/$(1)_$(mode).sdc))
+$(BUILD)/$(1)/5_3_eco_full.odb: $(BUILD)/$(1)/5_2_route.odb $$($(1)_settings) $$($(1)_backend) $$(call hashes,flow/eco.tcl flow/extract.tcl flow/extract_spef.tcl flow/shift_gates.tcl flow/hold_slacks.tcl $(foreach mode,$(MODES),constraints/$(1)_$(mode).sdc))
 	$$(call openroad,$(1),flow/eco.tcl,5_3_eco_full,INPUT_DB=$$< MODE=full OUTPUT_DB=5_3_eco_full.odb CORNERS="slow fast" ROUTE=0)
 
-$(BUILD)/$(1)/5_4_eco_half.odb: $(BUILD)/$(1)/5_3_eco_full.odb $$($(1)_settings) $$($(1)_backend) $$(call hashes,flow/eco.tcl flow/extract.tcl constraints/$(1)_half.sdc)
+$(BUILD)/$(1)/5_4_eco_half.odb: $(BUILD)/$(1)/5_3_eco_full.odb $$($(1)_settings) $$($(1)_backend) $$(call hashes,flow/eco.tcl flow/extract.tcl flow/extract_spef.tcl flow/shift_gates.tcl constraints/$(1)_half.sdc)
 	$$(call openroad,$(1),flow/eco.tcl,5_4_eco_half,INPUT_DB=$$< MODE=half OUTPUT_DB=5_4_eco_half.odb CORNERS="slow fast" ROUTE=0)
 
-$(BUILD)/$(1)/5_5_eco_shift.odb: $(BUILD)/$(1)/5_4_eco_half.odb $$($(1)_settings) $$($(1)_backend) $$(call hashes,flow/eco.tcl flow/extract.tcl constraints/$(1)_shift.sdc)
+$(BUILD)/$(1)/5_5_eco_shift.odb: $(BUILD)/$(1)/5_4_eco_half.odb $$($(1)_settings) $$($(1)_backend) $$(call hashes,flow/eco.tcl flow/extract.tcl flow/extract_spef.tcl flow/shift_gates.tcl constraints/$(1)_shift.sdc)
 	$$(call openroad,$(1),flow/eco.tcl,5_5_eco_shift,INPUT_DB=$$< MODE=shift OUTPUT_DB=5_5_eco_shift.odb CORNERS="slow fast" THREADS=$(ROUTE_THREADS_$(1)))
 
 $(BUILD)/$(1)/final/$(1).odb: $(BUILD)/$(1)/$(if $(filter 1,$(ECO)),5_5_eco_shift,5_2_route).odb $$($(1)_settings) $$(call hashes,flow/finish.tcl)

@@ -4,6 +4,8 @@
 source $::env(FLOW_DIR)/open.tcl
 set mode $::env(MODE)
 set ::clock_tree_built 1
+source $::env(FLOW_DIR)/shift_gates.tcl
+hold_gates_open_in_shift $mode
 read_sdc constraints/${design}_$mode.sdc
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use
@@ -25,12 +27,12 @@ proc placement {} {
 }
 set before [placement]
 
-# Parasitics of the routed nets, extracted (extract.tcl). Nets that the
-# repair adds or changes have no parasitics until they are routed, so it
-# keeps its margin.
+# Parasitics of the routed nets, extracted from the input database in a
+# session of its own (extract.tcl). Nets that the repair adds or changes have
+# no parasitics until they are routed, so it keeps its margin.
 source $::env(FLOW_DIR)/extract.tcl
 global_route -start_incremental
-extract_routed eco_${mode}_before
+extract_routed eco_${mode}_before $::env(INPUT_DB)
 report_worst_slack -max
 report_worst_slack -min
 
@@ -253,9 +255,10 @@ if {[info exists ::env(THREADS)]} { set_thread_count $::env(THREADS) }
 
 # Only the nets without wires keep their guides, so that track assignment
 # takes only those nets (425 wires on the partition, against 318,000 with
-# every net's guides in place). The first pass still stood at about 592,900
-# violations at 30% of the die either way (runs/channel_eco.rst), which is
-# not yet understood: no chain of rounds has routed to the end.
+# every net's guides in place). The first pass once stood at about 592,900
+# violations at 30% of the die either way: the rounds extracted in their own
+# session and wrote a database whose wires OpenRCX had re-encoded
+# (extract.tcl, runs/channel_eco.rst).
 set cleared 0
 foreach net [$block getNets] {
     if {[$net getWire] ne "NULL" && [llength [$net getGuides]]} { $net clearGuides; incr cleared }
@@ -284,7 +287,9 @@ for {set round 0} {[catch {detailed_route -output_drc $report_dir/eco_${mode}_dr
     puts "eco $mode: $found nets freed for pin access, routing again"
 }
 
-extract_routed eco_${mode}_after
+# The routed database is written first: the extraction that reads it runs
+# on the saved file
+write_db $out_dir/$::env(OUTPUT_DB)
+extract_routed eco_${mode}_after $out_dir/$::env(OUTPUT_DB)
 report_worst_slack -max
 report_worst_slack -min
-write_db $out_dir/$::env(OUTPUT_DB)

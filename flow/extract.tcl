@@ -5,23 +5,27 @@
 # every corner. On the partition's routed database this read the same worst
 # slacks as the sign-off command (setup -31.05 ps, hold -6.77 ps in mode
 # full), where placement estimates read +2.8 and -20.4 ps.
+#
+# OpenRCX re-encodes the wires of every net that it extracts: the
+# partition's routed database, written out as DEF, fell from 47.6 to 24.5 MB,
+# and the detailed router then found about 593,000 violations at 30% of its
+# first pass in what it had routed clean (runs/channel_eco.rst). So the
+# extraction runs in a session of its own (extract_spef.tcl) on a database
+# as saved, and this session reads only the SPEF.
 
-set tech [ord::get_db_tech]
-foreach {line via ohms} [regexp -all -inline -line {^set_layer_rc -via (V\d+) -resistance (\S+)} [read [open $platform_dir/setRC.tcl]]] {
-    [$tech findLayer $via] setResistance [expr {$ohms * 1000.0}]
-}
-define_process_corner -ext_model_index 0 X
-
-proc extract_routed {name} {
-    global platform_dir out_dir
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $out_dir/$name.spef
+proc extract_routed {name db} {
+    global out_dir
+    set spef $out_dir/$name.spef
+    file delete $spef
+    exec env INPUT_DB=$db SPEF=$spef LOG_NAME=extract_$name \
+        openroad -no_init -threads 4 -exit $::env(FLOW_DIR)/extract_spef.tcl > $out_dir/logs/extract_$name.log 2>@1
+    if {![file exists $spef]} { error "extract $name: no SPEF written from $db" }
     if {[info exists ::env(CORNERS)] && [llength $::env(CORNERS)] > 1} {
         foreach corner $::env(CORNERS) {
-            read_spef -corner $corner $out_dir/$name.spef
+            read_spef -corner $corner $spef
         }
     } else {
-        read_spef $out_dir/$name.spef
+        read_spef $spef
     }
-    file delete $out_dir/$name.spef
+    file delete $spef
 }

@@ -15,6 +15,8 @@ if {!$repair_hold} {
 }
 
 set ::clock_tree_built 1
+source $::env(FLOW_DIR)/shift_gates.tcl
+hold_gates_open_in_shift $mode
 read_sdc constraints/${design}_$mode.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

@@ -6,9 +6,11 @@
 source $::env(FLOW_DIR)/open.tcl
 source $::env(FLOW_DIR)/extract.tcl
 set ::clock_tree_built 1
+source $::env(FLOW_DIR)/shift_gates.tcl
+hold_gates_open_in_shift $::env(MODE)
 read_sdc constraints/${design}_$::env(MODE).sdc
 set_propagated_clock [all_clocks]
-extract_routed hold_slacks_$::env(MODE)
+extract_routed hold_slacks_$::env(MODE) $::env(INPUT_DB)
 
 set out [open $::env(SLACK_FILE).tmp w]
 foreach inst [[ord::get_db_block] getInsts] {

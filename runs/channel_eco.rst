@@ -178,3 +178,30 @@ SS. The port budgets' reference register differs as well
 (``u_rx_narrow/rbin[0]`` in the session, a register of ``u_tx_wide`` in
 sign-off). So the flow's shift hold stages have never repaired the
 ``scan_in`` paths; the cause inside the session was not found.
+
+The cause of the router's violations
+------------------------------------
+
+Every ECO round extracted the routed database in its own session
+(``extract_parasitics``) and then wrote that database. OpenRCX re-encodes
+the wires of every net that it extracts. On the partition's routed database
+of run 11, written as DEF before and after ``extract_parasitics`` in one
+session, the file fell from 47.6 MB to 24.5 MB and every one of the 33,682
+routed nets changed: the router's short patch segments and stacked vias came
+back merged into one path per net, for example on net ``_0_``::
+
+    before   + ROUTED M2 ( 65565 53037 ) ( 65583 * )
+             NEW M2 ( 66447 52461 ) ( 66465 * )
+             ...
+    after    + ROUTED M1 ( 66933 52695 ) VIA12 ( 66465 * ) VIA23 ( * 52461 ) ...
+
+The router's first pass read those re-encoded wires and found its 593,000
+violations in them, whatever it had to route, which is why the count did not
+depend on the guides. The sign-off views and the final database were never
+written after an extraction (``flow/finish.tcl`` does not extract, and
+``flow/abstract.tcl`` writes only views), so the routed partition that was
+signed off is not affected.
+
+The extraction now runs in a session of its own on a saved database
+(``flow/extract_spef.tcl``) and the round reads only its SPEF; the routing
+round writes its database before extracting it for its closing report.
