@@ -81,7 +81,8 @@ flat-timing: $(call flat_netlist,rwc_top) $(call flat_netlist,rwc_channel)
 	echo "flat_timing: $$failed of $${#pids[@]} sessions failed (reports in $(FLAT_OUT))"; \
 	[ $$failed -eq 0 ]
 
-# The check must fail when a partition's rate mux drives no register
+# The check must fail when a partition's rate mux drives no register, and in
+# mode shift when the clock gates are left as the constraints hold them
 flat-timing-fails: $(call flat_netlist,rwc_top) $(call flat_netlist,rwc_channel)
 	@mkdir -p $(FLAT_OUT)
 	@perl -0pe 's/(\\u_ratemux\/u_test_mux\/u_mux\s*\([^;]*?\.Y\()[^)]*\)/$$1)/s' $(word 2,$^) > $(FLAT_OUT)/rwc_channel_cut.v
@@ -90,7 +91,11 @@ flat-timing-fails: $(call flat_netlist,rwc_top) $(call flat_netlist,rwc_channel)
 	@mv $(FLAT_OUT)/full_slow.txt $(FLAT_OUT)/cut_full_slow.txt
 	@grep -q "FAIL lnk_full0: no registers found" $(FLAT_OUT)/cut_full_slow.txt
 	@grep "^FLAT_TIMING FAIL" $(FLAT_OUT)/cut_full_slow.txt
-	@echo "flat_timing fails on a rate mux that drives nothing, as it must"
+	@! env FLAT_GATES=as_read $(call flat_timing,shift,slow,$<,$(word 2,$^))
+	@mv $(FLAT_OUT)/shift_slow.txt $(FLAT_OUT)/gates_shift_slow.txt
+	@grep -q "FAIL shift: [0-9]* scan inputs without a hold check" $(FLAT_OUT)/gates_shift_slow.txt
+	@grep "^FAIL shift" $(FLAT_OUT)/gates_shift_slow.txt
+	@echo "flat_timing fails on a rate mux that drives nothing and on untimed scan inputs, as it must"
 
 # Utilization, plain channels, outline, SLVT share and the IR drop of both levels
 LEVEL_REPORT = openroad -python -no_splash -exit scripts/level_report.py $(1) 2>&1 | grep -v -e ORD-0039 -e "swig/python"

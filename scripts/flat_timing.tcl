@@ -91,6 +91,21 @@ if {$have_top} {
     puts "parasitics: no SPEF, every wire counts as zero, so these figures are estimates"
 }
 
+# Mode shift: the kit's clock gates drop their rising-edge arc in OpenSTA
+# when scan_en holds their SE at 1, and the registers behind them then have
+# no checks at all (runs/shift_gate_arcs.rst). Their SE is held at 0 before
+# the constraints are read, as in the flow's shift sessions, unless
+# FLAT_GATES=as_read asks for the constraints alone (the failing case of
+# make flat-timing-fails).
+set gates_as_read [expr {[info exists ::env(FLAT_GATES)] && $::env(FLAT_GATES) eq "as_read"}]
+if {$mode eq "shift" && !$gates_as_read} {
+    set gate_pins [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"] \
+                       -filter "direction == input && lib_pin_name == SE"]
+    if {[llength $gate_pins] == 0} { stop "shift: no clock gate found" }
+    suppress_msg 1521
+    set_case_analysis 0 $gate_pins
+    puts "shift: SE held at 0 on [llength $gate_pins] clock gates"
+}
 read_sdc $sdc
 
 # The top's SDC cannot name cells inside a partition, whose timing view has
@@ -127,6 +142,22 @@ foreach {check slack} [list setup $setup hold $hold] {
 }
 report_checks -path_delay max -group_path_count 1 -format end
 report_checks -path_delay min -group_path_count 1 -format end
+
+# Mode shift: every scan input has a hold check
+if {$mode eq "shift"} {
+    set scan_inputs [get_pins -quiet -hierarchical */SI]
+    if {[llength $scan_inputs] == 0} { stop "shift: no scan input found" }
+    set untimed 0
+    foreach pin $scan_inputs {
+        set slack [get_property $pin slack_min]
+        if {![string is double -strict $slack] || abs($slack) > 1e20} {
+            if {!$untimed} { set first [get_full_name $pin] }
+            incr untimed
+        }
+    }
+    puts "shift: [expr {[llength $scan_inputs] - $untimed}] of [llength $scan_inputs] scan inputs have a hold check"
+    if {$untimed} { fail "shift: $untimed scan inputs without a hold check, e.g. $first" }
+}
 
 # Insertion and skew of one clock: late arrivals of the rising edge at its
 # sinks, counted from the arrival at a reference pin
