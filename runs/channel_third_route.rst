@@ -79,3 +79,28 @@ run was stopped before it reached placement, and synthesis and the
 floorplan, rebuilt, wrote the same cell count. The cause was not found. The
 stages after the route were then run from the command lines that ``make -n``
 printed, so that the routed database stayed the one routed here.
+
+Sign-off runs again, through make
+---------------------------------
+
+The partition's sign-off ran twice more on the same routed database, as
+``make signoff-rwc_channel SIGNOFF_CORES=4`` (beside the top's detailed
+route, so each took about 55 minutes):
+
+- with the figures of run 11 in runs/signoff.csv: record passed its figures
+  and failed only on the pending row that still named it
+  (``nothing fails under the pending row rwc_channel:record: remove the
+  row``); the row was removed;
+- then::
+
+    SIGNOFF OPEN rwc_channel (not signed off): 25 passed; open: slack,
+    electrical; not applicable: frozen, macros, antenna, rebuilt, levels,
+    goals, faults
+
+  Every failure is on the pending list: setup -31.9 ps (full, SS), hold
+  -7.8 / -7.2 ps (full / half, FF), -64.0 / -47.3 / -40.4 ps in shift at
+  SS / TT / FF on ``scan_in[7]``, and one scan input's slew (326.9 ps
+  against 320 at SS).
+
+The fault of the build above was found: a bare ``.SECONDARY:`` in the
+Makefile (README, Building).

@@ -16,12 +16,14 @@ its whole `signoff run` in all three modes passes 24 checks and fails on
 slack (tens of ps in full and half, 64 ps of hold on the scan inputs in
 shift), one scan pin's slew and the record of figures (runs/channel_third_route.rst).
 The ECO rounds that would mend the slack repair it before routing (setup
--31.9 to -5.6 ps) but have not yet routed (runs/channel_eco.rst). The top,
-rebuilt on that partition's views, closes at global route (+9.9 ps setup,
-+5.2 ps hold in mode full, estimates, no overflow; run 12 in
-runs/top_fourth_route.rst); its detailed route has not been started. No whole sign-off run of a routed top has
-finished. An earlier routed top (RTL before the bank change) has GDS and
-partial sign-off runs (runs/top_second_route.rst). `signoff/pending` lists
+-31.9 to -5.6 ps, and the scan inputs' hold in shift); their route had
+failed on wires that the rounds' own extraction had re-encoded, and with
+extraction moved to a session of its own it has not yet run to its end
+(runs/channel_eco.rst). The top, rebuilt on that partition's views, closes
+at global route (+9.9 ps setup, +5.2 ps hold in mode full, estimates, no
+overflow; run 12 in runs/top_fourth_route.rst) and was detailed-routed in
+run 13 (runs/top_fifth_route.rst). No whole sign-off run of a routed top has
+finished. `signoff/pending` lists
 every miss with its figure.
 
 ## Targets and results
@@ -115,7 +117,12 @@ prerequisites against the date of the goal, which does not exist yet, and
 remakes the chain "due to: unknown reasons" (`make --debug=why` on a copy of
 the build folder with empty files of the same dates). The Makefile now
 declares no file intermediate (`.NOTINTERMEDIATE:`, GNU make 4.4), and the
-same copy then runs only the top's detailed route, finish and GDS. The final
+same copy then runs only the top's detailed route, finish and GDS. The hold
+stages changed after the routed databases of runs 11 to 13 were built
+(the shift sessions hold the clock gates open), so `make` would rebuild both
+levels from those stages; the later targets of this pass ran with
+`-o build/LEVEL/4_3_hold_half.odb -o build/LEVEL/4_4_hold_shift.odb` for
+both levels, which keeps what was built. The final
 database comes from the detailed route unless `ECO=1` is given, since no
 chain of ECO rounds has routed. The
 top's detailed route needs about 32 GB, so the two levels must not route at
@@ -138,11 +145,21 @@ The list of misses with their figures is `signoff/pending`. The main ones: the
 top's cell count (79,000 against the 54,000 that the specification's size
 allows), the top's clock trunk (insertion and skew not yet read on a routed top with
 the new south trunk; the spine's clock-gate taps come out late in the
-trunk's estimate), the partition's ECO route (its router finds about 593,000
-violations in the routed database itself, whatever it routes), the flow's
-shift hold stages (in an openroad
-session `report_checks` finds no path from `scan_in[7]`, which sign-off finds 64 ps short of hold), chain lengths of
+trunk's estimate), the partition's slack (the ECO rounds that mend it have
+not yet routed to the end: runs/channel_eco.rst), chain lengths of
 1,500 and 2,500 flops against about 1,000, and the top's sign-off run.
+
+Two faults of the flow were found and mended in the flow, and the routed
+databases of runs 11 to 13 were built before the mend:
+
+- In mode shift the kit's clock gates lose their rising-edge arc in OpenSTA
+  (scan_en holds their SE at 1), so the flow's shift hold stages timed 1,594
+  of the partition's 12,164 scan inputs; the shift sessions now hold the
+  gates open (runs/shift_gate_arcs.rst). Flat timing does the same and
+  fails when a scan input has no hold check.
+- OpenRCX re-encodes the wires of the database that it extracts, and the ECO
+  rounds wrote that database: the router then found 593,000 violations in
+  it. Extraction now runs in a session of its own (runs/channel_eco.rst).
 
 Weaknesses found by the bench and not yet answered:
 
