@@ -139,5 +139,15 @@ produce the figure.
      - \-
      - 88,509 with macros (54%)
      - top_fourth_route.rst
+   * - 13
+     - rwc_top
+     - detailed route (the top of run 12), finish, GDS
+     - \-
+     - \-
+     - \-
+     - 0
+     - 0 (router)
+     - 88,509 with macros (54%)
+     - top_fifth_route.rst
 
 Bench runs on the RTL are recorded in bench.rst.

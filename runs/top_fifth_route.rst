@@ -9,9 +9,17 @@ at global route), from ``build/rwc_top/5_1_groute.odb``, alone in memory on
 Detailed route
 --------------
 
-Violations at the end of each iteration (``DRT-0199``), with the partition's
-ECO route killed twice beside it by a watchdog on free memory::
+Violations at the end of each iteration (``DRT-0199``); the partition's ECO
+route, started beside it, was stopped three times by a watchdog on free
+memory, and ran only after it::
 
-    iteration 0   43,626   (about 1 h 50 min after the start)
-    iteration 1    6,794
-    iteration 2    5,257
+    43,626  6,965  5,257  228  31  25  2  2  0
+
+    [INFO DRT-0267] cpu time = 37:39:38, elapsed time = 05:23:15,
+    memory = 30120.88 (MB), peak = 33997.38 (MB)
+
+The top routes clean in 5 h 23 min, twice the 2 h 35 min of run 8 (which
+had no hold repair and the RTL before the bank pipeline): the first pass
+took about 1 h 50 min and the second about 1 h 45 min, each over the whole
+die. The finish stage and the GDS follow from ``make final-rwc_top`` with
+the hold stages held fixed (``-o``, README, Building).

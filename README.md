@@ -21,8 +21,8 @@ failed on wires that the rounds' own extraction had re-encoded, and with
 extraction moved to a session of its own it has not yet run to its end
 (runs/channel_eco.rst). The top, rebuilt on that partition's views, closes
 at global route (+9.9 ps setup, +5.2 ps hold in mode full, estimates, no
-overflow; run 12 in runs/top_fourth_route.rst) and was detailed-routed in
-run 13 (runs/top_fifth_route.rst). No whole sign-off run of a routed top has
+overflow; run 12 in runs/top_fourth_route.rst) and was routed with no
+violations in run 13 (5 h 23 min on 8 threads, runs/top_fifth_route.rst). No whole sign-off run of a routed top has
 finished. `signoff/pending` lists
 every miss with its figure.
 
@@ -41,13 +41,13 @@ every miss with its figure.
 | coverage, top | 90% lines and branches | 99.9% and 99.6% (two written exclusions) | `--only coverage`, commit 7db279b |
 | partition cells | about 23,000 | 29,379 at synthesis (TRACKER_ENTRIES 16), 33,355 placed | partition sign-off run |
 | top cells, own logic | 54,000 at most (1.5 x 36,000) | 79,431 without buffers (miss) | synthesis, commit 234e349 |
-| partition setup, routed | slack at least 0 at SS | -31.9 ps in full on 31 north inputs, -0.1 ps in half (miss) | partition sign-off run, run 11 |
+| partition setup, routed | slack at least 0 at SS | -31.9 ps in full on 31 north inputs, -0.1 ps in half (miss) | partition sign-off run, run 11 (SIGNOFF OPEN, 25 pass) |
 | partition hold, routed | slack at least 0 | -7.8 ps in full, -7.2 ps in half, -64.0 ps in shift, at 2 to 7 endpoints (miss) | partition sign-off run, run 11 |
 | partition slew | at most 320 ps | 326.9 ps on one scan input at SS (miss) | partition sign-off run, run 11 |
 | partition clock slew at TT | at most 60 ps | 51.2 ps | partition sign-off run |
 | top setup, placed, ideal clocks | within about 50 ps of the period | -41.2 ps in full and half | runs/top_second_place.rst, commit 234e349 |
 | top setup and hold, global route | slack at least 0 | +9.9 ps setup, +5.2 ps hold in full, SS and FF (estimates) | run 12, runs/top_fourth_route.rst |
-| top detailed route | no violations | 0 violations after 2 h 35 min (RTL of 01b2e6c) | runs/top_second_route.rst |
+| top detailed route | no violations | 0 violations after 5 h 23 min (current RTL) | run 13, runs/top_fifth_route.rst |
 | clock insertion, partition link tree | at most 420 ps through the mux | 374 ps mean at SS (full), 372 ps (half) | partition sign-off run |
 | clock insertion, fab_clk from the SW pin | at most 600 ps | about 640 ps to the partitions' registers (miss) | runs/top_first_route.rst |
 | port-register skew, partition | at most 50 ps | within the limit (clocks check passes) | partition sign-off run |
