@@ -23,3 +23,9 @@ had no hold repair and the RTL before the bank pipeline): the first pass
 took about 1 h 50 min and the second about 1 h 45 min, each over the whole
 die. The finish stage and the GDS follow from ``make final-rwc_top`` with
 the hold stages held fixed (``-o``, README, Building).
+
+``make final-rwc_top`` (with ``-o`` on the hold stages) then wrote the final
+database, DEF, netlist (20.2 MB) and GDS (394 MB, ``203 cells, 0 errors``,
+the partition's GDS merged; KLayout warns that the DEF reader found no LEF
+macro for ``rwc_channel`` and made a dummy one, as before). No sign-off run
+has read them yet.
