@@ -44,57 +44,10 @@ report_worst_slack -min
 # taken out when its hold slack exceeds its own delay by the mode hold
 # margin; failing that, the one with the most slack moves to a smaller delay
 # cell if its hold slack stays above the margin. The hold slack is the worst
-# of this mode and the other modes: each of those is timed on the same
-# database in a session of its own (hold_slacks.tcl), since a session holds
-# one mode's constraints. At most one cell a path changes in a pass; the
-# cells are chosen on the whole timing first and changed afterwards, since an
-# edit ends the paths that were found.
-set other_slacks [dict create]
-proc read_other_slacks {} {
-    global mode other_slacks out_dir report_dir
-    foreach other {full half shift} {
-        if {$other eq $mode} continue
-        set file $report_dir/eco_hold_slacks_$other.txt
-        file delete $file
-        exec env MODE=$other SLACK_FILE=$file LOG_NAME=eco_hold_slacks_$other CORNERS=$::env(CORNERS) \
-            openroad -no_init -threads 4 -exit $::env(FLOW_DIR)/hold_slacks.tcl > $out_dir/logs/eco_hold_slacks_$other.log 2>@1
-        if {![file exists $file]} { error "eco $mode: no hold slacks from mode $other" }
-        set count 0
-        foreach {name slack} [read [open $file]] {
-            if {![dict exists $other_slacks $name] || $slack < [dict get $other_slacks $name]} {
-                dict set other_slacks $name $slack
-            }
-            incr count
-        }
-        puts "eco $mode: hold slacks of $count hold cells read from mode $other"
-    }
-}
-proc hold_cells_on_failing_paths {} {
-    # the hold cells on each path are read first: a timing query on a pin can
-    # end the paths that were found
-    set candidates {}
-    foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 2000 -endpoint_path_count 1] {
-        set names {}
-        foreach point [get_property $path points] {
-            set pin [get_property $point pin]
-            if {[get_property $pin direction] ne "output"} continue
-            set name [get_full_name [get_cells -of_objects $pin]]
-            if {[string match hold* $name]} { lappend names $name }
-        }
-        if {[llength $names]} { lappend candidates $names }
-    }
-    return $candidates
-}
-# hold slack over every mode, and the cell's own delay at the fast corner
-proc hold_cell_slack {name} {
-    global other_slacks
-    set slack [get_property [get_pins $name/Y] slack_min]
-    if {[dict exists $other_slacks $name]} { set slack [expr {min($slack, [dict get $other_slacks $name])}] }
-    return $slack
-}
-proc hold_cell_delay {name} {
-    return [expr {[get_property [get_pins $name/Y] arrival_min_rise] - [get_property [get_pins $name/A] arrival_min_rise]}]
-}
+# of this mode and the other modes (hold_cells.tcl). At most one cell a path
+# changes in a pass; the cells are chosen on the whole timing first and
+# changed afterwards, since an edit ends the paths that were found.
+source $::env(FLOW_DIR)/hold_cells.tcl
 set trim_nets [dict create]
 proc trim_hold_cells {} {
     global block mode_hold_margin trim_nets

@@ -1,0 +1,89 @@
+# Setup ECO on the routed database by threshold-voltage swaps, in place
+#
+# A full route after the ECO rounds gave back about 17 ps of the setup slack
+# that the rounds had read before routing (run 16, runs/channel_eco.rst), so
+# the last setup misses are mended here without touching a wire. On a path
+# that misses the setup target in mode full, one hold cell of the R or L
+# flavour moves to the next faster flavour (R to L, L to SL). The kit's
+# flavours of a cell share one footprint and one pin layout, so the routed
+# wires stay as they are and the extracted parasitics stay exact. In the
+# kit's tables HB4xp67 from R to L is 25 to 30 ps faster at SS and 7 to 9 ps
+# at FF, where taking the cell out gains about 120 ps at SS for about 50 ps
+# of hold at FF: a swap buys setup at the least cost in hold. A swap stays if
+# the cell's hold slack over every mode stays above the ECO hold margin: this
+# mode's is timed again, and another mode's is taken to fall by as much as
+# the cell's own delay at the fast corner fell here. A pass changes at most
+# one cell a path, the one with the most hold slack.
+
+source $::env(FLOW_DIR)/open.tcl
+set mode $::env(MODE)
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/shift_gates.tcl
+hold_gates_open_in_shift $mode
+read_sdc constraints/${design}_$mode.sdc
+set_propagated_clock [all_clocks]
+
+# The extraction matches the sign-off command's slack (extract.tcl), so the
+# target keeps only a small margin over zero, in ps
+set setup_target 2
+
+source $::env(FLOW_DIR)/extract.tcl
+extract_routed setup_swap_before $::env(INPUT_DB)
+source $::env(FLOW_DIR)/hold_cells.tcl
+puts "setup swap: before"
+report_worst_slack -max
+report_worst_slack -min
+
+proc faster_flavour {master} {
+    if {![regexp {^(HB\dxp67_ASAP7_75t_)(R|L)$} $master -> stem flavour]} { return "" }
+    return $stem[dict get {R L L SL} $flavour]
+}
+
+if {$repair_hold} {
+    read_other_slacks
+}
+set block [ord::get_db_block]
+set refused [dict create]
+set swaps {}
+for {set pass 0} {$pass < 8} {incr pass} {
+    set count 0
+    foreach names [hold_cells_on_failing_paths $setup_target] {
+        set best ""
+        foreach name $names {
+            if {[dict exists $refused $name]} continue
+            set inst [$block findInst $name]
+            if {$inst eq "NULL" || [faster_flavour [[$inst getMaster] getName]] eq ""} continue
+            set slack [hold_cell_slack $name]
+            if {$best eq "" || $slack > [lindex $best 1]} { set best [list $name $slack] }
+        }
+        if {$best eq ""} continue
+        set name [lindex $best 0]
+        set inst [$block findInst $name]
+        set master [[$inst getMaster] getName]
+        set delay [hold_cell_delay $name]
+        replace_cell $name [faster_flavour $master]
+        set fall [expr {$delay - [hold_cell_delay $name]}]
+        set here [get_property [get_pins $name/Y] slack_min]
+        set other [expr {[dict exists $other_slacks $name] ? [dict get $other_slacks $name] - $fall : $here}]
+        if {min($here, $other) < $eco_hold_margin} {
+            replace_cell $name $master
+            dict set refused $name 1
+            continue
+        }
+        if {[dict exists $other_slacks $name]} { dict set other_slacks $name $other }
+        lappend swaps [format "%s %s -> %s, %.1f ps faster at FF, hold slack %.1f ps" \
+                           $name $master [faster_flavour $master] $fall [expr {min($here, $other)}]]
+        incr count
+    }
+    puts "setup swap: pass $pass moved $count hold cells to a faster flavour, [dict size $refused] refused so far"
+    report_worst_slack -max
+    report_worst_slack -min
+    if {!$count} break
+}
+puts "setup swap: [llength $swaps] swaps"
+foreach line $swaps { puts "  $line" }
+puts "setup swap: after"
+report_worst_slack -max
+report_worst_slack -min
+
+write_db $out_dir/$::env(OUTPUT_DB)
