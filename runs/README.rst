@@ -189,5 +189,15 @@ produce the figure.
      - \-
      - 89,818 with macros (55%)
      - top_sixth_route.rst
+   * - 17
+     - rwc_channel
+     - run 16 with hold cells on the failing paths moved to a faster flavour in place, GDS, views, sign-off (SIGNOFF PASS)
+     - +2.4
+     - 0
+     - +5.6 (FF)
+     - 0
+     - 0
+     - 6,851 (65%)
+     - channel_eco.rst
 
 Bench runs on the RTL are recorded in bench.rst.

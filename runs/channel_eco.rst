@@ -346,3 +346,69 @@ gave back 17 ps, so rounds that aim at zero slack leave the full route no
 room. The rounds need a setup margin of about that size on the paths they
 trim, weighed against the north inputs' hold (+5.6 ps at FF). Neither that
 margin nor a second route has been run.
+
+Setup by flavour swaps in place (run 17)
+----------------------------------------
+
+Cause. The north inputs' setup paths at SS consist of hold cells alone
+(``rx_flit[79]``: seven HB4xp67 of the R flavour and one input buffer, 0.84 ns).
+Taking a cell out or moving it to a smaller delay cell changes placement
+and wires, and every such change has cost a full route that moved the slack
+by about 17 ps. The kit's flavours of a cell share one footprint and pin
+layout, so a cell can move to a faster flavour on the routed database with
+no wire changed, and the extracted parasitics stay exact. In the kit's
+tables HB4xp67 from R to L is 25 to 30 ps faster at SS and only 7 to 9 ps at
+FF, where taking it out gains about 120 ps at SS for about 50 ps at FF.
+
+Fix. New stage ``5_7_setup_swap`` (flow/setup_swap.tcl) on the routed
+database: in mode full, on each path under a setup target of +2 ps, the
+hold cell with the most hold slack over every mode moves to the next faster
+flavour (R to L, L to SL) and stays there only if its hold slack over every
+mode stays above the ECO hold margin (5 ps); other modes' hold slacks come
+from sessions of their own, as in the ECO rounds. The final database is
+written from it at both levels. Its log on run 16's routed partition::
+
+    setup swap: before
+    worst slack max -16.39
+    worst slack min 5.57
+    setup swap: pass 0 moved 8 hold cells to a faster flavour, 0 refused so far
+    worst slack max 2.39
+    worst slack min 5.57
+      hold4288 HB4xp67_ASAP7_75t_R -> HB4xp67_ASAP7_75t_L, 6.8 ps faster at FF, hold slack 45.7 ps
+      ... (eight cells, 5.8 to 8.0 ps faster at FF, hold slack 38.2 to 58.8 ps after)
+    setup swap: 8 swaps
+
+The failing paths' hold cells had 38 to 59 ps of hold slack left; the worst
+hold slack of the partition (+5.57 ps) lies on other paths and did not
+move. The stage took 8 minutes.
+
+Sign-off of run 17
+------------------
+
+The final database, GDS and views were written from ``5_7_setup_swap``;
+the partition's LEF is unchanged. The whole ``signoff run
+signoff/rwc_channel.toml`` on it (``--record``, 4 cores, 56 minutes, beside
+the top's detailed route)::
+
+    PASS  slack        45 of 45 items passed, 1308 s
+        setup/full/SS: 0.00239 ns, rx_flit[152] to u_link_rx/wide_data[152]$_DFF_P_/D
+        hold/full/FF: 0.005565 ns, rx_flit[137] to u_link_rx/wide_data[137]$_DFF_P_/D
+    PASS  ir           2 of 2 items passed (VDD 0.41643 %, at most 0.5)
+    PASS  drc          3 of 3 items passed
+    PASS  gatesim      18 of 18 items passed
+    PASS  clocks       21 of 21 items passed
+    SIGNOFF PASS rwc_channel: 26 passed; not applicable: frozen, macros,
+        antenna, rebuilt, levels, goals, faults, record
+
+A first run on the same database had failed only on the pending row for
+the partition's slack, under which nothing failed any more; the row was
+removed and the whole run made again. Power reads 8.11 mW. On its routed
+netlist ``make scan-shift-rwc_channel CHECK_STAGE=final`` passed (8 chains
+of 1,483 to 1,533 flops) and ``make rate-switch`` passed (8 switches, 3,582
+edges at the mux output, none under 500 ps; 866 data flits, 130 snoops and
+every credit counted across the switches).
+
+The partition's setup at SS in mode full is +2.4 ps and its hold at FF
++5.6 ps: flat timing, which found hold inside a block 4 to 6 ps worse than
+the block alone on another design, has not run on this partition with the
+top (the top has no routed database of the current flow yet).

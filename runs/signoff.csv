@@ -7,16 +7,16 @@ rwc_channel,bench_sf_many_sets_gbps,32
 rwc_channel,bench_sf_one_set_gbps,32
 rwc_channel,bench_workload_end_ns,3837.5
 rwc_channel,bench_workload_start_ns,1837.5
-rwc_channel,cell_area_um2,6851.5
-rwc_channel,core_area_um2,10550
-rwc_channel,die_area_um2,11026
+rwc_channel,cell_area_um2,6851.46
+rwc_channel,core_area_um2,10549.7
+rwc_channel,die_area_um2,11026.1
 rwc_channel,excepted_endpoints,14726
 rwc_channel,exceptions,40
 rwc_channel,hold_slack_ns,0.005565
 rwc_channel,max_delays_ns,3
 rwc_channel,period_ns,1
-rwc_channel,power_mw,8.1063
-rwc_channel,setup_slack_ns,-0.016389
+rwc_channel,power_mw,8.10634
+rwc_channel,setup_slack_ns,0.00239
 rwc_channel,synth_cells,29280
 rwc_channel,timed_endpoints,74776
 rwc_channel,wire_length_um,275428

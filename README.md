@@ -10,37 +10,37 @@ translation and configuration, in ASAP7 at 1.0 GHz.
 
 ![rwc_top routed (run 13): M4 to M7 with the outlines of the partitions along the north edge and the SRAM row along the south edge](runs/rwc_top_final.png)
 
-The design is **not signed off**. Both levels are routed with no router
-violations and have GDS: the partition of run 16 (the ECO rounds on run 14
-and a full route after them, runs/channel_eco.rst) and the top of run 13
-(runs/top_fifth_route.rst), which was built on the partition of run 11. The
-whole `signoff run` has been run at both levels in all three modes. The
-partition's run is OPEN: 26 checks pass, hold is met, and only setup in
-mode full at SS misses, by 16.4 ps on 6 north inputs (38.7 ps in all),
-where run 14 missed setup by 30.4 ps and hold by 8.5 ps. The
-top's run did not finish: it was stopped after 5 h 08 min in the constraint
-audits, so sdc, constrained, exceptions, clocks, ir, routing, macros, levels
-and record have no verdict on the routed top. It passes DRC, LVS,
-equivalence, crossings, power, the grid, placement and the bench on its
-netlists, and misses setup by 22.6 ps at SS, hold by 8.4 to 20.9 ps, the
-slew limit on 659 pins, the cell count, and the RTL comparison. Flat timing
-of both levels adds the top's fab_clk tree (768 ps of insertion against 600,
-229 ps of skew against 100) and the scan clock to the partitions in shift.
+The design is **not signed off** as a whole. The partition `rwc_channel` is:
+the whole `signoff run signoff/rwc_channel.toml` on its routed database of
+run 17 ends **SIGNOFF PASS** (26 checks pass; setup +2.4 ps at SS, hold
++5.6 ps at FF, IR drop 0.416%, runs/channel_eco.rst). Run 17 is run 16's
+ECO chain (rounds on run 14, then a full route) followed by stage
+`5_7_setup_swap`, which moved eight hold cells on the north inputs' paths
+to a faster flavour in place, with no wire changed, and took setup from
+-16.4 to +2.4 ps with hold unchanged.
 
-The top is being rebuilt on the partition of run 14 with the flow's mends
-for all of those (run 15, runs/top_sixth_route.rst): register arrays kept
-word by word, one tie cell a load, test_mode buffered, repair with slew,
-load, setup and hold margins, the reworked fab_clk trunk and a scan_clk trunk
-beside it. Its constraints pass the early sign-off run on its netlist, and
-at the tree stage fab_clk reaches every register at 556 to 615 ps at SS
-(skew 59 ps, estimates). In one global route with the signals, the trunk
-lost 60 to 70 ps to detours round them on M6 and the clock reached
-registers at up to 760 ps; a walk of the clock net by net found that, and
-the top now routes its whole clock network globally before its signals
-(stage `5_0_clock_first`). Global route then reads the partitions' pins at
-353 to 355 ps, the latest top register at 638 ps, and setup -26.1 ps (TNS
--0.41 ns), hold +13.6 ps (estimates, SS and FF). That database is ready for
-its detailed route (about four and a half hours), which has not run.
+The top `rwc_top` is not signed off. Its last routed database with GDS is
+run 13 (runs/top_fifth_route.rst), built on the partition of run 11, whose
+whole sign-off run was stopped after 5 h 08 min in the constraint audits;
+on it setup misses by 22.6 ps at SS, hold by 8.4 to 20.9 ps, the slew limit
+on 659 pins, the cell count and the RTL comparison, and flat timing of both
+levels adds the fab_clk tree (768 ps of insertion against 600, 229 ps of
+skew against 100) and the scan clock to the partitions in shift.
+
+The top is being rebuilt with the flow's mends for all of those (run 15,
+runs/top_sixth_route.rst): register arrays kept word by word, one tie cell
+a load, test_mode buffered, repair with slew, load, setup and hold margins,
+the reworked fab_clk trunk and a scan_clk trunk beside it. The early
+sign-off run (`--early`) on its netlist after hold repair passes sdc,
+constrained, exceptions and the tap rule. At the tree stage fab_clk reaches
+every register at 556 to 615 ps at SS (skew 59 ps, estimates). In one
+global route with the signals, the trunk lost 60 to 70 ps to detours round
+them on M6 and the clock reached registers at up to 760 ps; a walk of the
+clock net by net found that, and the top now routes its whole clock network
+globally before its signals (stage `5_0_clock_first`). Global route then
+reads the partitions' pins at 353 to 355 ps, the latest top register at
+638 ps, and setup -26.1 ps (TNS -0.41 ns), hold +13.6 ps (estimates, SS and
+FF). Its detailed route is described in runs/top_sixth_route.rst.
 `signoff/pending` lists every miss with its figure.
 
 ## Targets and results
@@ -58,11 +58,9 @@ its detailed route (about four and a half hours), which has not run.
 | coverage, top | 90% lines and branches | 99.9% and 99.6% (two written exclusions) | `--only coverage`, commit 7db279b |
 | partition cells | about 23,000 | 29,379 at synthesis (TRACKER_ENTRIES 16), 33,355 placed | partition sign-off run |
 | top cells, own logic | 54,000 at most (1.5 x 36,000) | 79,431 without buffers (miss) | synthesis, commit 234e349 |
-| partition setup and hold, run 16 | slack at least 0 | setup -16.4 ps at SS in full (6 north inputs, rx_flit to u_link_rx/wide_data, -38.7 ps in all); hold +5.6 ps; half and shift met (miss) | partition sign-off run of run 16, runs/channel_eco.rst |
-| partition setup and hold, run 14 | slack at least 0 | setup -30.4 ps at SS (28 north inputs), hold -8.5 / -7.7 ps at FF in full / half, shift met (miss) | partition sign-off run of run 14, runs/channel_fourth_route.rst |
-| partition setup, routed | slack at least 0 at SS | -31.9 ps in full on 31 north inputs, -0.1 ps in half (miss) | partition sign-off run, run 11 (SIGNOFF OPEN, 25 pass) |
-| partition hold, routed | slack at least 0 | -7.8 ps in full, -7.2 ps in half, -64.0 ps in shift, at 2 to 7 endpoints (miss) | partition sign-off run, run 11 |
-| partition slew | at most 320 ps | 326.9 ps on one scan input at SS (miss) | partition sign-off run, run 11 |
+| partition setup and hold, run 17 | slack at least 0 | setup +2.4 ps at SS in full (rx_flit[152] to u_link_rx/wide_data[152]); hold +5.6 ps at FF (rx_flit[137]); half and shift met | partition sign-off run of run 17 (SIGNOFF PASS), runs/channel_eco.rst |
+| partition setup and hold, run 16 | slack at least 0 | setup -16.4 ps at SS in full (6 north inputs, -38.7 ps in all); hold +5.6 ps (miss; mended in place by run 17) | partition sign-off run of run 16, runs/channel_eco.rst |
+| partition slew | at most 320 ps | within the limit (electrical check passes; run 11 had 326.9 ps on one scan input) | partition sign-off run of run 17 |
 | partition clock slew at TT | at most 60 ps | 51.2 ps | partition sign-off run |
 | top setup, placed, ideal clocks | within about 50 ps of the period | -41.2 ps in full and half | runs/top_second_place.rst, commit 234e349 |
 | top setup and hold, global route | slack at least 0 | +9.9 ps setup, +5.2 ps hold in full, SS and FF (estimates) | run 12, runs/top_fourth_route.rst |
@@ -79,18 +77,18 @@ its detailed route (about four and a half hours), which has not run.
 | clock insertion, fab_clk from the SW pin | at most 600 ps | 767.9 ps at SS, 549.1 at FF, flat on both routed levels (miss); 615.3 ps at the tree stage with the reworked trunk | flat timing of run 13; runs/top_clock_tree.rst |
 | clock skew, fab_clk | at most 100 ps | 229.2 ps at SS, 163.2 at FF (miss); 60.2 and 47.4 ps at the tree stage with the reworked trunk | flat timing of run 13; runs/top_clock_tree.rst |
 | port-register skew, partition | at most 50 ps | within the limit (clocks check passes) | partition sign-off run |
-| IR drop, partition | at most 0.5% | 0.416% | partition sign-off run of run 16 |
-| power, partition (workload) | recorded | 8.11 mW | partition sign-off run of run 16 |
-| rate-mux output phases | at least 500 ps | 500 ps shortest over 8 switches, flits and credits counted, on RTL, the synthesized and the routed partition | `make rate-switch CHANNEL_NETLIST=build/rwc_channel/final/rwc_channel.v`, routed netlist of run 16 (run 11 before) |
-| scan shift, partition | every chain | 8 of 8 chains on the routed netlist | `make scan-shift-rwc_channel CHECK_STAGE=final`, routed netlist of run 16 |
+| IR drop, partition | at most 0.5% | 0.416% | partition sign-off run of run 17 |
+| power, partition (workload) | recorded | 8.11 mW | partition sign-off run of run 17 |
+| rate-mux output phases | at least 500 ps | 500 ps shortest over 8 switches, flits and credits counted, on RTL, the synthesized and the routed partition | `make rate-switch CHANNEL_NETLIST=build/rwc_channel/final/rwc_channel.v`, routed netlist of run 17 |
+| scan shift, partition | every chain | 8 of 8 chains on the routed netlist | `make scan-shift-rwc_channel CHECK_STAGE=final`, routed netlist of run 17 |
 | scan shift, top | every chain | 40 of 40 chains (8 top, 32 in the partitions), 1,483 to 2,563 flops | `make scan-shift-rwc_top CHECK_STAGE=final`, run 13 |
 | DRC and LVS, partition | clean | 0 DRC markers beyond the stock deck's, LVS pass | partition sign-off run |
 
-"Partition sign-off run" is the whole `signoff run signoff/rwc_channel.toml`
-on the partition routed in run 11 (runs/channel_third_route.rst); it was
-OPEN on slack and one scan pin's slew. Rows that name run 16 come from the
-same command on the partition of run 16 (runs/channel_eco.rst), whose
-figures are in runs/signoff.csv; it is OPEN on slack alone. "Top sign-off run" is the whole `signoff run signoff/rwc_top.toml` on
+"Partition sign-off run" is the whole `signoff run signoff/rwc_channel.toml`;
+where no run is named, on the partition routed in run 11
+(runs/channel_third_route.rst), which was OPEN on slack and one scan pin's
+slew. Run 16's was OPEN on slack alone, and run 17's is SIGNOFF PASS, its
+figures in runs/signoff.csv (runs/channel_eco.rst). "Top sign-off run" is the whole `signoff run signoff/rwc_top.toml` on
 the top routed in run 13 (runs/top_fifth_route.rst), which times the
 partitions by their Liberty views. Each figure that rests on the typical-only SRAM models or on the
 partition's timing views is an estimate.
@@ -126,7 +124,7 @@ and the machine's `signoff` command, which is the project's sign-off. rumur is
 needed only for `make model`.
 
     make synth              # both levels
-    make final-rwc_channel  # the partition to GDS, with the ECO rounds and a full route after them (ECO=0: without)
+    make final-rwc_channel  # the partition to GDS, with the ECO rounds, a full route after them (ECO=0: without) and setup swaps in place
     make final-rwc_top      # the top to GDS, on the routed partition's views
     make signoff            # both levels to GDS, the sign-off command on each, then the own checks
     make own-checks         # scan shift through every chain, flat timing, level targets
@@ -154,11 +152,13 @@ called for, so `make` rebuilds the top from synthesis. The partition of run
 14 was built from commit 579ab2d. The later change to `flow/open.tcl` leaves
 it as it was (its final database and views were written again and came out
 identical), but those to `flow/groute.tcl` (a load margin, test_mode
-buffered) would change its global route, so `make` keeps its routed database
-only with `-o build/rwc_channel/5_2_route.odb` and would otherwise rebuild it
-from the floorplan. The partition's final database comes from the ECO rounds and a full route
-after them, the top's from its detailed route; `ECO=0` or `ECO=1` sets both
-(runs/channel_eco.rst).
+buffered) would change its global route, so `make` keeps its routed databases
+only with `-o build/rwc_channel/5_2_route.odb` and `-o
+build/rwc_channel/5_6_eco_route.odb` and would otherwise rebuild them from
+the floorplan. The partition's final database comes from the ECO rounds, a
+full route after them and stage `5_7_setup_swap`, the top's from its
+detailed route and the same stage; `ECO=0` or `ECO=1` sets the rounds for
+both levels (runs/channel_eco.rst).
 The top's detailed route needs about 32 GB, so the two levels must not route
 at the same time.
 
@@ -191,11 +191,12 @@ The list of misses with their figures is `signoff/pending`. The main ones:
 - the top's setup (-22.6 ps), hold (-8.4 to -20.9 ps) and slew (659 pins)
   at sign-off, and the RTL comparison, all on the routed top of run 13,
   which predates the flow's mends for them;
-- the partition's setup: -16.4 ps at SS in mode full on 6 north inputs
-  after the ECO rounds and a full route (run 16), whose rounds had read
-  +0.33 ps before routing; the inputs' window between SS setup and FF hold
-  is narrow (seven hold cells on `rx_flit[79]`, hold +5.6 ps), and another
-  round costs another full route (runs/channel_eco.rst);
+- the partition signs off (run 17) with +2.4 ps of setup and +5.6 ps of
+  hold on its north inputs; flat timing with a routed top of the current
+  flow has not run, and on another design it read hold inside a block 4 to
+  6 ps worse than the block alone;
+- the ECO rounds keep no setup margin for the full route after them, which
+  gave back 17 ps (runs/channel_eco.rst);
 - chain lengths of 1,500 and 2,500 flops against about 1,000.
 
 Nine faults of the flow were found and mended, after the routed databases
@@ -228,6 +229,10 @@ of runs 11 and 13 were built:
   globally ahead of the signals.
 - The ECO rounds' route of their own nets among the old wires stalled; the
   partition is now routed again in full after the rounds.
+- That full route gave back 17 ps of setup that the rounds had read, and
+  each further round costs another full route; the last setup misses are
+  now mended on the routed database by moving hold cells to a faster
+  flavour in place, with no wire changed (stage `5_7_setup_swap`).
 
 Weaknesses found by the bench and not yet answered:
 
