@@ -349,3 +349,39 @@ timing of the north inputs, which the top drives straight from its own
 ports. Since ``make`` weighs those views by date, this build of the top was
 held on them by hand (``make -o`` on the partition's final database and
 views); a build from a clean checkout makes the top on run 16's views.
+
+The detailed route (run 15)
+---------------------------
+
+``make build/rwc_top/final/rwc_top.gds`` on the clock-first database, on
+10 threads and alone but for the partition's sign-off beside it (4 cores).
+The partition under it is run 17's views (runs/channel_eco.rst); its LEF is
+the same as run 14's, which the database was built on::
+
+    pass                 0        1       2       3     4     5
+    violations after     47,662   7,321   5,029   150   5     0
+    elapsed              1:01:50  0:54:55 0:23:01 0:08:58 0:01:33 0:00:06
+    total                2 h 30 min 31 s, peak 34.8 GB
+    wire                 1,926,185 um (M2 423k, M3 504k, M4 423k, M5 186k, M6 364k, M7 25k), 1,393,838 vias
+
+Run 13 took 5 h 23 min on 8 threads for the same count of passes from
+43,626 violations; its second and third passes took 2 h 55 min where these
+took 1 h 18 min.
+
+Stage ``5_7_setup_swap`` on the routed top, extracted, mode full, SS and FF
+in one session::
+
+    setup swap: before
+    worst slack max -50.02
+    worst slack min -9.75
+    eco full: hold slacks of 12899 hold cells read from mode half
+    setup swap: pass 0 moved 16 hold cells to a faster flavour, 0 refused so far
+    worst slack max -50.02
+    setup swap: 16 swaps
+
+The sixteen cells (HB4 R to L, 83 to 93 ps of hold slack after) sat on
+fabric-port input paths, which now pass; the worst paths carry no hold
+cell, so the worst slack stayed. Finish, GDS and the picture
+(runs/rwc_top_final.png) followed. On the final netlists of both levels
+``make scan-shift-rwc_top CHECK_STAGE=final`` passed: 40 chains of 1,483
+to 2,563 flops, 69,153 scan flops, 2,643 shift cycles in 32 minutes.

@@ -8,7 +8,7 @@ is four identical channel partitions (`rwc_channel`) along the north edge and a
 shared top (`rwc_top`) with four banks, the crossbars, the miss and put engines,
 translation and configuration, in ASAP7 at 1.0 GHz.
 
-![rwc_top routed (run 13): M4 to M7 with the outlines of the partitions along the north edge and the SRAM row along the south edge](runs/rwc_top_final.png)
+![rwc_top routed (run 15): M4 to M7 with the outlines of the partitions along the north edge and the SRAM row along the south edge](runs/rwc_top_final.png)
 
 The design is **not signed off** as a whole. The partition `rwc_channel` is:
 the whole `signoff run signoff/rwc_channel.toml` on its routed database of
