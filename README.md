@@ -19,28 +19,22 @@ ECO chain (rounds on run 14, then a full route) followed by stage
 to a faster flavour in place, with no wire changed, and took setup from
 -16.4 to +2.4 ps with hold unchanged.
 
-The top `rwc_top` is not signed off. Its last routed database with GDS is
-run 13 (runs/top_fifth_route.rst), built on the partition of run 11, whose
-whole sign-off run was stopped after 5 h 08 min in the constraint audits;
-on it setup misses by 22.6 ps at SS, hold by 8.4 to 20.9 ps, the slew limit
-on 659 pins, the cell count and the RTL comparison, and flat timing of both
-levels adds the fab_clk tree (768 ps of insertion against 600, 229 ps of
-skew against 100) and the scan clock to the partitions in shift.
+The top `rwc_top` is not signed off. Run 15 rebuilt it on the partition's
+views with the flow's mends for the misses of run 13 (register arrays kept
+word by word, one tie cell a load, test_mode buffered, repair with slew,
+load, setup and hold margins, the reworked fab_clk trunk with a scan_clk
+trunk beside it, and the whole clock network routed globally ahead of the
+signals, runs/top_sixth_route.rst). Its detailed route ended with no
+violations in 2 h 30 min, and it has a final database and GDS. The early
+sign-off run (`--early`) passes sdc, constrained, exceptions and the tap
+rule on its netlist. Flat timing of both routed levels (run 15 with the
+partition of run 17, runs/top_flat_timing.txt) reads fab_clk skew 88 ps at
+SS (run 13: 229), insertion 588 to 676 ps against 600, setup -198.9 ps at
+SS, hold -27.0 ps at FF, and passes hold in shift (run 13: -726 ps); scan
+shift passes through all 40 chains. The whole sign-off run of this top has
+not been made; the flow's ECO rounds, which repair hold and take out hold
+cells that cost setup, have not run on it.
 
-The top is being rebuilt with the flow's mends for all of those (run 15,
-runs/top_sixth_route.rst): register arrays kept word by word, one tie cell
-a load, test_mode buffered, repair with slew, load, setup and hold margins,
-the reworked fab_clk trunk and a scan_clk trunk beside it. The early
-sign-off run (`--early`) on its netlist after hold repair passes sdc,
-constrained, exceptions and the tap rule. At the tree stage fab_clk reaches
-every register at 556 to 615 ps at SS (skew 59 ps, estimates). In one
-global route with the signals, the trunk lost 60 to 70 ps to detours round
-them on M6 and the clock reached registers at up to 760 ps; a walk of the
-clock net by net found that, and the top now routes its whole clock network
-globally before its signals (stage `5_0_clock_first`). Global route then
-reads the partitions' pins at 353 to 355 ps, the latest top register at
-638 ps, and setup -26.1 ps (TNS -0.41 ns), hold +13.6 ps (estimates, SS and
-FF). Its detailed route is described in runs/top_sixth_route.rst.
 `signoff/pending` lists every miss with its figure.
 
 ## Targets and results
@@ -68,20 +62,22 @@ FF). Its detailed route is described in runs/top_sixth_route.rst.
 | top hold, routed | slack at least 0 | -8.4 ps at SS, -17.4 at TT, -20.9 at FF in every mode, u_bank0/u_resp (miss) | top sign-off run, run 13 |
 | top slew, routed | at most 320 ps | 1,123 ps, 659 pins at SS (miss; 368 behind tie cells) | top sign-off run, run 13 |
 | top DRC and LVS | clean | 0 DRC markers beyond the stock deck's on 335 windows, LVS pass | top sign-off run, run 13 |
-| flat timing, both levels routed | slack at least 0 | setup -167.4 ps at SS (top's own paths; link inputs -34.9), hold -9.4 / -21.7 ps at SS / FF, -725.8 ps in shift (miss) | `make flat-timing CHECK_STAGE=final`, run 13 |
+| flat timing, both levels routed, run 15 | slack at least 0 | setup -198.9 ps at SS in full and half (fab_clk into u_channel0/u_tx_wide; link inputs -53.6 ps), hold -27.0 ps at FF in every mode (u_rd_xbar/launch_data[38]), +21.8 ps at SS, +23.8 ps in shift at SS (miss) | `make flat-timing CHECK_STAGE=final`, top of run 15 with the partition of run 17, runs/top_flat_timing.txt |
+| flat timing, both levels routed, run 13 | slack at least 0 | setup -167.4 ps at SS (top's own paths; link inputs -34.9), hold -9.4 / -21.7 ps at SS / FF, -725.8 ps in shift (miss) | `make flat-timing CHECK_STAGE=final`, run 13 |
 | top clock tree, run 15 | insertion at most 600 ps, skew at most 100 ps | 556.3 to 615.1 ps at SS, 361.2 to 420.2 ps at FF, spread 58.8 and 59.0 ps (estimates after the tree) | `make clock-groups`, run 15 |
 | top setup and hold at global route, run 15 | slack at least 0 | setup -26.1 ps, TNS -0.41 ns, hold +13.6 ps with the clock routed first (estimates, SS and FF; -66.8 ps and TNS -2.8 ns with one global route of every net) (miss) | run 15, stage log, runs/top_sixth_route.rst |
 | top clock at global route, run 15 | insertion at most 600 ps | partitions' pins 352.7 to 354.5 ps, top registers 578.0 to 638.1 ps at SS (estimates, clock routed first; 410 to 422 and up to 760 ps with one global route of every net) | `make clock-compare`, run 15 |
-| top detailed route | no violations | 0 violations after 5 h 23 min (current RTL) | run 13, runs/top_fifth_route.rst |
+| top detailed route, run 15 | no violations | 0 violations after 2 h 30 min on 10 threads (peak 34.8 GB) | runs/top_sixth_route.rst |
+| top detailed route, run 13 | no violations | 0 violations after 5 h 23 min (current RTL) | run 13, runs/top_fifth_route.rst |
 | clock insertion, partition link tree | at most 420 ps through the mux | 374 ps mean at SS (full), 372 ps (half) | partition sign-off run |
-| clock insertion, fab_clk from the SW pin | at most 600 ps | 767.9 ps at SS, 549.1 at FF, flat on both routed levels (miss); 615.3 ps at the tree stage with the reworked trunk | flat timing of run 13; runs/top_clock_tree.rst |
-| clock skew, fab_clk | at most 100 ps | 229.2 ps at SS, 163.2 at FF (miss); 60.2 and 47.4 ps at the tree stage with the reworked trunk | flat timing of run 13; runs/top_clock_tree.rst |
+| clock insertion, fab_clk from the SW pin | at most 600 ps | 588.2 to 676.2 ps at SS, 395.8 to 475.8 at FF, flat on both routed levels (miss; run 13: up to 767.9 ps) | flat timing of run 15, runs/top_flat_timing.txt |
+| clock skew, fab_clk | at most 100 ps | 88.1 ps at SS, 79.9 at FF (run 13: 229.2 and 163.2) | flat timing of run 15, runs/top_flat_timing.txt |
 | port-register skew, partition | at most 50 ps | within the limit (clocks check passes) | partition sign-off run |
 | IR drop, partition | at most 0.5% | 0.416% | partition sign-off run of run 17 |
 | power, partition (workload) | recorded | 8.11 mW | partition sign-off run of run 17 |
 | rate-mux output phases | at least 500 ps | 500 ps shortest over 8 switches, flits and credits counted, on RTL, the synthesized and the routed partition | `make rate-switch CHANNEL_NETLIST=build/rwc_channel/final/rwc_channel.v`, routed netlist of run 17 |
 | scan shift, partition | every chain | 8 of 8 chains on the routed netlist | `make scan-shift-rwc_channel CHECK_STAGE=final`, routed netlist of run 17 |
-| scan shift, top | every chain | 40 of 40 chains (8 top, 32 in the partitions), 1,483 to 2,563 flops | `make scan-shift-rwc_top CHECK_STAGE=final`, run 13 |
+| scan shift, top | every chain | 40 of 40 chains (8 top, 32 in the partitions), 1,483 to 2,563 flops | `make scan-shift-rwc_top CHECK_STAGE=final`, routed top of run 15 with the partition of run 17 |
 | DRC and LVS, partition | clean | 0 DRC markers beyond the stock deck's, LVS pass | partition sign-off run |
 
 "Partition sign-off run" is the whole `signoff run signoff/rwc_channel.toml`;
@@ -179,22 +175,21 @@ The list of misses with their figures is `signoff/pending`. The main ones:
 
 - the top's cell count (79,000 against the 54,000 that the specification's
   size allows);
-- the top's fab_clk tree, 768 ps of insertion and 229 ps of skew at SS on
-  the routed top; the reworked trunk reaches 615 and 60 ps at the tree stage
-  and has not been routed (runs/top_clock_tree.rst);
-- the scan clock to the partitions in mode shift, carried at the routed top
-  of run 13 as a data net (2.5 ns of slew at the far partition pin, hold
-  -726 ps in flat timing); the flow now gives it a copy of the fab_clk
-  trunk, not yet routed;
-- the top's setup at global route (-26.1 ps at SS, estimate): the fabric
-  port's inputs behind hold cells, a bank's replay lines and `scan_out[31]`;
-- the top's setup (-22.6 ps), hold (-8.4 to -20.9 ps) and slew (659 pins)
-  at sign-off, and the RTL comparison, all on the routed top of run 13,
-  which predates the flow's mends for them;
+- the top's fab_clk insertion, 676 ps at SS in flat timing of the routed
+  top of run 15 against 600 (skew 88 ps, within its limit);
+- the top's setup and hold on its routed database of run 15: -50.0 ps and
+  -9.75 ps in the flow's own extracted timing (mode full, SS and FF), and
+  -198.9 ps and -27.0 ps in flat timing; the sign-off command's timing of
+  mode half at SS reads -62.0 ps at u_bank0/u_resp/b_data[291], whose
+  launching register (capture_second, with a fanout of about 70) clocks
+  147 ps after the capturing one; no ECO round has run on the top;
+- the whole sign-off run of the routed top of run 15 (its earlier run, on
+  run 13, was stopped after 5 h in the constraint audits);
 - the partition signs off (run 17) with +2.4 ps of setup and +5.6 ps of
-  hold on its north inputs; flat timing with a routed top of the current
-  flow has not run, and on another design it read hold inside a block 4 to
-  6 ps worse than the block alone;
+  hold on its north inputs; flat timing with the routed top of run 15
+  reads their hold at +3.3 ps at FF, and their setup at -53.6 ps at SS
+  (u_link_rx/wide_data[85] in each partition; the path has not been read
+  yet);
 - the ECO rounds keep no setup margin for the full route after them, which
   gave back 17 ps (runs/channel_eco.rst);
 - chain lengths of 1,500 and 2,500 flops against about 1,000.
