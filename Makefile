@@ -149,13 +149,13 @@ $(BUILD)/$(1)/5_2_route.odb: $(BUILD)/$(1)/5_1_groute.odb $$($(1)_settings) $$(c
 # and shift rounds then repair their own hold misses. The rounds leave what
 # they touched without wires, and the route stage after them takes every
 # wire off and routes the level again on the kept guides (flow/droute.tcl).
-$(BUILD)/$(1)/5_3_eco_full.odb: $(BUILD)/$(1)/5_2_route.odb $$($(1)_settings) $$($(1)_backend) $$(call hashes,flow/eco.tcl flow/hold_cells.tcl flow/extract.tcl flow/extract_spef.tcl flow/shift_gates.tcl flow/hold_slacks.tcl $(foreach mode,$(MODES),constraints/$(1)_$(mode).sdc))
+$(BUILD)/$(1)/5_3_eco_full.odb: $(BUILD)/$(1)/5_2_route.odb $$($(1)_settings) $$($(1)_backend) $$(call hashes,flow/eco.tcl flow/hold_cells.tcl flow/mode_session.tcl flow/extract.tcl flow/extract_spef.tcl flow/shift_gates.tcl flow/hold_slacks.tcl $(foreach mode,$(MODES),constraints/$(1)_$(mode).sdc))
 	$$(call openroad,$(1),flow/eco.tcl,5_3_eco_full,INPUT_DB=$$< MODE=full OUTPUT_DB=5_3_eco_full.odb CORNERS="slow fast")
 
-$(BUILD)/$(1)/5_4_eco_half.odb: $(BUILD)/$(1)/5_3_eco_full.odb $$($(1)_settings) $$($(1)_backend) $$(call hashes,flow/eco.tcl flow/hold_cells.tcl flow/extract.tcl flow/extract_spef.tcl flow/shift_gates.tcl constraints/$(1)_half.sdc)
+$(BUILD)/$(1)/5_4_eco_half.odb: $(BUILD)/$(1)/5_3_eco_full.odb $$($(1)_settings) $$($(1)_backend) $$(call hashes,flow/eco.tcl flow/hold_cells.tcl flow/mode_session.tcl flow/extract.tcl flow/extract_spef.tcl flow/shift_gates.tcl constraints/$(1)_half.sdc)
 	$$(call openroad,$(1),flow/eco.tcl,5_4_eco_half,INPUT_DB=$$< MODE=half OUTPUT_DB=5_4_eco_half.odb CORNERS="slow fast")
 
-$(BUILD)/$(1)/5_5_eco_shift.odb: $(BUILD)/$(1)/5_4_eco_half.odb $$($(1)_settings) $$($(1)_backend) $$(call hashes,flow/eco.tcl flow/hold_cells.tcl flow/extract.tcl flow/extract_spef.tcl flow/shift_gates.tcl constraints/$(1)_shift.sdc)
+$(BUILD)/$(1)/5_5_eco_shift.odb: $(BUILD)/$(1)/5_4_eco_half.odb $$($(1)_settings) $$($(1)_backend) $$(call hashes,flow/eco.tcl flow/hold_cells.tcl flow/mode_session.tcl flow/extract.tcl flow/extract_spef.tcl flow/shift_gates.tcl constraints/$(1)_shift.sdc)
 	$$(call openroad,$(1),flow/eco.tcl,5_5_eco_shift,INPUT_DB=$$< MODE=shift OUTPUT_DB=5_5_eco_shift.odb CORNERS="slow fast")
 
 $(BUILD)/$(1)/5_6_eco_route.odb: $(BUILD)/$(1)/5_5_eco_shift.odb $$($(1)_settings) $$(call hashes,flow/droute.tcl)
@@ -163,7 +163,7 @@ $(BUILD)/$(1)/5_6_eco_route.odb: $(BUILD)/$(1)/5_5_eco_shift.odb $$($(1)_setting
 
 # The last setup misses of the routed database, mended by threshold-voltage
 # swaps of hold cells in place, with no wire changed (flow/setup_swap.tcl)
-$(BUILD)/$(1)/5_7_setup_swap.odb: $(BUILD)/$(1)/$(if $(filter 1,$(ECO_$(1))),5_6_eco_route,5_2_route).odb $$($(1)_settings) $$($(1)_backend) $$(call hashes,flow/setup_swap.tcl flow/hold_cells.tcl flow/extract.tcl flow/extract_spef.tcl flow/shift_gates.tcl flow/hold_slacks.tcl $(foreach mode,$(MODES),constraints/$(1)_$(mode).sdc))
+$(BUILD)/$(1)/5_7_setup_swap.odb: $(BUILD)/$(1)/$(if $(filter 1,$(ECO_$(1))),5_6_eco_route,5_2_route).odb $$($(1)_settings) $$($(1)_backend) $$(call hashes,flow/setup_swap.tcl flow/hold_cells.tcl flow/mode_session.tcl flow/extract.tcl flow/extract_spef.tcl flow/shift_gates.tcl flow/hold_slacks.tcl $(foreach mode,$(MODES),constraints/$(1)_$(mode).sdc))
 	$$(call openroad,$(1),flow/setup_swap.tcl,5_7_setup_swap,INPUT_DB=$$< MODE=full OUTPUT_DB=5_7_setup_swap.odb CORNERS="slow fast")
 
 $(BUILD)/$(1)/final/$(1).odb: $(BUILD)/$(1)/5_7_setup_swap.odb $$($(1)_settings) $$(call hashes,flow/finish.tcl)

@@ -3,12 +3,7 @@
 # touched; their wires are left to the route stage after the last round
 
 source $::env(FLOW_DIR)/open.tcl
-set mode $::env(MODE)
-set ::clock_tree_built 1
-source $::env(FLOW_DIR)/shift_gates.tcl
-hold_gates_open_in_shift $mode
-read_sdc constraints/${design}_$mode.sdc
-set_propagated_clock [all_clocks]
+source $::env(FLOW_DIR)/mode_session.tcl
 set_dont_use $dont_use
 
 if {!$repair_hold} {

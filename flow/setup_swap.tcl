@@ -16,12 +16,7 @@
 # one cell a path, the one with the most hold slack.
 
 source $::env(FLOW_DIR)/open.tcl
-set mode $::env(MODE)
-set ::clock_tree_built 1
-source $::env(FLOW_DIR)/shift_gates.tcl
-hold_gates_open_in_shift $mode
-read_sdc constraints/${design}_$mode.sdc
-set_propagated_clock [all_clocks]
+source $::env(FLOW_DIR)/mode_session.tcl
 
 # The extraction matches the sign-off command's slack (extract.tcl), so the
 # target keeps only a small margin over zero, in ps
