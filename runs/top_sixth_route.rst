@@ -385,3 +385,34 @@ cell, so the worst slack stayed. Finish, GDS and the picture
 (runs/rwc_top_final.png) followed. On the final netlists of both levels
 ``make scan-shift-rwc_top CHECK_STAGE=final`` passed: 40 chains of 1,483
 to 2,563 flops, 69,153 scan flops, 2,643 shift cycles in 32 minutes.
+
+Flat timing of the routed levels (top run 15, partition run 17)
+---------------------------------------------------------------
+
+``make flat-timing CHECK_STAGE=final`` on both final netlists and the SPEF
+that the sign-off command extracted for each level (the top's from a run
+with ``--only``), summary and worst paths in runs/top_flat_timing.txt::
+
+    setup_wns_ps full slow: -198.9 (target at least 0) FAIL
+    hold_wns_ps full fast: -27.0 (target at least 0) FAIL
+    hold_wns_ps shift slow: 23.8 (target at least 0) pass
+    fab_clk insertion_ps full slow: max 676.2, min 588.2 from the fab_clk pin over 57315 sinks (target at most 600) FAIL
+    fab_clk skew_ps full slow: 88.1 (target at most 100) pass
+    fab_clk skew_ps full fast: 79.9 (target at most 100) pass
+    lnk_full0 insertion_ps full slow: max 417.1, min 394.3 ... (target at most 420) pass
+
+Against run 13 (768 ps of insertion, 229 ps of skew, -726 ps of hold in
+shift), the reworked trunk, the clock routed first and the scan_clk trunk
+hold skew and shift. Read from the paths, not yet mended:
+
+- Setup -198.9 ps: ``u_rd_xbar/_07943_`` (INVx3) drives ``rsp_data[190]``
+  of ``u_channel0`` with 67.7 fF and 347 ps of slew at SS, and the net up
+  to the partition's first hold cell takes 734 ps. The launching register
+  clocks at 663 ps, the capturing one at 576 ps.
+- Setup -53.6 ps on the link inputs: the top puts a hold cell and an input
+  buffer (141 ps) between ``ch0_rx_flit[85]`` and the partition's pin,
+  ahead of the partition's own six hold cells.
+- Hold -27.0 ps at FF: ``u_bank0/u_resp/b_data[294]`` clocks at 351 ps and
+  ``u_rd_xbar/launch_data[38]`` at 459 ps, with 90 ps of logic between.
+- fab_clk insertion: the latest register is ``u_bank0/fill_offer_line[25]``
+  at 676 ps.
