@@ -199,5 +199,15 @@ produce the figure.
      - 0
      - 6,851 (65%)
      - channel_eco.rst
+   * - 15
+     - rwc_top
+     - detailed route of the clock-first database, setup swaps in place, GDS; flat timing with run 17 (whole sign-off not run)
+     - -50.0
+     - \-
+     - -9.8
+     - 0
+     - 0
+     - 89,818 with macros (55%)
+     - top_sixth_route.rst
 
 Bench runs on the RTL are recorded in bench.rst.
