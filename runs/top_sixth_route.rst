@@ -416,3 +416,37 @@ hold skew and shift. Read from the paths, not yet mended:
   ``u_rd_xbar/launch_data[38]`` at 459 ps, with 90 ps of logic between.
 - fab_clk insertion: the latest register is ``u_bank0/fill_offer_line[25]``
   at 676 ps.
+
+Sign-off of the routed top, in part (run 15)
+--------------------------------------------
+
+``signoff run signoff/rwc_top.toml --only
+parasitics,slack,clocks,electrical,levels,macros,routing,ir -j 8``
+on the final database, with the partition's views and sign-off report of
+run 17. The whole run was not made: its constraint audits took over five
+hours on run 13, and the early run on this netlist passes them. Its lines::
+
+    FAIL  macros       19 of 20 items passed, 5683 s
+            fail pending/*: nothing fails under the pending row rwc_top:macros: remove the row
+    FAIL  ir           2 of 3 items passed, 7022 s
+            fail pending/*: nothing fails under the pending row rwc_top:ir: remove the row
+    OPEN  electrical   7 of 19 items passed, 7510 s
+            fail slew/full/SS: 173 pins over; worst u_bank2/mv_line[18]$_DFF_P_/SI 2.189 ns (at most 0.32)
+            fail capacitance/shift/SS: 14 pins over; worst input31554/Y 116.8 fF (at most 92.16)
+    PASS  parasitics   3 of 3 items passed, 7516 s
+    OPEN  slack        46 of 54 items passed, 7521 s
+            fail setup/full/SS: -0.062027 ns, u_bank0/u_resp/capture_second$_DFF_P_/QN to
+                 u_bank0/u_resp/b_data[291]$_DFF_P_/D; 140 of 46454 endpoints miss, by 1.75 ns in all
+            fail hold/full/FF: -0.027004 ns, u_bank0/u_resp/b_data[294]$_DFF_P_/QN to
+                 u_rd_xbar/launch_data[38]$_DFF_P_/D; 297 of 46445 endpoints miss, by 1.862 ns in all
+            fail hold/full/TT: -0.003296 ns; 4 endpoints
+
+The rows for macros and ir left the pending list. Against run 13, pins
+over the slew limit fell from 659 to 173 at SS (the worst two on scan
+inputs), the drop reads 1.68% on VDD and 1.73% on VSS (ir/VDD.log and
+VSS.log, worst 12.1 mV), and setup went from -22.6 to
+-62.0 ps: the worst path's launching register clocks 147 ps after the
+capturing one (behind the south trunk's gated branch), which the flow's
+extracted timing read as -50.0 ps in mode full. The ECO rounds, which
+repair hold and slew on the routed database, have not run on the top;
+each costs a full route of about 2.5 hours after them.

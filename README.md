@@ -58,9 +58,13 @@ cells that cost setup, have not run on it.
 | partition clock slew at TT | at most 60 ps | 51.2 ps | partition sign-off run |
 | top setup, placed, ideal clocks | within about 50 ps of the period | -41.2 ps in full and half | runs/top_second_place.rst, commit 234e349 |
 | top setup and hold, global route | slack at least 0 | +9.9 ps setup, +5.2 ps hold in full, SS and FF (estimates) | run 12, runs/top_fourth_route.rst |
-| top setup, routed | slack at least 0 at SS | -22.6 ps in full and half, 52 endpoints, TNS -414 ps (miss; partitions by their views) | top sign-off run, run 13 |
-| top hold, routed | slack at least 0 | -8.4 ps at SS, -17.4 at TT, -20.9 at FF in every mode, u_bank0/u_resp (miss) | top sign-off run, run 13 |
-| top slew, routed | at most 320 ps | 1,123 ps, 659 pins at SS (miss; 368 behind tie cells) | top sign-off run, run 13 |
+| top setup, routed, run 15 | slack at least 0 at SS | -62.0 ps in full and half, 140 endpoints, -1.75 ns in all (miss; partitions by their views of run 17) | top sign-off run with `--only`, runs/top_sixth_route.rst |
+| top setup, routed, run 13 | slack at least 0 at SS | -22.6 ps in full and half, 52 endpoints, TNS -414 ps (miss; partitions by their views) | top sign-off run, run 13 |
+| top hold, routed, run 15 | slack at least 0 | -27.0 ps at FF in every mode, 297 endpoints; -3.3 ps at TT; met at SS (miss) | top sign-off run with `--only`, runs/top_sixth_route.rst |
+| top hold, routed, run 13 | slack at least 0 | -8.4 ps at SS, -17.4 at TT, -20.9 at FF in every mode, u_bank0/u_resp (miss) | top sign-off run, run 13 |
+| top slew, routed, run 15 | at most 320 ps | 2,189 ps, 173 pins at SS, 16 at TT, 7 at FF (miss) | top sign-off run with `--only`, runs/top_sixth_route.rst |
+| IR drop, top, run 15 | at most 3% with the partition's | 1.73% (VSS), 1.68% (VDD); 2.15% with the partition's 0.416% | top sign-off run with `--only` |
+| top slew, routed, run 13 | at most 320 ps | 1,123 ps, 659 pins at SS (miss; 368 behind tie cells) | top sign-off run, run 13 |
 | top DRC and LVS | clean | 0 DRC markers beyond the stock deck's on 335 windows, LVS pass | top sign-off run, run 13 |
 | flat timing, both levels routed, run 15 | slack at least 0 | setup -198.9 ps at SS in full and half (fab_clk into u_channel0/u_tx_wide; link inputs -53.6 ps), hold -27.0 ps at FF in every mode (u_rd_xbar/launch_data[38]), +21.8 ps at SS, +23.8 ps in shift at SS (miss) | `make flat-timing CHECK_STAGE=final`, top of run 15 with the partition of run 17, runs/top_flat_timing.txt |
 | flat timing, both levels routed, run 13 | slack at least 0 | setup -167.4 ps at SS (top's own paths; link inputs -34.9), hold -9.4 / -21.7 ps at SS / FF, -725.8 ps in shift (miss) | `make flat-timing CHECK_STAGE=final`, run 13 |
