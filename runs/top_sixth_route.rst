@@ -450,3 +450,6 @@ capturing one (behind the south trunk's gated branch), which the flow's
 extracted timing read as -50.0 ps in mode full. The ECO rounds, which
 repair hold and slew on the routed database, have not run on the top;
 each costs a full route of about 2.5 hours after them.
+
+The run was stopped at landing after 2 h 15 min, in the timing audit of
+mode shift at SS, before clocks, levels and routing reported.
