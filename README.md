@@ -31,7 +31,10 @@ rule on its netlist. Flat timing of both routed levels (run 15 with the
 partition of run 17, runs/top_flat_timing.txt) reads fab_clk skew 88 ps at
 SS (run 13: 229), insertion 588 to 676 ps against 600, setup -198.9 ps at
 SS, hold -27.0 ps at FF, and passes hold in shift (run 13: -726 ps); scan
-shift passes through all 40 chains. The whole sign-off run of this top has
+shift passes through all 40 chains. A sign-off run with `--only` passes
+macros, parasitics and IR drop (1.73%) and misses setup by 62 ps at SS,
+hold by 27 ps at FF and the slew limit on 173 pins; it was stopped before
+clocks, levels and routing reported. The whole sign-off run of this top has
 not been made; the flow's ECO rounds, which repair hold and take out hold
 cells that cost setup, have not run on it.
 
