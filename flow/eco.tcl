@@ -60,18 +60,62 @@ proc trim_hold_cells {} {
         }
         if {$best ne ""} { dict set chosen {*}$best }
     }
-    dict for {name spare} $chosen {
-        set inst [$block findInst $name]
-        set upstream [[$inst findITerm A] getNet]
-        set output [[$inst findITerm Y] getNet]
-        set loads [lmap iterm [$output getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
-        foreach iterm $loads { $iterm disconnect }
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $output
-        foreach iterm $loads { $iterm connect $upstream }
-        dict set trim_nets [$upstream getName] 1
-    }
+    dict for {name spare} $chosen { remove_hold_cell $name }
     return [dict size $chosen]
+}
+# A hold cell out: its loads go back on its input net, which the router
+# connects again
+proc remove_hold_cell {name} {
+    global block trim_nets
+    set inst [$block findInst $name]
+    set upstream [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    set loads [lmap iterm [$output getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    foreach iterm $loads { $iterm disconnect }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    foreach iterm $loads { $iterm connect $upstream }
+    dict set trim_nets [$upstream getName] 1
+}
+
+# Hold cells between listed input ports and a partition's pins
+# A partition budgets its inputs from the clock at its own pin and holds them
+# inside itself from a minimum delay of 0 there, so a hold cell that the top
+# puts ahead of the pin only spends the partition's setup budget: on the
+# routed top of run 15 the top's hold cell and input buffer (141 ps) on the
+# link inputs left them 53.6 ps short at SS in flat timing, while the
+# partition's view read them passing. Such a cell is taken out when its hold
+# slack over every mode exceeds its own delay by the mode hold margin. The
+# walk goes from each port through single-load buffers and delay cells, and
+# a pass takes out at most one cell a port, the one with the most to spare.
+proc trim_port_hold_cells {patterns} {
+    global block mode_hold_margin
+    set chosen {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "INPUT"} continue
+        set port [$bterm getName]
+        if {![llength [lmap pattern $patterns { expr {[string match $pattern $port] ? 1 : [continue]} }]]} continue
+        set net [$bterm getNet]
+        set best ""
+        for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+            set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+            if {[llength $loads] != 1} break
+            set inst [[lindex $loads 0] getInst]
+            set master [[$inst getMaster] getName]
+            if {![string match BUF* $master] && ![string match HB* $master]} break
+            set name [$inst getName]
+            if {[string match HB* $master] && [string match hold* $name]} {
+                set spare [expr {[hold_cell_slack $name] - [hold_cell_delay $name]}]
+                if {$spare > $mode_hold_margin && ($best eq "" || $spare > [lindex $best 1])} {
+                    set best [list $name $spare]
+                }
+            }
+            set net [[$inst findITerm Y] getNet]
+        }
+        if {$best ne ""} { lappend chosen [lindex $best 0] }
+    }
+    foreach name $chosen { remove_hold_cell $name }
+    return [llength $chosen]
 }
 # A smaller delay cell of the same flavour (HB4 to HB3 and so on). The swap
 # stays if the hold slack over every mode stays above the margin: this mode's
@@ -117,6 +161,15 @@ if {$mode eq "full"} {
         report_worst_slack -min
         if {!$count} break
     }
+    if {[llength $eco_port_hold_trim]} {
+        for {set pass 0} {$pass < 3} {incr pass} {
+            set count [trim_port_hold_cells $eco_port_hold_trim]
+            puts "eco $mode: pass $pass took out $count hold cells between the listed input ports and the partitions"
+            report_worst_slack -max
+            report_worst_slack -min
+            if {!$count} break
+        }
+    }
     for {set pass 0} {$pass < 4} {incr pass} {
         set count [shrink_hold_cells]
         puts "eco $mode: pass $pass moved $count hold cells on paths that miss setup to a smaller delay cell"
@@ -129,6 +182,16 @@ if {$mode eq "full"} {
 # Nets that the repair adds or changes have no extracted parasitics until
 # they are routed, so slew and capacitance keep a margin
 repair_design -slew_margin 15 -cap_margin 10
+# Setup in mode full, where the level asks for it (eco_setup_margin), by
+# moves that keep each net's pins: sizing and threshold-voltage swaps. A new
+# buffer's nets would have no parasitics, and a pin swap changes a routed
+# net's pins without moving its cell, which the wire stripping below would
+# not see.
+if {$mode eq "full" && $eco_setup_margin ne ""} {
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_gate_cloning \
+        -skip_buffer_removal -skip_pin_swap
+    report_worst_slack -max
+}
 repair_hold_timing -hold_margin $eco_hold_margin
 
 # Only new and resized cells may move: every cell that was there before is

@@ -13,8 +13,30 @@
 # extraction runs in a session of its own (extract_spef.tcl) on a database
 # as saved, and this session reads only the SPEF.
 
+# A net that bears an instance's name makes its SPEF nodes (net:index) read
+# as that instance's pins: the top's trunk buffers drive nets of their own
+# names, and the reader dropped those nodes (STA-1652, a thousand warnings in
+# the first ECO round on the routed top), so the trunk's clock nets were timed
+# on broken networks. Such nets take the suffix _net, in the extracting
+# session and in the one that reads the SPEF alike; the rename is the same on
+# the same database, and a database written afterwards keeps it.
+proc rename_clashing_nets {} {
+    set block [ord::get_db_block]
+    set count 0
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {[$block findInst $name] eq "NULL"} continue
+        set new ${name}_net
+        while {[$block findNet $new] ne "NULL" || [$block findInst $new] ne "NULL"} { append new _x }
+        $net rename $new
+        incr count
+    }
+    puts "extract: $count nets renamed that bore an instance's name"
+}
+
 proc extract_routed {name db} {
     global out_dir
+    rename_clashing_nets
     set spef $out_dir/$name.spef
     file delete $spef
     exec env INPUT_DB=$db SPEF=$spef LOG_NAME=extract_$name \

@@ -5,6 +5,9 @@
 set skip_liberty 1
 source $::env(FLOW_DIR)/open.tcl
 
+source $::env(FLOW_DIR)/extract.tcl
+rename_clashing_nets
+
 set tech [ord::get_db_tech]
 foreach {line via ohms} [regexp -all -inline -line {^set_layer_rc -via (V\d+) -resistance (\S+)} [read [open $platform_dir/setRC.tcl]]] {
     [$tech findLayer $via] setResistance [expr {$ohms * 1000.0}]

@@ -17,6 +17,11 @@ set mode_hold_margin 15
 
 # ECO on the routed database, in ps
 set eco_hold_margin 5
+# The rounds repair no setup here: stage 5_7_setup_swap mends the last misses
+# by swaps that keep every wire (runs/channel_eco.rst). The partition has no
+# hold cells of another level ahead of its pins.
+set eco_setup_margin ""
+set eco_port_hold_trim {}
 
 # Setup repair after the tree
 set repair_setup 1

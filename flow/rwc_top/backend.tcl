@@ -32,6 +32,15 @@ set mode_hold_margin 15
 
 # ECO on the routed database, in ps
 set eco_hold_margin 5
+# The routed top of run 15 missed setup by 62 ps at SS in sign-off, on 140
+# endpoints, mostly in the banks' response buffers. The full round repairs
+# setup by sizing with this margin, which covers the route after the rounds:
+# on the partition that route gave back about 17 ps (runs/channel_eco.rst).
+set eco_setup_margin 20
+# The link inputs: the partitions hold them inside from a minimum delay of 0
+# at their pins, so the top's own hold cells ahead of them are weighed for
+# removal (eco.tcl)
+set eco_port_hold_trim {ch*_rx_* ch*_tx_*}
 
 # Setup repair after the tree. The bank pipeline leaves the top within about
 # 40 ps of the period at placement, so repair after the tree has small misses
