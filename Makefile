@@ -18,8 +18,11 @@ KLAYOUT := klayout
 # The ECO rounds on the routed database (5_3 to 5_5) and the full route after
 # them (5_6), by level. The partition's chain has routed through and signs
 # off better than its first route (run 16, runs/channel_eco.rst), so it runs
-# by default; the top's has not run, and each of its full routes takes about
-# four and a half hours. ECO=0 or ECO=1 sets both levels.
+# by default. The top's chain (run 18, runs/top_eco.rst) met hold but left
+# setup at -139.5 ps against -62.0 without it, through hold cells that the
+# rounds put on paths shared with mode full, so it stays off by default; its
+# full route takes about 2 h 20 min on 10 threads. ECO=0 or ECO=1 sets both
+# levels.
 ECO_rwc_channel ?= $(if $(ECO),$(ECO),1)
 ECO_rwc_top ?= $(if $(ECO),$(ECO),0)
 
@@ -166,7 +169,7 @@ $(BUILD)/$(1)/5_6_eco_route.odb: $(BUILD)/$(1)/5_5_eco_shift.odb $$($(1)_setting
 $(BUILD)/$(1)/5_7_setup_swap.odb: $(BUILD)/$(1)/$(if $(filter 1,$(ECO_$(1))),5_6_eco_route,5_2_route).odb $$($(1)_settings) $$($(1)_backend) $$(call hashes,flow/setup_swap.tcl flow/hold_cells.tcl flow/mode_session.tcl flow/extract.tcl flow/extract_spef.tcl flow/shift_gates.tcl flow/hold_slacks.tcl $(foreach mode,$(MODES),constraints/$(1)_$(mode).sdc))
 	$$(call openroad,$(1),flow/setup_swap.tcl,5_7_setup_swap,INPUT_DB=$$< MODE=full OUTPUT_DB=5_7_setup_swap.odb CORNERS="slow fast")
 
-$(BUILD)/$(1)/final/$(1).odb: $(BUILD)/$(1)/5_7_setup_swap.odb $$($(1)_settings) $$(call hashes,flow/finish.tcl)
+$(BUILD)/$(1)/final/$(1).odb: $(BUILD)/$(1)/5_7_setup_swap.odb $$($(1)_settings) $$(call hashes,flow/finish.tcl flow/extract.tcl)
 	$$(call openroad,$(1),flow/finish.tcl,6_finish,INPUT_DB=$$<)
 
 $(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/final/$(1).odb $(3) $$(call hashes,flow/gds.py)

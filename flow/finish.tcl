@@ -14,16 +14,10 @@ check_placement -verbose
 # Nets named like an instance
 # The top's trunk buffers drive nets of their own names, and Yosys can't read
 # a netlist in which a wire and a cell share a name, so such a net takes a
-# suffix. Only names change.
-set block [ord::get_db_block]
-set renamed 0
-foreach net [$block getNets] {
-    if {[$block findInst [$net getName]] ne "NULL"} {
-        $net rename "[$net getName]_net"
-        incr renamed
-    }
-}
-puts "finish: $renamed nets renamed"
+# suffix (extract.tcl, whose ECO stages have renamed them already). Only
+# names change.
+source $::env(FLOW_DIR)/extract.tcl
+rename_clashing_nets
 
 report_design_area
 write_db $final_dir/$design.odb

@@ -201,13 +201,23 @@ produce the figure.
      - channel_eco.rst
    * - 15
      - rwc_top
-     - detailed route of the clock-first database, setup swaps in place, GDS; flat timing with run 17 (whole sign-off not run)
-     - -50.0
-     - \-
-     - -9.8
+     - detailed route of the clock-first database, setup swaps in place, GDS; flat timing with run 17 (whole sign-off not run; the flow had read -50.0 and -9.8 with the trunk's SPEF nodes dropped, top_eco.rst)
+     - -62.0
+     - -1,750
+     - -27.0 (FF)
      - 0
      - 0
      - 89,818 with macros (55%)
      - top_sixth_route.rst
+   * - 18
+     - rwc_top
+     - ECO chain on run 15 (rounds in modes full, half and shift, full route, setup swaps), GDS; flow's extracted timing, not signed off
+     - -139.5
+     - -6,319
+     - +4.8 (FF)
+     - 0
+     - 0
+     - 89,897 with macros (55%)
+     - top_eco.rst
 
 Bench runs on the RTL are recorded in bench.rst.

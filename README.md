@@ -8,7 +8,7 @@ is four identical channel partitions (`rwc_channel`) along the north edge and a
 shared top (`rwc_top`) with four banks, the crossbars, the miss and put engines,
 translation and configuration, in ASAP7 at 1.0 GHz.
 
-![rwc_top routed (run 15): M4 to M7 with the outlines of the partitions along the north edge and the SRAM row along the south edge](runs/rwc_top_final.png)
+![rwc_top routed (run 18, the ECO chain on run 15): M4 to M7 with the outlines of the partitions along the north edge and the SRAM row along the south edge](runs/rwc_top_final.png)
 
 The design is **not signed off** as a whole. The partition `rwc_channel` is:
 the whole `signoff run signoff/rwc_channel.toml` on its routed database of
@@ -25,18 +25,27 @@ word by word, one tie cell a load, test_mode buffered, repair with slew,
 load, setup and hold margins, the reworked fab_clk trunk with a scan_clk
 trunk beside it, and the whole clock network routed globally ahead of the
 signals, runs/top_sixth_route.rst). Its detailed route ended with no
-violations in 2 h 30 min, and it has a final database and GDS. The early
-sign-off run (`--early`) passes sdc, constrained, exceptions and the tap
-rule on its netlist. Flat timing of both routed levels (run 15 with the
-partition of run 17, runs/top_flat_timing.txt) reads fab_clk skew 88 ps at
-SS (run 13: 229), insertion 588 to 676 ps against 600, setup -198.9 ps at
-SS, hold -27.0 ps at FF, and passes hold in shift (run 13: -726 ps); scan
-shift passes through all 40 chains. A sign-off run with `--only` passes
-macros, parasitics and IR drop (1.73%) and misses setup by 62 ps at SS,
-hold by 27 ps at FF and the slew limit on 173 pins; it was stopped before
-clocks, levels and routing reported. The whole sign-off run of this top has
-not been made; the flow's ECO rounds, which repair hold and take out hold
-cells that cost setup, have not run on it.
+violations in 2 h 30 min. A sign-off run with `--only` passes macros,
+parasitics and IR drop (1.73%) and misses setup by 62 ps at SS, hold by
+27 ps at FF and the slew limit on 173 pins. A whole sign-off run of run 15
+passed grid, gatesim, crossings, rtl, mutants, power, bench, coverage,
+structure and equiv before the out-of-memory killer ended it beside a route
+(runs/top_eco.rst); the timing, constraint, routing and level checks have
+not reported on any routed top of the current flow.
+
+Run 18 is the top's first ECO chain (`make ECO_rwc_top=1`, runs/top_eco.rst):
+rounds in modes full, half and shift on run 15, a full route (no
+violations, 2 h 21 min), setup swaps, GDS. It has not been signed off. The
+flow's extracted timing, which reads run 15 exactly as sign-off does since
+the ECO stages rename nets that bear an instance's name, gives hold
++4.78 ps (from -27.00) and 4 pins over slew (from 173), but setup
+-139.51 ps (from -62.03): hold cells of the shift round and of the full
+round sit on a configuration path that mode full needs. Flat timing of
+run 18 with the partition of run 17 (the flow's SPEF for the top) passes
+hold at FF (+3.3 ps) and fab_clk skew (90.5 ps), and misses setup
+(-147.8 ps into `u_channel0` from the top's read crossbar; link inputs
+-31.5 ps) and fab_clk insertion (684.5 ps against 600). The build keeps
+run 18; `make` builds the top without the chain (ECO_rwc_top=0).
 
 `signoff/pending` lists every miss with its figure.
 
@@ -61,14 +70,17 @@ cells that cost setup, have not run on it.
 | partition clock slew at TT | at most 60 ps | 51.2 ps | partition sign-off run |
 | top setup, placed, ideal clocks | within about 50 ps of the period | -41.2 ps in full and half | runs/top_second_place.rst, commit 234e349 |
 | top setup and hold, global route | slack at least 0 | +9.9 ps setup, +5.2 ps hold in full, SS and FF (estimates) | run 12, runs/top_fourth_route.rst |
+| top setup and hold, routed, run 18 | slack at least 0 | setup -139.51 ps at SS in full, 142 endpoints, TNS -6.32 ns (u_cfg_decode/state[3] to u_bank3/l0_line[14]); hold +4.78 ps at SS and FF in full (miss; not signed off) | flow's extracted timing, stage 5_7 of run 18, runs/top_eco.rst |
 | top setup, routed, run 15 | slack at least 0 at SS | -62.0 ps in full and half, 140 endpoints, -1.75 ns in all (miss; partitions by their views of run 17) | top sign-off run with `--only`, runs/top_sixth_route.rst |
 | top setup, routed, run 13 | slack at least 0 at SS | -22.6 ps in full and half, 52 endpoints, TNS -414 ps (miss; partitions by their views) | top sign-off run, run 13 |
 | top hold, routed, run 15 | slack at least 0 | -27.0 ps at FF in every mode, 297 endpoints; -3.3 ps at TT; met at SS (miss) | top sign-off run with `--only`, runs/top_sixth_route.rst |
 | top hold, routed, run 13 | slack at least 0 | -8.4 ps at SS, -17.4 at TT, -20.9 at FF in every mode, u_bank0/u_resp (miss) | top sign-off run, run 13 |
+| top slew, routed, run 18 | at most 320 ps | 352.0 ps, 4 pins at SS in full and shift; no pin over capacitance (miss; not signed off) | flow's extracted timing of run 18, runs/top_eco.rst |
 | top slew, routed, run 15 | at most 320 ps | 2,189 ps, 173 pins at SS, 16 at TT, 7 at FF (miss) | top sign-off run with `--only`, runs/top_sixth_route.rst |
 | IR drop, top, run 15 | at most 3% with the partition's | 1.73% (VSS), 1.68% (VDD); 2.15% with the partition's 0.416% | top sign-off run with `--only` |
 | top slew, routed, run 13 | at most 320 ps | 1,123 ps, 659 pins at SS (miss; 368 behind tie cells) | top sign-off run, run 13 |
 | top DRC and LVS | clean | 0 DRC markers beyond the stock deck's on 335 windows, LVS pass | top sign-off run, run 13 |
+| flat timing, both levels routed, run 18 | slack at least 0 | setup -147.8 ps at SS in full and half (fab_clk into u_channel0/u_tx_wide; link inputs -31.5 ps), hold +3.3 ps at FF and +21.8 ps at SS in full (miss) | `make flat-timing CHECK_STAGE=final` on run 18 with the partition of run 17; the top's SPEF from the flow's extraction, the partition's from sign-off (runs/top_eco.rst) |
 | flat timing, both levels routed, run 15 | slack at least 0 | setup -198.9 ps at SS in full and half (fab_clk into u_channel0/u_tx_wide; link inputs -53.6 ps), hold -27.0 ps at FF in every mode (u_rd_xbar/launch_data[38]), +21.8 ps at SS, +23.8 ps in shift at SS (miss) | `make flat-timing CHECK_STAGE=final`, top of run 15 with the partition of run 17, runs/top_flat_timing.txt |
 | flat timing, both levels routed, run 13 | slack at least 0 | setup -167.4 ps at SS (top's own paths; link inputs -34.9), hold -9.4 / -21.7 ps at SS / FF, -725.8 ps in shift (miss) | `make flat-timing CHECK_STAGE=final`, run 13 |
 | top clock tree, run 15 | insertion at most 600 ps, skew at most 100 ps | 556.3 to 615.1 ps at SS, 361.2 to 420.2 ps at FF, spread 58.8 and 59.0 ps (estimates after the tree) | `make clock-groups`, run 15 |
@@ -77,6 +89,7 @@ cells that cost setup, have not run on it.
 | top detailed route, run 15 | no violations | 0 violations after 2 h 30 min on 10 threads (peak 34.8 GB) | runs/top_sixth_route.rst |
 | top detailed route, run 13 | no violations | 0 violations after 5 h 23 min (current RTL) | run 13, runs/top_fifth_route.rst |
 | clock insertion, partition link tree | at most 420 ps through the mux | 374 ps mean at SS (full), 372 ps (half) | partition sign-off run |
+| clock insertion and skew, fab_clk, run 18 | insertion at most 600 ps, skew at most 100 ps | 594.0 to 684.5 ps at SS (skew 90.5), 400.6 to 473.9 ps at FF (skew 73.3) (insertion miss) | flat timing of run 18, runs/top_eco.rst |
 | clock insertion, fab_clk from the SW pin | at most 600 ps | 588.2 to 676.2 ps at SS, 395.8 to 475.8 at FF, flat on both routed levels (miss; run 13: up to 767.9 ps) | flat timing of run 15, runs/top_flat_timing.txt |
 | clock skew, fab_clk | at most 100 ps | 88.1 ps at SS, 79.9 at FF (run 13: 229.2 and 163.2) | flat timing of run 15, runs/top_flat_timing.txt |
 | port-register skew, partition | at most 50 ps | within the limit (clocks check passes) | partition sign-off run |
