@@ -160,3 +160,72 @@ and 101). The remaining checks (placement, macros, routing, drc, lvs, ir,
 parasitics, corners, slack, clocks, electrical, sdc, constrained,
 exceptions, levels, goals, faults, record) did not report; a whole run of
 the top has to run alone on this machine.
+
+Flat timing of run 18
+---------------------
+
+``make flat-timing CHECK_STAGE=final`` on run 18 with the partition of
+run 17 (runs/top_eco_flat_timing.txt). No sign-off run has extracted
+run 18, so the top's SPEF is the flow's own extraction of its final
+database (flow/extract_spef.tcl), read for SS and FF alike as the ECO
+stages read it; the partition's is its sign-off run's. Four of the six
+sessions pass: hold in every mode (+3.3 ps at FF in full, +4.2 in half,
++2.3 in shift; run 15: -27.0), fab_clk skew 90.5 ps at SS and 73.3 at FF,
+the link trees (417.1 ps at SS). Full and half at SS miss setup by 147.8 ps
+and fab_clk insertion by 84.5 ps (684.5 against 600). The two worst paths,
+read in a session of their own with slews and pin delays:
+
+- ``u_rd_xbar/rsp_data[190]`` into ``u_channel0`` (-147.8 ps, run 15:
+  -198.9). The full round sized the top's driver from INVx3 to INVx4 (its
+  output slew fell from 346.6 to 119.6 ps), but the net still carries
+  66.7 fF, and the wire to the partition's first cell, the hold cell
+  ``u_channel0/hold4003`` ahead of the input buffer, takes 320.3 ps and
+  arrives with 958.4 ps of slew. The top's timing sees only the pin's
+  capacitance in the partition's view, so no repair at the top sees this
+  wire; the partition's own sign-off drives the pin from its driving cell.
+  The mend belongs to the partition (its input buffer at the pin, hold
+  cells behind it) or to a strong buffer at the top's end of the pin.
+- The link inputs (-31.5 ps at ``u_link_rx/wide_data[80]``, run 15:
+  -53.6). The round took 28 of the top's hold cells off these ports, but
+  ``hold34484`` ahead of ``ch0_rx_flit[80]`` stayed, since the top's timing
+  with the partition's view still needed its delay for hold; with its input
+  buffer the top spends 149 ps between port and pin, against the 30 ps
+  that the two levels' budgets leave (430 ps at the partition's pin, 400 at
+  the port). The cell cannot simply go: flat timing holds the link inputs
+  by only 3.3 ps at FF (``u_link_rx/wide_data[137]``, the worst hold of
+  the whole flat run), since the link clock reaches the partition's pin
+  through the top's port buffer and wire. The partition holds its inputs
+  from a minimum delay of 0 at its pin with six HB4 cells (about 750 ps of
+  the cycle at SS) against its own tree's 230 ps at FF. A minimum input
+  delay that the top guarantees at the pin, with the top's clock and data
+  paths to the pin balanced, would let both levels drop hold cells; that
+  needs new budgets at both levels and is open.
+
+Scan shift
+----------
+
+``make scan-shift-rwc_top CHECK_STAGE=final`` on the final netlists of
+run 18 and the partition of run 17::
+
+    scan_shift: 69153 of 69153 scan flops on 40 chains, 108 other flops and latches
+    SCAN_SHIFT PASS: 40 chains of 1483 to 2563 flops
+    scan_shift: 2643 shift cycles simulated in 1804 s
+
+What is open
+------------
+
+Run 18 is not signed off: a sign-off run of the top takes over two hours
+before its first timing figure and cannot run beside a route on this
+machine. The flow's extraction stands in for it here, and on run 15 it
+read sign-off's setup and hold to the hundredth of a ps. Open, in the order
+that the next runs should take them:
+
+- the rounds' order and the hold cells that the half and shift rounds put
+  on paths of mode full (above); the full round should run last;
+- the partition's input wire from its pin to its first hold cell (320 ps
+  at SS on ``rsp_data[190]`` in flat timing);
+- the link-input budgets of both levels (setup -31.5 ps, hold +3.3 ps in
+  flat timing);
+- fab_clk insertion (684.5 ps against 600), and the response buffers'
+  gated leaves parting from the bank registers at the root mux, which the
+  derates turn into 147 ps between launch and capture.
