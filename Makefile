@@ -20,7 +20,10 @@ KLAYOUT := klayout
 # off better than its first route (run 16, runs/channel_eco.rst), so it runs
 # by default. The top's chain (run 18, runs/top_eco.rst) met hold but left
 # setup at -139.5 ps against -62.0 without it, through hold cells that the
-# rounds put on paths shared with mode full, so it stays off by default; its
+# rounds put on paths shared with mode full. The rounds now keep the half and
+# shift rounds' hold cells off mode full's critical nets and give the
+# partitions' pins a slew limit (run 19, runs/top_eco_guard.rst); until a
+# route of them is signed off the chain stays off by default at the top. Its
 # full route takes about 2 h 20 min on 10 threads. ECO=0 or ECO=1 sets both
 # levels.
 ECO_rwc_channel ?= $(if $(ECO),$(ECO),1)
@@ -152,13 +155,13 @@ $(BUILD)/$(1)/5_2_route.odb: $(BUILD)/$(1)/5_1_groute.odb $$($(1)_settings) $$(c
 # and shift rounds then repair their own hold misses. The rounds leave what
 # they touched without wires, and the route stage after them takes every
 # wire off and routes the level again on the kept guides (flow/droute.tcl).
-$(BUILD)/$(1)/5_3_eco_full.odb: $(BUILD)/$(1)/5_2_route.odb $$($(1)_settings) $$($(1)_backend) $$(call hashes,flow/eco.tcl flow/hold_cells.tcl flow/mode_session.tcl flow/extract.tcl flow/extract_spef.tcl flow/shift_gates.tcl flow/hold_slacks.tcl $(foreach mode,$(MODES),constraints/$(1)_$(mode).sdc))
+$(BUILD)/$(1)/5_3_eco_full.odb: $(BUILD)/$(1)/5_2_route.odb $$($(1)_settings) $$($(1)_backend) $$(call hashes,flow/eco.tcl flow/hold_cells.tcl flow/setup_slacks.tcl flow/mode_session.tcl flow/extract.tcl flow/extract_spef.tcl flow/shift_gates.tcl flow/hold_slacks.tcl $(foreach mode,$(MODES),constraints/$(1)_$(mode).sdc))
 	$$(call openroad,$(1),flow/eco.tcl,5_3_eco_full,INPUT_DB=$$< MODE=full OUTPUT_DB=5_3_eco_full.odb CORNERS="slow fast")
 
-$(BUILD)/$(1)/5_4_eco_half.odb: $(BUILD)/$(1)/5_3_eco_full.odb $$($(1)_settings) $$($(1)_backend) $$(call hashes,flow/eco.tcl flow/hold_cells.tcl flow/mode_session.tcl flow/extract.tcl flow/extract_spef.tcl flow/shift_gates.tcl constraints/$(1)_half.sdc)
+$(BUILD)/$(1)/5_4_eco_half.odb: $(BUILD)/$(1)/5_3_eco_full.odb $$($(1)_settings) $$($(1)_backend) $$(call hashes,flow/eco.tcl flow/hold_cells.tcl flow/setup_slacks.tcl flow/mode_session.tcl flow/extract.tcl flow/extract_spef.tcl flow/shift_gates.tcl constraints/$(1)_half.sdc)
 	$$(call openroad,$(1),flow/eco.tcl,5_4_eco_half,INPUT_DB=$$< MODE=half OUTPUT_DB=5_4_eco_half.odb CORNERS="slow fast")
 
-$(BUILD)/$(1)/5_5_eco_shift.odb: $(BUILD)/$(1)/5_4_eco_half.odb $$($(1)_settings) $$($(1)_backend) $$(call hashes,flow/eco.tcl flow/hold_cells.tcl flow/mode_session.tcl flow/extract.tcl flow/extract_spef.tcl flow/shift_gates.tcl constraints/$(1)_shift.sdc)
+$(BUILD)/$(1)/5_5_eco_shift.odb: $(BUILD)/$(1)/5_4_eco_half.odb $$($(1)_settings) $$($(1)_backend) $$(call hashes,flow/eco.tcl flow/hold_cells.tcl flow/setup_slacks.tcl flow/mode_session.tcl flow/extract.tcl flow/extract_spef.tcl flow/shift_gates.tcl constraints/$(1)_shift.sdc)
 	$$(call openroad,$(1),flow/eco.tcl,5_5_eco_shift,INPUT_DB=$$< MODE=shift OUTPUT_DB=5_5_eco_shift.odb CORNERS="slow fast")
 
 $(BUILD)/$(1)/5_6_eco_route.odb: $(BUILD)/$(1)/5_5_eco_shift.odb $$($(1)_settings) $$(call hashes,flow/droute.tcl)

@@ -179,9 +179,29 @@ if {$mode eq "full"} {
     }
 }
 
+# A partition's view carries no slew limit on its pins, so the repair saw
+# none there: on the routed top of run 18, 302 of the partitions' input pins
+# took more than 320 ps of slew at SS (u_channel0/rsp_data[190]: 987 ps at
+# the end of 66 fF of wire), which the view's constraints, scalar in the input
+# slew, do not charge, while flat timing found the partition's first cell
+# 272 ps slower behind it. Where the level sets eco_pin_slew_limit (ps), the
+# design takes that limit, which reaches every pin without a tighter one.
+if {$eco_pin_slew_limit ne ""} {
+    set_max_transition $eco_pin_slew_limit [current_design]
+}
 # Nets that the repair adds or changes have no extracted parasitics until
 # they are routed, so slew and capacitance keep a margin
 repair_design -slew_margin 15 -cap_margin 10
+# The repair passes over nets that the mode holds constant, and the level's
+# test_mode and scan_en are constant in every mode: their nets reached the
+# partitions' pins at up to 1.82 ns of slew on run 18. The full round repairs
+# them with those constants lifted (eco_static_ports: port and value in mode
+# full), and then sets them again.
+if {$mode eq "full" && [llength $eco_static_ports]} {
+    dict for {port value} $eco_static_ports { unset_case_analysis [get_ports $port] }
+    repair_design -slew_margin 15 -cap_margin 10
+    dict for {port value} $eco_static_ports { set_case_analysis $value [get_ports $port] }
+}
 # Setup in mode full, where the level asks for it (eco_setup_margin), by
 # moves that keep each net's pins: sizing and threshold-voltage swaps. A new
 # buffer's nets would have no parasitics, and a pin swap changes a routed
@@ -192,7 +212,32 @@ if {$mode eq "full" && $eco_setup_margin ne ""} {
         -skip_buffer_removal -skip_pin_swap
     report_worst_slack -max
 }
-repair_hold_timing -hold_margin $eco_hold_margin
+# Hold in this mode. The repair weighs only this session's setup, so a hold
+# cell that another round puts on a net shared with mode full costs mode full
+# its delay unseen: on the routed top of run 18 one cell of the shift round
+# took 96 to 119 ps from a configuration path (runs/top_eco.rst). Where the
+# level sets a guard for this mode (eco_setup_guard, ps by mode), the round
+# keeps its hold cells off every net whose driver has less setup slack in
+# mode full than the guard (read in a session of its own), by holding those
+# nets untouched while the hold repair runs; the repair then puts its cell
+# on another net of the path, or leaves the miss to the report below. The
+# repair also keeps eco_hold_setup_margin (ps by mode) of this mode's setup
+# beyond what it times, since a cell that a round adds has no wire until the
+# route after the rounds.
+set guarded {}
+if {[dict exists $eco_setup_guard $mode]} {
+    set guard [dict get $eco_setup_guard $mode]
+    dict for {name slack} [read_full_setup_slacks $guard] {
+        set net [get_nets -quiet $name]
+        if {[llength $net]} { lappend guarded $net }
+    }
+    puts "eco $mode: [llength $guarded] nets held from hold repair, under $guard ps of setup slack in mode full"
+    if {[llength $guarded]} { set_dont_touch $guarded }
+}
+set hold_setup_margin [expr {[dict exists $eco_hold_setup_margin $mode] ? [dict get $eco_hold_setup_margin $mode] : 0}]
+repair_hold_timing -hold_margin $eco_hold_margin -setup_margin $hold_setup_margin
+if {[llength $guarded]} { unset_dont_touch $guarded }
+report_worst_slack -min
 
 # Only new and resized cells may move: every cell that was there before is
 # locked while the placement is legalized, and free again afterwards

@@ -26,6 +26,19 @@ proc read_other_slacks {} {
     }
 }
 
+# Nets whose driver's setup slack in mode full is under the guard, timed on
+# the same database in a session of its own (setup_slacks.tcl): a dict of
+# net name to slack, for the hold rounds of the other modes
+proc read_full_setup_slacks {guard} {
+    global mode out_dir report_dir
+    set file $report_dir/eco_setup_slacks_full.txt
+    file delete $file
+    exec env MODE=full SLACK_FILE=$file SETUP_GUARD=$guard LOG_NAME=eco_setup_slacks_full CORNERS=$::env(CORNERS) \
+        openroad -no_init -threads 4 -exit $::env(FLOW_DIR)/setup_slacks.tcl > $out_dir/logs/eco_setup_slacks_full.log 2>@1
+    if {![file exists $file]} { error "eco $mode: no setup slacks from mode full" }
+    return [dict create {*}[read [open $file]]]
+}
+
 # The hold cells of each path whose setup slack is under slack_max, one list
 # a path. They are read first: a timing query on a pin can end the paths that
 # were found.

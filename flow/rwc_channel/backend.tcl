@@ -22,6 +22,14 @@ set eco_hold_margin 5
 # hold cells of another level ahead of its pins.
 set eco_setup_margin ""
 set eco_port_hold_trim {}
+# The partition's chain signs off without a setup guard on the half and
+# shift rounds' hold cells, and its full round keeps no setup margin in its
+# hold repair (eco.tcl)
+set eco_setup_guard {}
+set eco_hold_setup_margin {}
+# The partition's own rounds take the kit's slew limits alone
+set eco_pin_slew_limit ""
+set eco_static_ports {}
 
 # Setup repair after the tree
 set repair_setup 1

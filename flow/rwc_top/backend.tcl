@@ -41,6 +41,29 @@ set eco_setup_margin 20
 # at their pins, so the top's own hold cells ahead of them are weighed for
 # removal (eco.tcl)
 set eco_port_hold_trim {ch*_rx_* ch*_tx_*}
+# Hold cells of the half and shift rounds stay off every net whose driver
+# has less setup slack in mode full than this guard, in ps by mode (eco.tcl).
+# The shift round times no setup that mode full shares, and the largest hold
+# cell routed into a few fF takes 96 to 167 ps at SS (run 18,
+# runs/top_eco.rst), so its guard is 120. The half round times the fab_clk
+# paths as mode full does and keeps its own setup margin below; its guard
+# covers the link paths, which have twice the period in mode half. With 120
+# in both rounds 22,000 nets were held and five hold endpoints of the
+# snoop filters' write lines stayed 8.5 ps short (run 19's first rounds).
+set eco_setup_guard {half 60 shift 120}
+# The hold repair keeps this much of its own mode's setup slack beyond what
+# it times, in ps by mode, since the cells it adds have no wires until the
+# route: the cell on run 18's worst path, timed without its 6 fF, took
+# 167 ps once routed. (A placement estimate under the extracted parasitics,
+# so that new nets would be timed with wires, stops the repair in this
+# release: EST-0104, inconsistent parasitics state.)
+set eco_hold_setup_margin {full 40 half 40}
+# The partitions' views carry no slew limit on their pins; the rounds give
+# the design the kit's limit, in ps (eco.tcl)
+set eco_pin_slew_limit 320
+# Ports held constant in every mode, with their value in mode full: the full
+# round repairs their nets with the constants lifted (eco.tcl)
+set eco_static_ports {test_mode 0 scan_en 0}
 
 # Setup repair after the tree. The bank pipeline leaves the top within about
 # 40 ps of the period at placement, so repair after the tree has small misses

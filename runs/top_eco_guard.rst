@@ -1,0 +1,109 @@
+Top, run 19: the ECO rounds with a setup guard and a slew limit at the partitions' pins
+======================================================================================
+
+Run 19 takes the ECO rounds (5_3 to 5_5) on the routed top of run 15 again,
+with the partition of run 17, after the reads of run 18 below. What it
+changed and what the rounds read before routing are here; the route after
+the rounds is at the end.
+
+What run 18 showed
+------------------
+
+The setup loss of run 18 (-139.51 ps after routing, from +20.36 ps in the
+full round) came from two hold cells on a configuration path that mode full
+needs (runs/top_eco.rst): one of the shift round, which times no setup that
+mode full shares, and one of the full round, timed without the wire that it
+drove once routed.
+
+A third read, made for this run, corrects runs/top_eco.rst on the worst
+flat path. ``u_rd_xbar/rsp_data[190]`` reaches ``u_channel0`` through the
+top's net ``rsp_data[190]``: an INVx4 at (371.3, 175.8) um drives 66.4 fF of
+wire, much of it on M2 and M3, to the partition's pin at (129.4, 189.0) um.
+In the top's own timing (a session on run 18's final database with the
+flow's extraction, mode full, SS)::
+
+    u_rd_xbar/_07943_/Y (INVx4_ASAP7_75t_R)   66.4 fF   slew 226.7   +50.3   824.8
+    u_channel0/rsp_data[190] (rwc_channel)               slew 987.0  +328.8  1153.6
+    library setup time                                            -45.1
+    slack (MET)                                                    156.0
+
+Inside the partition the pin's net is about 2 um long (DEF of run 17: M5,
+M4, M3 to ``hold4003``, placed 1.4 um from the pin). So the 320 ps of wire
+that flat timing showed is the top's, which the top's timing does see; what
+it does not see is the slew. The partition's view gives each input a scalar
+setup and hold time against its fab_clk pin (45.1 ps rise, 64.5 ps fall
+here), the same whatever slew arrives, and carries no slew limit on its
+pins, so neither the flow's repair nor sign-off's slew check looked at
+them: 302 of the partitions' 2,360 input pins took more than 320 ps at SS,
+up to 2.58 ns on ``u_channel3/scan_in[3]``. Flat timing charges the slew
+where it lands, on the partition's first cell (the HB4 hold cell, 272 ps
+slower than the view's figure allows).
+
+What changed
+------------
+
+All in flow/eco.tcl with settings in each level's backend.tcl; the
+partition's settings leave its rounds as they were.
+
+- Slew limit at the partitions' pins. The rounds give the design the kit's
+  320 ps limit (``set_max_transition`` on the design reaches every pin
+  without a tighter one). Tried first on run 18's final database in a
+  session of its own: 306 pins over the limit, then 768 buffers in 411 nets
+  from the repair, and 35 left, all on nets that the mode holds constant.
+- Constant nets. The repair passes over nets that the mode holds constant,
+  and ``test_mode`` and ``scan_en`` are constant in every mode (their nets
+  reached the partitions' pins at up to 1.82 ns). The full round repairs
+  their nets once more with those constants lifted, and then sets them
+  again. The partitions' ``scan_in`` nets are live in mode shift, and the
+  shift round repairs them there.
+- A setup guard on the half and shift rounds' hold cells. Before its hold
+  repair, the round reads mode full's setup slack at every driver on the
+  same database, in a session of its own (flow/setup_slacks.tcl), and holds
+  every net under the guard untouched while the repair runs, so the repair
+  puts its cell on another net of the path or leaves the miss.
+- A setup margin in the hold repair (40 ps in the full and half rounds), so
+  that the cells that a round adds, which have no wires until the route,
+  keep room for them.
+- Tried and dropped: a placement estimate of every net under the extracted
+  parasitics, so that the nets that a round adds would be timed with
+  wires. The first round read the extracted figures over the estimate as it
+  should (-62.03 ps, -27.00 ps), but the repair then stopped with EST-0104,
+  inconsistent parasitics state.
+
+The rounds
+----------
+
+Mode full (5_3), from its log: 52 and then 28 hold cells out as in run 18;
+slew repair with the new limit, 552 violations, 121 cells resized and 890
+buffers in 545 nets (run 18: 376, 121, 164 in 277); the constant nets, 128
+violations, 4 buffers; setup by sizing and threshold swaps, 212 endpoints,
+126 cells, -62.03 to +20.36 ps; hold, 422 endpoints, 573 hold buffers
+(run 18: 25), -27.00 to +5.00 ps. The slew repair sped up the partitions'
+inputs, which then needed hold cells at the pins.
+
+The half and shift rounds ran first with a guard of 120 ps in both:
+
+- half (5_4): 21,894 nets held; 165 hold endpoints, 96 hold buffers,
+  -26.24 to -8.46 ps, with five endpoints of the snoop filters' write
+  lines left (``u_bank2/u_snoop/write_lines[75]``, TNS -29.7 ps);
+- shift (5_5): 46 slew violations, 140 buffers in 46 nets (the partitions'
+  scan inputs); 22,255 nets held; 34 hold endpoints, 14 hold buffers,
+  -55.04 to -8.47 ps, at the same write lines.
+
+A session of its own on that 5_5 database (mode full, the nets that the
+rounds changed timed without wires, so the figures lean optimistic) read
+setup +10.49 ps and hold -8.49 ps, and no pin over slew or capacitance
+with the design limit; mode shift read no pin over either.
+
+The half round times the fab_clk paths as mode full does, so the guard
+there now covers only what its own setup check misses, the link paths
+with twice the period in mode half: 60 ps in mode half, with the hold
+repair's margin of 40 ps; 120 ps stays in mode shift. The two rounds again,
+on the same 5_3 database:
+
+- half (5_4): 4,306 nets held; 165 hold endpoints, 80 hold buffers,
+  -26.24 to -4.83 ps (TNS -13.1 ps, at
+  ``u_bank2/u_replay/g_entry[1].id_q[2]``);
+- shift (5_5): 46 slew violations, 140 buffers in 46 nets; 22,281 nets
+  held; 31 hold endpoints, 15 hold buffers, -55.04 to -4.88 ps (TNS
+  -13.3 ps, at the same endpoint).
