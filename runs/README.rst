@@ -211,13 +211,23 @@ produce the figure.
      - top_sixth_route.rst
    * - 18
      - rwc_top
-     - ECO chain on run 15 (rounds in modes full, half and shift, full route, setup swaps), GDS; flow's extracted timing, not signed off
+     - ECO chain on run 15 (rounds in modes full, half and shift, full route, setup swaps), GDS; whole sign-off run (stopped at landing after 5 h 34 min, in the constraint audit of mode shift, 24 checks reported: size, electrical and slack open)
      - -139.5
-     - -6,319
+     - -6,239
      - +4.8 (FF)
      - 0
      - 0
      - 89,897 with macros (55%)
-     - top_eco.rst
+     - top_eco.rst, top_signoff.rst
+   * - 19
+     - rwc_top
+     - ECO rounds on run 15 with a setup guard on the half and shift rounds and the kit's slew limit on the partitions' pins; not routed (figures before routing, the changed nets without wires)
+     - +10.5
+     - 0
+     - -4.9 (FF)
+     - \-
+     - \-
+     - \-
+     - top_eco_guard.rst
 
 Bench runs on the RTL are recorded in bench.rst.

@@ -180,11 +180,12 @@ read in a session of their own with slews and pin delays:
   output slew fell from 346.6 to 119.6 ps), but the net still carries
   66.7 fF, and the wire to the partition's first cell, the hold cell
   ``u_channel0/hold4003`` ahead of the input buffer, takes 320.3 ps and
-  arrives with 958.4 ps of slew. The top's timing sees only the pin's
-  capacitance in the partition's view, so no repair at the top sees this
-  wire; the partition's own sign-off drives the pin from its driving cell.
-  The mend belongs to the partition (its input buffer at the pin, hold
-  cells behind it) or to a strong buffer at the top's end of the pin.
+  arrives with 958.4 ps of slew. (Corrected in runs/top_eco_guard.rst:
+  that wire is the top's, which the top's timing sees; the partition's
+  part of the net is about 2 um. What the top's timing misses is the slew
+  at the pin, 987 ps, since the partition's view has scalar constraints
+  and no slew limit on its pins; the mend is the top's repair of that
+  net.)
 - The link inputs (-31.5 ps at ``u_link_rx/wide_data[80]``, run 15:
   -53.6). The round took 28 of the top's hold cells off these ports, but
   ``hold34484`` ahead of ``ch0_rx_flit[80]`` stayed, since the top's timing
@@ -223,7 +224,8 @@ that the next runs should take them:
 - the rounds' order and the hold cells that the half and shift rounds put
   on paths of mode full (above); the full round should run last;
 - the partition's input wire from its pin to its first hold cell (320 ps
-  at SS on ``rsp_data[190]`` in flat timing);
+  at SS on ``rsp_data[190]`` in flat timing; corrected in
+  runs/top_eco_guard.rst: the top's wire and the slew at the pin);
 - the link-input budgets of both levels (setup -31.5 ps, hold +3.3 ps in
   flat timing);
 - fab_clk insertion (684.5 ps against 600), and the response buffers'

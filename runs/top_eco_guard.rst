@@ -78,8 +78,7 @@ slew repair with the new limit, 552 violations, 121 cells resized and 890
 buffers in 545 nets (run 18: 376, 121, 164 in 277); the constant nets, 128
 violations, 4 buffers; setup by sizing and threshold swaps, 212 endpoints,
 126 cells, -62.03 to +20.36 ps; hold, 422 endpoints, 573 hold buffers
-(run 18: 25), -27.00 to +5.00 ps. The slew repair sped up the partitions'
-inputs, which then needed hold cells at the pins.
+(run 18: 25), -27.00 to +5.00 ps.
 
 The half and shift rounds ran first with a guard of 120 ps in both:
 
@@ -107,3 +106,40 @@ on the same 5_3 database:
 - shift (5_5): 46 slew violations, 140 buffers in 46 nets; 22,281 nets
   held; 31 hold endpoints, 15 hold buffers, -55.04 to -4.88 ps (TNS
   -13.3 ps, at the same endpoint).
+
+A session of its own on this 5_5 database, as above, read setup +10.49 ps
+and hold -4.90 ps in modes full and half, and no pin over slew or
+capacitance with the design limit. The worst setup endpoints are in bank
+0's write-back and snoop logic (``u_bank0/wb_force``, +10.5 ps), no longer
+on the configuration path.
+
+The worst of those hold endpoints in mode half, read in a session of its
+own on the same database: ``u_bank2/u_replay/g_entry[1].id_q[2]/D``, hold
+-4.9 ps at FF, setup +58.9 ps at SS, so every net of its path lies under
+the half round's guard of 60 ps.
+
+With the hold repair's margin at 40 ps the full round had put in 573 hold
+cells, against 25 in run 18. The rounds ran once more with the margin at
+20 ps, the sizing margin (``eco_hold_setup_margin {full 20 half 20}``):
+
+- full (5_3): as before up to the hold repair (setup +20.36 ps); hold,
+  422 endpoints, 18 hold buffers, -27.00 to +5.00 ps (where the 573 cells
+  of the 40 ps margin went was not read);
+- half (5_4): 4,305 nets held; 159 hold endpoints, 83 hold buffers,
+  -26.24 to -4.83 ps, at the same bank 2 input, which the guard holds;
+- shift (5_5): 46 slew violations, 140 buffers in 46 nets; 22,370 nets
+  held; 33 hold endpoints, 14 hold buffers, -55.04 to -4.89 ps, at the
+  same bank 2 input.
+
+A session of its own on this 5_5 database (mode full, SS and FF, the
+changed nets without wires) read setup +10.49 ps and hold -4.90 ps, and no
+pin over slew or capacitance, as with the 40 ps margin. These are the
+rounds that the build keeps for run 19's route.
+
+What is next
+------------
+
+The full route of these rounds (5_6, about 2 h 20 min on 10 threads and
+up to 35 GB), stage 5_7 and the final files, then a whole sign-off run of
+the top, which needs the machine to itself (route and sign-off together
+exceed its 47 GB) and about seven hours (runs/top_signoff.rst).

@@ -56,8 +56,10 @@ set eco_setup_guard {half 60 shift 120}
 # route: the cell on run 18's worst path, timed without its 6 fF, took
 # 167 ps once routed. (A placement estimate under the extracted parasitics,
 # so that new nets would be timed with wires, stops the repair in this
-# release: EST-0104, inconsistent parasitics state.)
-set eco_hold_setup_margin {full 40 half 40}
+# release: EST-0104, inconsistent parasitics state.) 20 ps is the sizing
+# margin above; with 40 the full round put 573 hold cells in, against 18
+# with 20, for the same +5.00 ps (run 19, runs/top_eco_guard.rst).
+set eco_hold_setup_margin {full 20 half 20}
 # The partitions' views carry no slew limit on their pins; the rounds give
 # the design the kit's limit, in ps (eco.tcl)
 set eco_pin_slew_limit 320

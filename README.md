@@ -24,28 +24,38 @@ views with the flow's mends for the misses of run 13 (register arrays kept
 word by word, one tie cell a load, test_mode buffered, repair with slew,
 load, setup and hold margins, the reworked fab_clk trunk with a scan_clk
 trunk beside it, and the whole clock network routed globally ahead of the
-signals, runs/top_sixth_route.rst). Its detailed route ended with no
-violations in 2 h 30 min. A sign-off run with `--only` passes macros,
-parasitics and IR drop (1.73%) and misses setup by 62 ps at SS, hold by
-27 ps at FF and the slew limit on 173 pins. A whole sign-off run of run 15
-passed grid, gatesim, crossings, rtl, mutants, power, bench, coverage,
-structure and equiv before the out-of-memory killer ended it beside a route
-(runs/top_eco.rst); the timing, constraint, routing and level checks have
-not reported on any routed top of the current flow.
+signals, runs/top_sixth_route.rst); its detailed route ended with no
+violations in 2 h 30 min. Run 18 is the top's first ECO chain on it
+(`make ECO_rwc_top=1`, runs/top_eco.rst): rounds in modes full, half and
+shift, a full route (no violations, 2 h 21 min), setup swaps, GDS.
 
-Run 18 is the top's first ECO chain (`make ECO_rwc_top=1`, runs/top_eco.rst):
-rounds in modes full, half and shift on run 15, a full route (no
-violations, 2 h 21 min), setup swaps, GDS. It has not been signed off. The
-flow's extracted timing, which reads run 15 exactly as sign-off does since
-the ECO stages rename nets that bear an instance's name, gives hold
-+4.78 ps (from -27.00) and 4 pins over slew (from 173), but setup
--139.51 ps (from -62.03): hold cells of the shift round and of the full
-round sit on a configuration path that mode full needs. Flat timing of
-run 18 with the partition of run 17 (the flow's SPEF for the top) passes
-hold at FF (+3.3 ps) and fab_clk skew (90.5 ps), and misses setup
-(-147.8 ps into `u_channel0` from the top's read crossbar; link inputs
--31.5 ps) and fab_clk insertion (684.5 ps against 600). The build keeps
-run 18; `make` builds the top without the chain (ECO_rwc_top=0).
+A whole sign-off run of run 18 (runs/top_signoff.rst) reported 24 checks
+before it was stopped at landing after 5 h 34 min, in the constraint audit of mode shift. Lock, design, bench, structure,
+equiv, coverage, rtl, crossings, gatesim, grid, placement, mutants, lvs,
+macros, drc, parasitics, corners and power pass. Size (79,768 cells
+against 54,000), electrical (4 pins over the slew limit at SS, worst
+352 ps) and slack are open: setup -139.5 ps at SS in modes full and half
+(`u_cfg_decode/state[3]` to `u_bank3/l0_line[14]`, through hold cells of
+the ECO rounds), hold +4.8 ps at FF in every mode. The routing, IR, clock,
+constraint and level checks wait behind the constraint audits, which take
+about 1.5 h a mode on the top, one mode after another. The flow's
+extracted timing had read the same setup, hold and slew figures. Flat
+timing of run 18 with sign-off's SPEF passes hold at FF (+3.3 ps) and
+fab_clk skew (90.5 ps), and misses setup (-147.8 ps into `u_channel0`,
+where the top's net brings 987 ps of slew to the partition's pin) and
+fab_clk insertion (684.5 ps against 600).
+
+Run 19 reworks the rounds for what run 18 showed (runs/top_eco_guard.rst):
+the half and shift rounds keep their hold cells off nets that mode full
+needs, the hold repair keeps a setup margin for the wires that its cells
+lack, and the design takes the kit's 320 ps slew limit, which the
+partition's view does not carry on its pins (302 of them were over it on
+run 18, up to 2.58 ns, seen by neither the flow nor sign-off). Before
+routing, the rounds read setup +10.49 ps and hold -4.90 ps in modes full
+and half with no pin over slew; run 19's full route has not run, since it
+cannot share this machine with a sign-off run of the top. The build keeps
+run 18's final files and run 19's rounds; `make` builds the top without
+the chain (ECO_rwc_top=0).
 
 `signoff/pending` lists every miss with its figure.
 
@@ -70,17 +80,19 @@ run 18; `make` builds the top without the chain (ECO_rwc_top=0).
 | partition clock slew at TT | at most 60 ps | 51.2 ps | partition sign-off run |
 | top setup, placed, ideal clocks | within about 50 ps of the period | -41.2 ps in full and half | runs/top_second_place.rst, commit 234e349 |
 | top setup and hold, global route | slack at least 0 | +9.9 ps setup, +5.2 ps hold in full, SS and FF (estimates) | run 12, runs/top_fourth_route.rst |
-| top setup and hold, routed, run 18 | slack at least 0 | setup -139.51 ps at SS in full, 142 endpoints, TNS -6.32 ns (u_cfg_decode/state[3] to u_bank3/l0_line[14]); hold +4.78 ps at SS and FF in full (miss; not signed off) | flow's extracted timing, stage 5_7 of run 18, runs/top_eco.rst |
+| top setup and hold, routed, run 18 | slack at least 0 | setup -139.5 ps at SS in full and half, 138 of 46,454 endpoints, -6.24 ns in all (u_cfg_decode/state[3] to u_bank3/l0_line[14]); hold +4.8 ps at FF in every mode (setup miss; the flow's extraction read -139.51 and +4.78) | top sign-off run of run 18, runs/top_signoff.rst |
+| top setup and hold, ECO rounds of run 19, before routing | slack at least 0 | setup +10.49 ps, hold -4.90 ps in full and half, SS and FF; the nets that the rounds changed are timed without wires (estimates) | a session on 5_5_eco_shift.odb of run 19, runs/top_eco_guard.rst |
 | top setup, routed, run 15 | slack at least 0 at SS | -62.0 ps in full and half, 140 endpoints, -1.75 ns in all (miss; partitions by their views of run 17) | top sign-off run with `--only`, runs/top_sixth_route.rst |
 | top setup, routed, run 13 | slack at least 0 at SS | -22.6 ps in full and half, 52 endpoints, TNS -414 ps (miss; partitions by their views) | top sign-off run, run 13 |
 | top hold, routed, run 15 | slack at least 0 | -27.0 ps at FF in every mode, 297 endpoints; -3.3 ps at TT; met at SS (miss) | top sign-off run with `--only`, runs/top_sixth_route.rst |
 | top hold, routed, run 13 | slack at least 0 | -8.4 ps at SS, -17.4 at TT, -20.9 at FF in every mode, u_bank0/u_resp (miss) | top sign-off run, run 13 |
-| top slew, routed, run 18 | at most 320 ps | 352.0 ps, 4 pins at SS in full and shift; no pin over capacitance (miss; not signed off) | flow's extracted timing of run 18, runs/top_eco.rst |
+| top slew, routed, run 18 | at most 320 ps | 352.0 ps, 4 pins at SS in every mode; no pin over capacitance (miss). The partitions' pins have no limit in their view and are not checked: 302 of them exceed 320 ps (up to 2.58 ns) | top sign-off run of run 18, runs/top_signoff.rst; the top's own timing of run 18, runs/top_eco_guard.rst |
 | top slew, routed, run 15 | at most 320 ps | 2,189 ps, 173 pins at SS, 16 at TT, 7 at FF (miss) | top sign-off run with `--only`, runs/top_sixth_route.rst |
 | IR drop, top, run 15 | at most 3% with the partition's | 1.73% (VSS), 1.68% (VDD); 2.15% with the partition's 0.416% | top sign-off run with `--only` |
 | top slew, routed, run 13 | at most 320 ps | 1,123 ps, 659 pins at SS (miss; 368 behind tie cells) | top sign-off run, run 13 |
+| top DRC and LVS, run 18 | clean | 0 DRC markers beyond the stock deck's on 335 of 1,674 windows (138,209 markers in 17 rules that stock blocks break too are not judged), LVS pass (metal and vias traced to the cells' pins) | top sign-off run of run 18, runs/top_signoff.rst |
 | top DRC and LVS | clean | 0 DRC markers beyond the stock deck's on 335 windows, LVS pass | top sign-off run, run 13 |
-| flat timing, both levels routed, run 18 | slack at least 0 | setup -147.8 ps at SS in full and half (fab_clk into u_channel0/u_tx_wide; link inputs -31.5 ps), hold +3.3 ps at FF and +21.8 ps at SS in full (miss) | `make flat-timing CHECK_STAGE=final` on run 18 with the partition of run 17; the top's SPEF from the flow's extraction, the partition's from sign-off (runs/top_eco.rst) |
+| flat timing, both levels routed, run 18 | slack at least 0 | setup -147.8 ps at SS in full and half (fab_clk into u_channel0/u_tx_wide behind 987 ps of slew at the partition's pin; link inputs -31.5 ps), hold +3.3 ps at FF and +21.8 ps at SS in full, +2.3 ps at FF in shift (miss) | `make flat-timing CHECK_STAGE=final` on run 18 with the partition of run 17, both SPEFs from sign-off (runs/top_signoff.rst); the flow's SPEF for the top read the same (runs/top_eco.rst) |
 | flat timing, both levels routed, run 15 | slack at least 0 | setup -198.9 ps at SS in full and half (fab_clk into u_channel0/u_tx_wide; link inputs -53.6 ps), hold -27.0 ps at FF in every mode (u_rd_xbar/launch_data[38]), +21.8 ps at SS, +23.8 ps in shift at SS (miss) | `make flat-timing CHECK_STAGE=final`, top of run 15 with the partition of run 17, runs/top_flat_timing.txt |
 | flat timing, both levels routed, run 13 | slack at least 0 | setup -167.4 ps at SS (top's own paths; link inputs -34.9), hold -9.4 / -21.7 ps at SS / FF, -725.8 ps in shift (miss) | `make flat-timing CHECK_STAGE=final`, run 13 |
 | top clock tree, run 15 | insertion at most 600 ps, skew at most 100 ps | 556.3 to 615.1 ps at SS, 361.2 to 420.2 ps at FF, spread 58.8 and 59.0 ps (estimates after the tree) | `make clock-groups`, run 15 |
@@ -153,7 +165,8 @@ needed only for `make model`.
 levels, the partition through placement with its checks, `signoff run --early`
 on the placed partition and on the top's netlist, the floorplan check on a bad
 input, and the four-state and rate-switch simulations with their failing
-inputs. On a fresh clone it took 8 minutes with four jobs on this machine.
+inputs. On a fresh clone it took 16 minutes with four jobs on this machine
+(commit 9db86db).
 
 `make signoff` has not been run end to end yet. In run 11 `make` twice
 started the partition over from synthesis, asked for the top's targets, with
@@ -194,29 +207,33 @@ to fail on a bad one (`make own-checks-fails`).
 
 The list of misses with their figures is `signoff/pending`. The main ones:
 
-- the top's cell count (79,000 against the 54,000 that the specification's
-  size allows);
-- the top's fab_clk insertion, 676 ps at SS in flat timing of the routed
-  top of run 15 against 600 (skew 88 ps, within its limit);
-- the top's setup and hold on its routed database of run 15: -50.0 ps and
-  -9.75 ps in the flow's own extracted timing (mode full, SS and FF), and
-  -198.9 ps and -27.0 ps in flat timing; the sign-off command's timing of
-  mode half at SS reads -62.0 ps at u_bank0/u_resp/b_data[291], whose
-  launching register (capture_second, with a fanout of about 70) clocks
-  147 ps after the capturing one; no ECO round has run on the top;
-- the whole sign-off run of the routed top of run 15 (its earlier run, on
-  run 13, was stopped after 5 h in the constraint audits);
-- the partition signs off (run 17) with +2.4 ps of setup and +5.6 ps of
-  hold on its north inputs; flat timing with the routed top of run 15
-  reads their hold at +3.3 ps at FF, and their setup at -53.6 ps at SS
-  (u_link_rx/wide_data[85] in each partition; the path has not been read
-  yet);
-- the ECO rounds keep no setup margin for the full route after them, which
-  gave back 17 ps (runs/channel_eco.rst);
+- the top's cell count (79,768 against the 54,000 that the specification's
+  size allows; about 11,000 in each bank);
+- the top's setup on a routed database: -139.5 ps at SS in the whole
+  sign-off run of run 18, from hold cells of the ECO rounds on a
+  configuration path. Run 19's rounds keep such cells off mode full's
+  critical nets and read +10.49 ps before routing; its route and sign-off
+  are next;
+- hold in run 19's rounds: -4.90 ps at FF in modes half and shift on a few
+  register inputs of bank 2, whose setup slack in mode full (58.9 ps at
+  the worst) lies under the half round's setup guard of 60 ps;
+- the partition's view: scalar setup and hold times on its pins and no
+  slew limit there, so the top's timing charges no input slew to the
+  partition (flat timing found its first cell 272 ps slower behind 987 ps
+  of slew, -147.8 ps) and sign-off's slew check passes the pins; the top's
+  rounds now give the design the kit's limit;
+- the top's fab_clk insertion, 684.5 ps at SS in flat timing of run 18
+  against 600 (skew 90.5 ps, within its limit);
+- the link-input budgets of both levels: flat timing of run 18 misses the
+  partitions' link inputs by 31.5 ps at SS and holds them by 3.3 ps at FF;
+- a whole sign-off run of the top lasts longer than the rest of a session
+  after a route: in the run of run 18 each mode's constraint audit took
+  about 1.5 h, one mode after the other (runs/top_signoff.rst);
+- `make signoff` from a clean checkout has not run end to end;
 - chain lengths of 1,500 and 2,500 flops against about 1,000.
 
-Nine faults of the flow were found and mended, after the routed databases
-of runs 11 and 13 were built:
+Twelve faults of the flow were found and mended, after the routed databases
+of runs 11, 13, 15 and 18 were built:
 
 - In mode shift the kit's clock gates lose their rising-edge arc in OpenSTA
   (scan_en holds their SE at 1), so the flow's shift hold stages timed 1,594
@@ -249,6 +266,21 @@ of runs 11 and 13 were built:
   each further round costs another full route; the last setup misses are
   now mended on the routed database by moving hold cells to a faster
   flavour in place, with no wire changed (stage `5_7_setup_swap`).
+- The top's trunk script names each buffer's output net after the buffer,
+  and the SPEF reader took those nets' nodes for the buffers' pins and
+  dropped them: the flow timed 1,287 clock nets on broken networks and read
+  -50.0 and -9.8 ps where sign-off read -62.0 and -27.0. The ECO stages
+  rename such nets before extraction (runs/top_eco.rst).
+- The shift round's hold repair weighs no setup of mode full, and one of
+  its cells took 96 to 119 ps from a configuration path of mode full
+  (-139.5 ps in run 18's sign-off). The half and shift rounds now keep
+  their hold cells off nets under a setup guard of mode full
+  (runs/top_eco_guard.rst).
+- The partition's view carries no slew limit on its pins, so neither the
+  top's repair nor its timing checks saw 302 pins over 320 ps (up to
+  2.58 ns). The top's rounds now give the design the kit's limit, and
+  repair the constant test_mode and scan_en nets with their constants
+  lifted (runs/top_eco_guard.rst).
 
 Weaknesses found by the bench and not yet answered:
 
