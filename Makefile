@@ -29,6 +29,12 @@ KLAYOUT := klayout
 ECO_rwc_channel ?= $(if $(ECO),$(ECO),1)
 ECO_rwc_top ?= $(if $(ECO),$(ECO),0)
 
+# Which cells the setup swaps of the routed database may move to a faster
+# flavour (flow/setup_swap.tcl): the partition's hold cells, and any
+# combinational cell of a failing path at the top
+SWAP_CELLS_rwc_channel := hold
+SWAP_CELLS_rwc_top := any
+
 # Detailed routing repeats exactly only at a fixed thread count. The two
 # levels are routed one after the other: the top alone takes 32 GB. The top
 # routes on 10 threads, about a fifth faster than on 8 at 26 GB by the middle
@@ -168,9 +174,11 @@ $(BUILD)/$(1)/5_6_eco_route.odb: $(BUILD)/$(1)/5_5_eco_shift.odb $$($(1)_setting
 	$$(call openroad,$(1),flow/droute.tcl,5_6_eco_route,INPUT_DB=$$< STRIP_WIRES=1 OUTPUT_DB=5_6_eco_route.odb THREADS=$(ROUTE_THREADS_$(1)))
 
 # The last setup misses of the routed database, mended by threshold-voltage
-# swaps of hold cells in place, with no wire changed (flow/setup_swap.tcl)
-$(BUILD)/$(1)/5_7_setup_swap.odb: $(BUILD)/$(1)/$(if $(filter 1,$(ECO_$(1))),5_6_eco_route,5_2_route).odb $$($(1)_settings) $$($(1)_backend) $$(call hashes,flow/setup_swap.tcl flow/hold_cells.tcl flow/mode_session.tcl flow/extract.tcl flow/extract_spef.tcl flow/shift_gates.tcl flow/hold_slacks.tcl $(foreach mode,$(MODES),constraints/$(1)_$(mode).sdc))
-	$$(call openroad,$(1),flow/setup_swap.tcl,5_7_setup_swap,INPUT_DB=$$< MODE=full OUTPUT_DB=5_7_setup_swap.odb CORNERS="slow fast")
+# swaps in place, with no wire changed (flow/setup_swap.tcl): of hold cells
+# in the partition, of any combinational cell at the top, whose worst routed
+# paths of run 19 carried no hold cell (flow/cell_swap.tcl)
+$(BUILD)/$(1)/5_7_setup_swap.odb: $(BUILD)/$(1)/$(if $(filter 1,$(ECO_$(1))),5_6_eco_route,5_2_route).odb $$($(1)_settings) $$($(1)_backend) $$(call hashes,flow/setup_swap.tcl flow/hold_cells.tcl flow/cell_swap.tcl flow/mode_session.tcl flow/extract.tcl flow/extract_spef.tcl flow/shift_gates.tcl flow/hold_slacks.tcl $(foreach mode,$(MODES),constraints/$(1)_$(mode).sdc))
+	$$(call openroad,$(1),flow/setup_swap.tcl,5_7_setup_swap,INPUT_DB=$$< MODE=full OUTPUT_DB=5_7_setup_swap.odb CORNERS="slow fast" SWAP_CELLS=$(SWAP_CELLS_$(1)))
 
 $(BUILD)/$(1)/final/$(1).odb: $(BUILD)/$(1)/5_7_setup_swap.odb $$($(1)_settings) $$(call hashes,flow/finish.tcl flow/extract.tcl)
 	$$(call openroad,$(1),flow/finish.tcl,6_finish,INPUT_DB=$$<)

@@ -5,15 +5,19 @@
 # each other mode's, timed on the same database in a session of its own
 # (hold_slacks.tcl), since a session holds one mode's constraints.
 
+#
+# With cells "any", the slacks are those of every cell that may take a faster
+# flavour (cell_swap.tcl), for the setup swaps of the routed top.
 set other_slacks [dict create]
-proc read_other_slacks {} {
+proc read_other_slacks {{cells hold}} {
     global mode other_slacks out_dir report_dir
+    set tag [dict get {hold eco_hold_slacks any cell_slacks} $cells]
     foreach other {full half shift} {
         if {$other eq $mode} continue
-        set file $report_dir/eco_hold_slacks_$other.txt
+        set file $report_dir/${tag}_$other.txt
         file delete $file
-        exec env MODE=$other SLACK_FILE=$file LOG_NAME=eco_hold_slacks_$other CORNERS=$::env(CORNERS) \
-            openroad -no_init -threads 4 -exit $::env(FLOW_DIR)/hold_slacks.tcl > $out_dir/logs/eco_hold_slacks_$other.log 2>@1
+        exec env MODE=$other SLACK_FILE=$file SLACK_CELLS=$cells LOG_NAME=${tag}_$other CORNERS=$::env(CORNERS) \
+            openroad -no_init -threads 4 -exit $::env(FLOW_DIR)/hold_slacks.tcl > $out_dir/logs/${tag}_$other.log 2>@1
         if {![file exists $file]} { error "eco $mode: no hold slacks from mode $other" }
         set count 0
         foreach {name slack} [read [open $file]] {
@@ -22,7 +26,7 @@ proc read_other_slacks {} {
             }
             incr count
         }
-        puts "eco $mode: hold slacks of $count hold cells read from mode $other"
+        puts "eco $mode: hold slacks of $count $cells cells read from mode $other"
     }
 }
 

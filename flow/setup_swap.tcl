@@ -14,6 +14,10 @@
 # mode's is timed again, and another mode's is taken to fall by as much as
 # the cell's own delay at the fast corner fell here. A pass changes at most
 # one cell a path, the one with the most hold slack.
+#
+# With SWAP_CELLS=any (the top) every combinational cell of a failing path is
+# a candidate, R to L and L to SL, weighed the same way (cell_swap.tcl): the
+# routed top of run 19 missed setup on paths that carry no hold cell.
 
 source $::env(FLOW_DIR)/open.tcl
 source $::env(FLOW_DIR)/mode_session.tcl
@@ -34,31 +38,51 @@ proc faster_flavour {master} {
     return $stem[dict get {R L L SL} $flavour]
 }
 
-if {$repair_hold} {
-    read_other_slacks
+# Which cells of a failing path may swap: the hold cells (SWAP_CELLS=hold,
+# the default) or any combinational cell (SWAP_CELLS=any, cell_swap.tcl)
+set swap_cells [expr {[info exists ::env(SWAP_CELLS)] && $::env(SWAP_CELLS) ne "" ? $::env(SWAP_CELLS) : "hold"}]
+if {$swap_cells eq "any"} {
+    source $::env(FLOW_DIR)/cell_swap.tcl
+    interp alias {} swap_candidates {} cells_on_failing_paths
+    interp alias {} swap_flavour {} cell_faster_flavour
+    interp alias {} swap_slack {} cell_slack
+    interp alias {} swap_here {} cell_slack_here
+    interp alias {} swap_delay {} cell_arrival
+    if {$repair_hold} { read_other_slacks any }
+} elseif {$swap_cells eq "hold"} {
+    interp alias {} swap_candidates {} hold_cells_on_failing_paths
+    proc swap_flavour {name} { return [faster_flavour [[[ord::get_db_block] findInst $name] getMaster] getName]] }
+    interp alias {} swap_slack {} hold_cell_slack
+    proc swap_here {name} { return [get_property [get_pins $name/Y] slack_min] }
+    interp alias {} swap_delay {} hold_cell_delay
+    if {$repair_hold} { read_other_slacks }
+} else {
+    error "setup swap: SWAP_CELLS must be hold or any, not $swap_cells"
 }
+puts "setup swap: candidates are the $swap_cells cells of each failing path"
 set block [ord::get_db_block]
 set refused [dict create]
 set swaps {}
 for {set pass 0} {$pass < 8} {incr pass} {
     set count 0
-    foreach names [hold_cells_on_failing_paths $setup_target] {
+    foreach names [swap_candidates $setup_target] {
         set best ""
         foreach name $names {
             if {[dict exists $refused $name]} continue
             set inst [$block findInst $name]
-            if {$inst eq "NULL" || [faster_flavour [[$inst getMaster] getName]] eq ""} continue
-            set slack [hold_cell_slack $name]
+            if {$inst eq "NULL" || [swap_flavour $name] eq ""} continue
+            set slack [swap_slack $name]
             if {$best eq "" || $slack > [lindex $best 1]} { set best [list $name $slack] }
         }
         if {$best eq ""} continue
         set name [lindex $best 0]
         set inst [$block findInst $name]
         set master [[$inst getMaster] getName]
-        set delay [hold_cell_delay $name]
-        replace_cell $name [faster_flavour $master]
-        set fall [expr {$delay - [hold_cell_delay $name]}]
-        set here [get_property [get_pins $name/Y] slack_min]
+        set faster [swap_flavour $name]
+        set delay [swap_delay $name]
+        replace_cell $name $faster
+        set fall [expr {$delay - [swap_delay $name]}]
+        set here [swap_here $name]
         set other [expr {[dict exists $other_slacks $name] ? [dict get $other_slacks $name] - $fall : $here}]
         if {min($here, $other) < $eco_hold_margin} {
             replace_cell $name $master
@@ -67,10 +91,10 @@ for {set pass 0} {$pass < 8} {incr pass} {
         }
         if {[dict exists $other_slacks $name]} { dict set other_slacks $name $other }
         lappend swaps [format "%s %s -> %s, %.1f ps faster at FF, hold slack %.1f ps" \
-                           $name $master [faster_flavour $master] $fall [expr {min($here, $other)}]]
+                           $name $master $faster $fall [expr {min($here, $other)}]]
         incr count
     }
-    puts "setup swap: pass $pass moved $count hold cells to a faster flavour, [dict size $refused] refused so far"
+    puts "setup swap: pass $pass moved $count $swap_cells cells to a faster flavour, [dict size $refused] refused so far"
     report_worst_slack -max
     report_worst_slack -min
     if {!$count} break

@@ -221,12 +221,22 @@ produce the figure.
      - top_eco.rst, top_signoff.rst
    * - 19
      - rwc_top
-     - ECO rounds on run 15 with a setup guard on the half and shift rounds and the kit's slew limit on the partitions' pins; not routed (figures before routing, the changed nets without wires)
-     - +10.5
+     - ECO rounds on run 15 with a setup guard on the half and shift rounds and the kit's slew limit on the partitions' pins (+10.5 setup, -4.9 hold before routing, the changed nets without wires), full route, hold-cell swaps, GDS; sign-off with --only parasitics, slack, electrical, corners, clocks (slack and electrical open)
+     - -57.2
+     - -1,202
+     - -6.2 (FF)
+     - \-
+     - 0 (router; the kit's deck not run)
+     - \-
+     - top_eco_guard.rst
+   * - 20
+     - rwc_top
+     - run 19's route with stage 5_7 swapping any combinational cell of a failing path (86 cells), GDS; figures from the flow's sessions on the final database, no sign-off run
+     - +2.5
      - 0
-     - -4.9 (FF)
+     - -6.2 (FF)
      - \-
-     - \-
+     - 0 (router; the kit's deck not run)
      - \-
      - top_eco_guard.rst
 

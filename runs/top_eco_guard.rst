@@ -1,10 +1,10 @@
-Top, run 19: the ECO rounds with a setup guard and a slew limit at the partitions' pins
-======================================================================================
+Top, runs 19 and 20: the ECO rounds with a setup guard and a slew limit at the partitions' pins, their route, and setup swaps of any cell
+=========================================================================================================================================
 
 Run 19 takes the ECO rounds (5_3 to 5_5) on the routed top of run 15 again,
 with the partition of run 17, after the reads of run 18 below. What it
 changed and what the rounds read before routing are here; the route after
-the rounds is at the end.
+the rounds and run 20's setup swaps on it are at the end.
 
 What run 18 showed
 ------------------
@@ -136,10 +136,86 @@ changed nets without wires) read setup +10.49 ps and hold -4.90 ps, and no
 pin over slew or capacitance, as with the 40 ps margin. These are the
 rounds that the build keeps for run 19's route.
 
+The route (run 19)
+------------------
+
+``make ECO_rwc_top=1`` took these rounds through the full route (5_6),
+stage 5_7 and the final files. The route ended with no violations after
+2 h 30 min 50 s on 10 threads (peak 35.9 GB), the violations falling as in
+run 18 (47,543 after the first pass, 7,099 after the second, 0 at the
+end). Stage 5_7, which then swapped hold cells alone, moved 5 of them and
+changed nothing in the worst slacks. Read in sessions of their own on the
+final database (the flow's extraction, SS and FF), and by sign-off with
+``--only parasitics,slack,electrical,corners,clocks`` on the same files::
+
+    setup/full/SS: -0.057183 ns, u_bank0/u_data0a/u_macro/rd_out[5] to u_bank0/u_resp/b_data[261]$_DFF_P_/D; 67 of 46454 endpoints miss, by 1.202 ns in all
+    hold/full/FF: -0.006206 ns, u_bank2/u_resp/b_data[462]$_DFF_P_/QN to u_rd_xbar/launch_data[718]$_DFF_P_/D; 45 of 46445 endpoints miss, by 0.1017 ns in all
+    slew/full/SS: 4 pins over; worst wire48674/A 0.3685 ns (at most 0.32), u_rd_xbar/rsp_data[2]$_DFF_P_/D 0.3538 ns
+
+Mode half reads the same; mode shift misses hold alone, by the same
+6.2 ps. Parasitics and corners pass. The flow's sessions read the same
+setup and hold; with the kit's limit on the whole design they find 10 pins
+over 320 ps, six of them the partitions' pins (``u_channel3/rsp_data[211]``
+380.5 ps, ``u_channel3/test_mode`` 356.3 ps).
+
+Setup lost 67.7 ps to the route (+10.49 ps before it), on paths with no
+hold cell: an SRAM's read data through an INVx1 of the R flavour (11.1 fF,
+175 ps edge), the slew repair's BUFx2 buffers (one drives 30.1 fF with a
+199 ps edge) and an OA222x2 of the R flavour (207.8 ps) into bank 0's
+response buffer. The rounds had timed those buffers without their wires.
+The SRAM's clock pin is reached at 661.0 ps at SS and the capturing
+register at 517.8 ps, so 143 ps of the tree's skew lies against this path.
+
+Hold lost 11.2 ps (+5.00 ps before the route) on the response buffers'
+paths into the read crossbar's launch registers: at FF the launching
+register's clock arrives at 353.8 ps and the capturing one's at 468.5 ps,
+and the 108 ps of data path between them holds no hold cell.
+
+Setup swaps of any cell (run 20)
+--------------------------------
+
+Since the paths that miss carry no hold cell, stage 5_7 at the top now
+takes any combinational cell of a failing path (``SWAP_CELLS_rwc_top :=
+any`` in the Makefile, ``flow/cell_swap.tcl``): R to L or L to SL, in place,
+a cell a path and pass, the one with the most hold slack, and only while
+its hold slack over every mode stays above the 5 ps ECO margin. The other
+modes' hold slacks at every such cell are timed in sessions of their own
+(``flow/hold_slacks.tcl`` with ``SLACK_CELLS=any``: 83,372 cells in mode
+half, 81,179 in mode shift). Registers, latches, clock gates, ties, SRAMs,
+the partitions and drivers of clock nets never swap. The partition keeps
+its hold-cell swaps (``SWAP_CELLS_rwc_channel := hold``).
+
+On run 19's route the stage moved 86 cells (79, 4 and 3 in three passes;
+none refused), most in bank 0's response, merge and snoop logic and in the
+request crossbar, each 1 to 8 ps faster at FF with at least 46 ps of hold
+slack left. Sessions of their own on the final database of run 20 read::
+
+    full:  worst slack max 2.46, worst slack min -6.21, tns max 0.00
+    half:  worst slack max 2.46, worst slack min -6.21, tns max 0.00
+    shift: worst slack max 893.28, worst slack min -6.21, tns max 0.00
+
+So setup is met in every mode in the flow's extraction (which sign-off has
+matched on every run since run 18); hold and the 10 slew pins are as in
+run 19. Run 20 has had no sign-off run.
+
+The stage's own log reads -782.13 ps and then -1,173.16 ps after its second
+and third passes. Those are figures of the session's incremental timing
+after ``replace_cell``: a fresh session on the database it wrote reads
++2.46 ps, as did a trial of the same swaps in a scratch session. The
+figures to trust are those of a session of its own.
+
+A trial that also moved cells of failing hold paths to a slower flavour
+(78 cells, setup kept above 15 ps) took hold only from -6.21 to -4.98 ps:
+those paths are of R cells already but for one BUFx2 of the L flavour
+each. Hold and slew need cells and wires.
+
 What is next
 ------------
 
-The full route of these rounds (5_6, about 2 h 20 min on 10 threads and
-up to 35 GB), stage 5_7 and the final files, then a whole sign-off run of
-the top, which needs the machine to itself (route and sign-off together
-exceed its 47 GB) and about seven hours (runs/top_signoff.rst).
+- Hold at FF (45 endpoints, -6.2 ps at worst, -0.10 ns in all) and the 10
+  pins over slew: hold and repeater cells on the routed database with an
+  incremental route, as a scripted stage after 5_7, or the rounds again
+  with a larger hold margin on the read crossbar's launch registers.
+- The SRAMs' clock pins reach them 143 ps after the response registers
+  that they feed: the tree can take the SRAMs earlier.
+- A sign-off run of the run that closes, with the machine to itself.

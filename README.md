@@ -8,7 +8,7 @@ is four identical channel partitions (`rwc_channel`) along the north edge and a
 shared top (`rwc_top`) with four banks, the crossbars, the miss and put engines,
 translation and configuration, in ASAP7 at 1.0 GHz.
 
-![rwc_top routed (run 18, the ECO chain on run 15): M4 to M7 with the outlines of the partitions along the north edge and the SRAM row along the south edge](runs/rwc_top_final.png)
+![rwc_top routed (run 19, the ECO chain on run 15; run 20 has the same wires): M4 to M7 with the outlines of the partitions along the north edge and the SRAM row along the south edge](runs/rwc_top_final.png)
 
 The design is **not signed off** as a whole. The partition `rwc_channel` is:
 the whole `signoff run signoff/rwc_channel.toml` on its routed database of
@@ -52,10 +52,18 @@ lack, and the design takes the kit's 320 ps slew limit, which the
 partition's view does not carry on its pins (302 of them were over it on
 run 18, up to 2.58 ns, seen by neither the flow nor sign-off). Before
 routing, the rounds read setup +10.49 ps and hold -4.90 ps in modes full
-and half with no pin over slew; run 19's full route has not run, since it
-cannot share this machine with a sign-off run of the top. The build keeps
-run 18's final files and run 19's rounds; `make` builds the top without
-the chain (ECO_rwc_top=0).
+and half with no pin over slew. The full route after them ended with no
+violations (2 h 31 min), and a sign-off run of it with `--only
+parasitics,slack,electrical,corners,clocks` read setup -57.2 ps at SS
+(bank 0's SRAM read paths, which carry no hold cell), hold -6.2 ps at FF
+in every mode (45 endpoints into the read crossbar) and 4 pins over slew
+(368.5 ps). Run 20 is the same route with stage `5_7_setup_swap` moving
+any combinational cell of a failing path to a faster flavour, not only hold
+cells (86 cells): the flow's sessions on its final database read setup
++2.46 ps in every mode and hold -6.21 ps; it has had no sign-off run.
+Hold and slew need cells and wires on the routed database. The build keeps
+run 20's final files; `make` builds the top without the chain
+(ECO_rwc_top=0).
 
 `signoff/pending` lists every miss with its figure.
 
@@ -81,6 +89,9 @@ the chain (ECO_rwc_top=0).
 | top setup, placed, ideal clocks | within about 50 ps of the period | -41.2 ps in full and half | runs/top_second_place.rst, commit 234e349 |
 | top setup and hold, global route | slack at least 0 | +9.9 ps setup, +5.2 ps hold in full, SS and FF (estimates) | run 12, runs/top_fourth_route.rst |
 | top setup and hold, routed, run 18 | slack at least 0 | setup -139.5 ps at SS in full and half, 138 of 46,454 endpoints, -6.24 ns in all (u_cfg_decode/state[3] to u_bank3/l0_line[14]); hold +4.8 ps at FF in every mode (setup miss; the flow's extraction read -139.51 and +4.78) | top sign-off run of run 18, runs/top_signoff.rst |
+| top setup and hold, routed, run 20 | slack at least 0 | setup +2.46 ps at SS in full and half, TNS 0; hold -6.21 ps at FF in every mode (hold miss; the flow's extraction, no sign-off run) | sessions of their own on the final database of run 20, runs/top_eco_guard.rst |
+| top setup and hold, routed, run 19 | slack at least 0 | setup -57.2 ps at SS in full and half, 67 of 46,454 endpoints, -1.20 ns in all (u_bank0/u_data0a/u_macro/rd_out[5] to u_bank0/u_resp/b_data[261]); hold -6.2 ps at FF in every mode, 45 endpoints, -0.10 ns in all (u_bank2/u_resp/b_data[462] to u_rd_xbar/launch_data[718]) (miss) | sign-off run of run 19 with `--only parasitics,slack,electrical,corners,clocks`, runs/top_eco_guard.rst |
+| top slew, routed, run 19 | at most 320 ps | 368.5 ps, 4 pins at SS in every mode, none over capacitance (miss); with the kit's limit on the whole design the flow also finds 6 partition pins over it, up to 380.5 ps | sign-off run of run 19 with `--only`, runs/top_eco_guard.rst |
 | top setup and hold, ECO rounds of run 19, before routing | slack at least 0 | setup +10.49 ps, hold -4.90 ps in full and half, SS and FF; the nets that the rounds changed are timed without wires (estimates) | a session on 5_5_eco_shift.odb of run 19, runs/top_eco_guard.rst |
 | top setup, routed, run 15 | slack at least 0 at SS | -62.0 ps in full and half, 140 endpoints, -1.75 ns in all (miss; partitions by their views of run 17) | top sign-off run with `--only`, runs/top_sixth_route.rst |
 | top setup, routed, run 13 | slack at least 0 at SS | -22.6 ps in full and half, 52 endpoints, TNS -414 ps (miss; partitions by their views) | top sign-off run, run 13 |
@@ -209,14 +220,15 @@ The list of misses with their figures is `signoff/pending`. The main ones:
 
 - the top's cell count (79,768 against the 54,000 that the specification's
   size allows; about 11,000 in each bank);
-- the top's setup on a routed database: -139.5 ps at SS in the whole
-  sign-off run of run 18, from hold cells of the ECO rounds on a
-  configuration path. Run 19's rounds keep such cells off mode full's
-  critical nets and read +10.49 ps before routing; its route and sign-off
-  are next;
-- hold in run 19's rounds: -4.90 ps at FF in modes half and shift on a few
-  register inputs of bank 2, whose setup slack in mode full (58.9 ps at
-  the worst) lies under the half round's setup guard of 60 ps;
+- the top's hold on a routed database: -6.2 ps at FF in every mode on 45
+  inputs of the read crossbar's launch registers in sign-off of run 19
+  (-6.21 ps in the flow on run 20), where the capturing clock arrives
+  115 ps after the launching one; and its slew, 4 pins over 320 ps in
+  sign-off (6 partition pins more in the flow). Both need cells and wires
+  on the routed database (runs/top_eco_guard.rst);
+- the top's setup: met on run 20 in the flow's sessions (+2.46 ps), which
+  has had no sign-off run; sign-off of run 19 read -57.2 ps before its
+  swaps;
 - the partition's view: scalar setup and hold times on its pins and no
   slew limit there, so the top's timing charges no input slew to the
   partition (flat timing found its first cell 272 ps slower behind 987 ps
