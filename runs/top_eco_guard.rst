@@ -153,7 +153,10 @@ final database (the flow's extraction, SS and FF), and by sign-off with
     slew/full/SS: 4 pins over; worst wire48674/A 0.3685 ns (at most 0.32), u_rd_xbar/rsp_data[2]$_DFF_P_/D 0.3538 ns
 
 Mode half reads the same; mode shift misses hold alone, by the same
-6.2 ps. Parasitics and corners pass. The flow's sessions read the same
+6.2 ps. Parasitics and corners pass. The clocks check did not report: it
+waited behind the constraint audit of mode full, which that run started
+after its nine timing sessions (one at a time, about 9 min each), and the
+run was stopped at landing. The flow's sessions read the same
 setup and hold; with the kit's limit on the whole design they find 10 pins
 over 320 ps, six of them the partitions' pins (``u_channel3/rsp_data[211]``
 380.5 ps, ``u_channel3/test_mode`` 356.3 ps).
@@ -170,6 +173,33 @@ Hold lost 11.2 ps (+5.00 ps before the route) on the response buffers'
 paths into the read crossbar's launch registers: at FF the launching
 register's clock arrives at 353.8 ps and the capturing one's at 468.5 ps,
 and the 108 ps of data path between them holds no hold cell.
+
+Flat timing of run 19 (``make flat-timing CHECK_STAGE=final`` with
+sign-off's layout netlist and SPEF of this run and the partition's of run
+17, 33 min, two sessions at a time) fails in five of six sessions::
+
+    setup_wns_ps full slow: -177.1 (target at least 0) FAIL
+    fab_clk insertion_ps full slow: max 683.6, min 589.6 from the fab_clk pin over 57315 sinks (target at most 600) FAIL
+    fab_clk skew_ps full slow: 94.0 (target at most 100) pass
+    hold_wns_ps full fast: -6.2 (target at least 0) FAIL
+    fab_clk insertion_ps full fast: max 479.2, min 397.2 from the fab_clk pin over 57315 sinks (target at most 600) pass
+
+Mode half reads the same, mode shift fails hold at FF by 6.2 ps and passes
+at SS, and the link inputs miss by 31.5 to 31.7 ps at SS as on run 18. The
+worst flat path leaves the partition, which the top's own timing reads
+through the partition's view at no worse than -57.2 ps::
+
+    670.5 ^ u_channel3/u_wdata/wd_data[18]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)
+    984.3 ^ u_channel3/output2906/Y (BUFx2_ASAP7_75t_R)          19.6 fF, slew 162.8
+   1182.4 ^ u_miss_engine/u_put/place29082/Y (BUFx3_ASAP7_75t_L)
+   1337.9 ^ u_miss_engine/u_put/_6279_/Y (AO222x2_ASAP7_75t_R)
+   1618.0 ^ u_miss_engine/u_put/buffer[402]$_DFF_P_/D           slew 166.7
+    527.1 clock network delay at the capturing register; setup time 65.4
+   -177.1 slack (VIOLATED)
+
+The partition's register is clocked 143 ps after the top's, and the
+partition's view does not carry that difference to its output. This path
+was not read further.
 
 Setup swaps of any cell (run 20)
 --------------------------------
@@ -218,4 +248,7 @@ What is next
   with a larger hold margin on the read crossbar's launch registers.
 - The SRAMs' clock pins reach them 143 ps after the response registers
   that they feed: the tree can take the SRAMs earlier.
+- The partition's outputs in flat timing: -177.1 ps where the view-based
+  timing reads no worse than -57.2 ps; the view's output timing against
+  the partition's late fab_clk tree needs a check.
 - A sign-off run of the run that closes, with the machine to itself.

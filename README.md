@@ -103,6 +103,8 @@ run 20's final files; `make` builds the top without the chain
 | top slew, routed, run 13 | at most 320 ps | 1,123 ps, 659 pins at SS (miss; 368 behind tie cells) | top sign-off run, run 13 |
 | top DRC and LVS, run 18 | clean | 0 DRC markers beyond the stock deck's on 335 of 1,674 windows (138,209 markers in 17 rules that stock blocks break too are not judged), LVS pass (metal and vias traced to the cells' pins) | top sign-off run of run 18, runs/top_signoff.rst |
 | top DRC and LVS | clean | 0 DRC markers beyond the stock deck's on 335 windows, LVS pass | top sign-off run, run 13 |
+| flat timing, both levels routed, run 19 | slack at least 0 | setup -177.1 ps at SS in full and half (u_channel3/u_wdata/wd_data[18] to u_miss_engine/u_put/buffer[402], the partition's register clocked 143 ps after the top's; link inputs -31.7 ps), hold -6.2 ps at FF in every mode; shift at SS passes (miss) | `make flat-timing CHECK_STAGE=final` with sign-off's SPEF, run 19, runs/top_eco_guard.rst |
+| clock insertion and skew, fab_clk, run 19 | insertion at most 600 ps, skew at most 100 ps | 589.6 to 683.6 ps at SS (skew 94.0), 397.2 to 479.2 ps at FF (skew 82.0) (insertion miss) | flat timing of run 19, runs/top_eco_guard.rst |
 | flat timing, both levels routed, run 18 | slack at least 0 | setup -147.8 ps at SS in full and half (fab_clk into u_channel0/u_tx_wide behind 987 ps of slew at the partition's pin; link inputs -31.5 ps), hold +3.3 ps at FF and +21.8 ps at SS in full, +2.3 ps at FF in shift (miss) | `make flat-timing CHECK_STAGE=final` on run 18 with the partition of run 17, both SPEFs from sign-off (runs/top_signoff.rst); the flow's SPEF for the top read the same (runs/top_eco.rst) |
 | flat timing, both levels routed, run 15 | slack at least 0 | setup -198.9 ps at SS in full and half (fab_clk into u_channel0/u_tx_wide; link inputs -53.6 ps), hold -27.0 ps at FF in every mode (u_rd_xbar/launch_data[38]), +21.8 ps at SS, +23.8 ps in shift at SS (miss) | `make flat-timing CHECK_STAGE=final`, top of run 15 with the partition of run 17, runs/top_flat_timing.txt |
 | flat timing, both levels routed, run 13 | slack at least 0 | setup -167.4 ps at SS (top's own paths; link inputs -34.9), hold -9.4 / -21.7 ps at SS / FF, -725.8 ps in shift (miss) | `make flat-timing CHECK_STAGE=final`, run 13 |
