@@ -211,7 +211,7 @@ produce the figure.
      - top_sixth_route.rst
    * - 18
      - rwc_top
-     - ECO chain on run 15 (rounds in modes full, half and shift, full route, setup swaps), GDS; whole sign-off run (stopped at landing after 5 h 34 min, in the constraint audit of mode shift, 24 checks reported: size, electrical and slack open)
+     - ECO chain on run 15 (rounds in modes full, half and shift, full route, setup swaps), GDS; whole sign-off run (stopped at landing after 5 h 34 min, in the constraint audit of mode shift, 24 checks reported: size, electrical and slack open); sdc, constrained and exceptions pass in a run with --only
      - -139.5
      - -6,239
      - +4.8 (FF)

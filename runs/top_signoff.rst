@@ -107,3 +107,29 @@ hold +3.3 ps at FF in full, +4.2 in half, +2.3 in shift, fab_clk insertion
 594.0 to 684.5 ps at SS (skew 90.5 ps) and 400.6 to 473.9 ps at FF (skew
 73.3 ps), the link trees at most 417.1 ps. Four sessions pass, full and half
 at SS fail on setup and fab_clk insertion.
+
+The constraint audits (run 18, ``--only``)
+------------------------------------------
+
+``signoff run signoff/rwc_top.toml --only sdc,constrained,exceptions -j 2``
+on the same snapshot of run 18, beside run 19's route (its processes given
+the out-of-memory killer's first choice). It ran the nine timing sessions
+one at a time (11:48 to 12:57), then the constraint audits at SS, one mode
+after another in one thread: full 12:57 to 14:23, half 14:23 to 15:52,
+shift 15:52 to 17:19 (5 h 38 min in all)::
+
+    FAIL  exceptions   3 of 4 items passed, 20247 s
+            fail pending/*: nothing fails under the pending row rwc_top:exceptions: remove the row
+    FAIL  sdc          38 of 39 items passed, 20267 s
+            fail pending/*: nothing fails under the pending row rwc_top:sdc: remove the row
+    FAIL  constrained  26 of 27 items passed, 20269 s
+            fail pending/*: nothing fails under the pending row rwc_top:constrained: remove the row
+            note: timed by set_max_delay alone, with no port budget: ch0_rate_half, ch1_rate_half, ch2_rate_half, ch3_rate_half, fab_rst_n and 12 more
+    figures: timed_endpoints=1.4139e+05 exceptions=29 excepted_endpoints=195 max_delays_ns=1
+
+So the top's constraints pass all three checks in every mode; the one
+failing item of each is the pending row that said they had not reported,
+and those rows are taken out. The clocks, routing, IR, levels, goals,
+faults and record checks have still not reported on a routed top: a run of
+run 19 with ``--only`` showed that clocks, too, waits behind the audits
+(runs/top_eco_guard.rst).

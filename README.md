@@ -36,9 +36,11 @@ macros, drc, parasitics, corners and power pass. Size (79,768 cells
 against 54,000), electrical (4 pins over the slew limit at SS, worst
 352 ps) and slack are open: setup -139.5 ps at SS in modes full and half
 (`u_cfg_decode/state[3]` to `u_bank3/l0_line[14]`, through hold cells of
-the ECO rounds), hold +4.8 ps at FF in every mode. The routing, IR, clock,
-constraint and level checks wait behind the constraint audits, which take
-about 1.5 h a mode on the top, one mode after another. The flow's
+the ECO rounds), hold +4.8 ps at FF in every mode. A second run of run 18
+with `--only sdc,constrained,exceptions` passed all three in every mode
+(5 h 38 min: the constraint audits take about 1.5 h a mode on the top, one
+mode after another). The routing, IR, clock and level checks have not
+reported on a routed top; clocks waits behind the audits too. The flow's
 extracted timing had read the same setup, hold and slew figures. Flat
 timing of run 18 with sign-off's SPEF passes hold at FF (+3.3 ps) and
 fab_clk skew (90.5 ps), and misses setup (-147.8 ps into `u_channel0`,
