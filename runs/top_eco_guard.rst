@@ -224,6 +224,10 @@ slack left. Sessions of their own on the final database of run 20 read::
     half:  worst slack max 2.46, worst slack min -6.21, tns max 0.00
     shift: worst slack max 893.28, worst slack min -6.21, tns max 0.00
 
+Scan shift through every chain (``make scan-shift-rwc_top
+CHECK_STAGE=final``) passes on run 20's final netlist with the partition of
+run 17: 40 of 40 chains, 1,483 to 2,563 flops, 2,643 shift cycles.
+
 So setup is met in every mode in the flow's extraction (which sign-off has
 matched on every run since run 18); hold and the 10 slew pins are as in
 run 19. Run 20 has had no sign-off run.

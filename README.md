@@ -124,6 +124,7 @@ run 20's final files; `make` builds the top without the chain
 | power, partition (workload) | recorded | 8.11 mW | partition sign-off run of run 17 |
 | rate-mux output phases | at least 500 ps | 500 ps shortest over 8 switches, flits and credits counted, on RTL, the synthesized and the routed partition | `make rate-switch CHANNEL_NETLIST=build/rwc_channel/final/rwc_channel.v`, routed netlist of run 17 |
 | scan shift, partition | every chain | 8 of 8 chains on the routed netlist | `make scan-shift-rwc_channel CHECK_STAGE=final`, routed netlist of run 17 |
+| scan shift, top, run 20 | every chain | 40 of 40 chains, 1,483 to 2,563 flops, 2,643 shift cycles (1,872 s) | `make scan-shift-rwc_top CHECK_STAGE=final`, routed top of run 20 with the partition of run 17 |
 | scan shift, top, run 18 | every chain | 40 of 40 chains, 1,483 to 2,563 flops, 2,643 shift cycles | `make scan-shift-rwc_top CHECK_STAGE=final`, routed top of run 18 with the partition of run 17 |
 | scan shift, top | every chain | 40 of 40 chains (8 top, 32 in the partitions), 1,483 to 2,563 flops | `make scan-shift-rwc_top CHECK_STAGE=final`, routed top of run 15 with the partition of run 17 |
 | DRC and LVS, partition | clean | 0 DRC markers beyond the stock deck's, LVS pass | partition sign-off run |
