@@ -22,12 +22,18 @@ KLAYOUT := klayout
 # setup at -139.5 ps against -62.0 without it, through hold cells that the
 # rounds put on paths shared with mode full. The rounds now keep the half and
 # shift rounds' hold cells off mode full's critical nets and give the
-# partitions' pins a slew limit (run 19, runs/top_eco_guard.rst); until a
-# route of them is signed off the chain stays off by default at the top. Its
-# full route takes about 2 h 20 min on 10 threads. ECO=0 or ECO=1 sets both
-# levels.
+# partitions' pins a slew limit (run 19, runs/top_eco_guard.rst). That chain
+# routed clean and gives the top's final database since run 19, so it runs
+# by default at both levels. Its full route takes about 2 h 30 min on 10
+# threads at the top. ECO=0 or ECO=1 sets both levels.
 ECO_rwc_channel ?= $(if $(ECO),$(ECO),1)
-ECO_rwc_top ?= $(if $(ECO),$(ECO),0)
+ECO_rwc_top ?= $(if $(ECO),$(ECO),1)
+
+# The post-route ECO after the setup swaps (5_8) and its incremental route
+# (5_9), by level: the top's last hold and slew misses (flow/post_eco.tcl).
+# The partition signs off without it (run 17).
+POST_ECO_rwc_channel := 0
+POST_ECO_rwc_top := 1
 
 # Which cells the setup swaps of the routed database may move to a faster
 # flavour (flow/setup_swap.tcl): the partition's hold cells, and any
@@ -41,6 +47,7 @@ SWAP_CELLS_rwc_top := any
 # of its first pass (runs/top_sixth_route.rst).
 ROUTE_THREADS_rwc_channel := 8
 ROUTE_THREADS_rwc_top := 10
+POST_ROUTE_THREADS_rwc_top := 8
 
 # The top routes its clock nets globally before its signals: in one global
 # route with them its trunk came 62 to 72 ps late at the partitions' pins
@@ -180,7 +187,20 @@ $(BUILD)/$(1)/5_6_eco_route.odb: $(BUILD)/$(1)/5_5_eco_shift.odb $$($(1)_setting
 $(BUILD)/$(1)/5_7_setup_swap.odb: $(BUILD)/$(1)/$(if $(filter 1,$(ECO_$(1))),5_6_eco_route,5_2_route).odb $$($(1)_settings) $$($(1)_backend) $$(call hashes,flow/setup_swap.tcl flow/hold_cells.tcl flow/cell_swap.tcl flow/mode_session.tcl flow/extract.tcl flow/extract_spef.tcl flow/shift_gates.tcl flow/hold_slacks.tcl $(foreach mode,$(MODES),constraints/$(1)_$(mode).sdc))
 	$$(call openroad,$(1),flow/setup_swap.tcl,5_7_setup_swap,INPUT_DB=$$< MODE=full OUTPUT_DB=5_7_setup_swap.odb CORNERS="slow fast" SWAP_CELLS=$(SWAP_CELLS_$(1)))
 
-$(BUILD)/$(1)/final/$(1).odb: $(BUILD)/$(1)/5_7_setup_swap.odb $$($(1)_settings) $$(call hashes,flow/finish.tcl flow/extract.tcl)
+# Post-route ECO, where the level asks for it (POST_ECO): the last hold and
+# slew misses, mended by cells beside their pins (flow/post_eco.tcl), and a
+# route of the level again on the kept guides, as after the rounds: with the
+# other wires kept, the router ripped up the whole die in its first pass all
+# the same and stopped on a pin that the stage had not touched (DRT-1231,
+# run 21). It runs on POST_ROUTE_THREADS, so that a sign-off run fits beside
+# it in memory.
+$(BUILD)/$(1)/5_8_post_eco.odb: $(BUILD)/$(1)/5_7_setup_swap.odb $$($(1)_settings) $$($(1)_backend) $$(call hashes,flow/post_eco.tcl flow/mode_session.tcl flow/extract.tcl flow/extract_spef.tcl flow/shift_gates.tcl constraints/$(1)_full.sdc)
+	$$(call openroad,$(1),flow/post_eco.tcl,5_8_post_eco,INPUT_DB=$$< MODE=full OUTPUT_DB=5_8_post_eco.odb CORNERS="slow fast")
+
+$(BUILD)/$(1)/5_9_post_route.odb: $(BUILD)/$(1)/5_8_post_eco.odb $$($(1)_settings) $$(call hashes,flow/droute.tcl)
+	$$(call openroad,$(1),flow/droute.tcl,5_9_post_route,INPUT_DB=$$< STRIP_WIRES=1 OUTPUT_DB=5_9_post_route.odb THREADS=$(POST_ROUTE_THREADS_$(1)))
+
+$(BUILD)/$(1)/final/$(1).odb: $(BUILD)/$(1)/$(if $(filter 1,$(POST_ECO_$(1))),5_9_post_route,5_7_setup_swap).odb $$($(1)_settings) $$(call hashes,flow/finish.tcl flow/extract.tcl)
 	$$(call openroad,$(1),flow/finish.tcl,6_finish,INPUT_DB=$$<)
 
 $(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/final/$(1).odb $(3) $$(call hashes,flow/gds.py)
@@ -216,7 +236,7 @@ $(eval $(call stages,rwc_top,$(CHANNEL_VIEWS),$(BUILD)/rwc_channel/final/rwc_cha
 $(BUILD)/rwc_channel/views/rwc_channel.lef: $(CHANNEL_VIEW_DB) $(call hashes,$(OPEN) flow/abstract.tcl)
 	$(call openroad,rwc_channel,flow/abstract.tcl,abstract_lef,INPUT_DB=$< VIEW=lef)
 
-$(BUILD)/rwc_channel/views/rwc_channel_%.lib: $(CHANNEL_VIEW_DB) $(call hashes,$(OPEN) flow/abstract.tcl constraints/rwc_channel_full.sdc)
+$(BUILD)/rwc_channel/views/rwc_channel_%.lib: $(CHANNEL_VIEW_DB) $(call hashes,$(OPEN) flow/abstract.tcl flow/extract.tcl flow/extract_spef.tcl constraints/rwc_channel_full.sdc)
 	$(call openroad,rwc_channel,flow/abstract.tcl,abstract_$*,INPUT_DB=$< VIEW=lib CORNER=$(CORNER_$*))
 
 # The top's global route, congestion and picture

@@ -19,13 +19,22 @@ foreach line [split [read [open constraints/${design}_full.sdc]] \n] {
 }
 eval [join $lines \n]
 
-# The routed partition is extracted. A database with its tree built is
-# estimated. A placed one gets a trial clock tree in this session only, since
-# the unbuffered clock nets would otherwise show over a nanosecond of
-# insertion.
+# The routed partition is extracted in a session of its own and its SPEF
+# read here (extract.tcl), as in every other timing session of the flow.
+# extract_parasitics alone annotates nothing that the timer reads: the views
+# written that way until run 17 were timed without a wire. Their clock tree
+# path read 158 to 206 ps at SS against 206 to 254 ps from the SPEF, and the
+# clock-to-output arc of wd_data[18] 330 ps at 1.44 fF against 513 ps, so
+# the top timed every partition output up to about 190 ps early; flat timing
+# of the routed top of run 19 missed setup there by 177 ps where the top's
+# own timing read -57 ps (runs/channel_views.rst). A database with its tree
+# built is estimated. A placed one gets a trial clock tree in this session
+# only, since the unbuffered clock nets would otherwise show over a
+# nanosecond of insertion.
+set process [dict get $corner_process $corner]
 if {[string match "*/final/*" $::env(INPUT_DB)]} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    source $::env(FLOW_DIR)/extract.tcl
+    extract_routed abstract_$process $::env(INPUT_DB)
     set_propagated_clock [all_clocks]
 } elseif {[regexp {/[45]_[^/]*\.odb$} $::env(INPUT_DB)]} {
     set_propagated_clock [all_clocks]
@@ -36,5 +45,4 @@ if {[string match "*/final/*" $::env(INPUT_DB)]} {
     estimate_parasitics -placement
 }
 
-set process [dict get $corner_process $corner]
 write_timing_model -library_name ${design}_$process -cell_name $design $view_dir/${design}_$process.lib

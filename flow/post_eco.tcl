@@ -1,0 +1,116 @@
+# Post-route ECO on the routed database: the last hold and slew misses,
+# mended by new cells beside their pins, with every other cell left where it
+# was routed. The route stage after it routes the level again on the kept
+# guides (droute.tcl with STRIP_WIRES, as after the ECO rounds): a detailed
+# route that kept the other wires ripped up the whole die's nets in its
+# first pass all the same (22 GB at 10%), and stopped there with DRT-1231 on
+# the scan-enable pin of a flop that this stage had not touched (run 21,
+# runs/top_post_eco.rst).
+#
+# The routed top of run 19 and its setup swaps (run 20) missed hold by
+# 6.2 ps at FF in every mode on 45 endpoints of the read crossbar, and slew
+# on 4 of its pins and 6 partition pins over 320 ps at SS. Hold cells there
+# need wires: a Vt swap to a slower flavour, which keeps the wires, reached
+# only -4.98 ps. The ECO rounds before the route of 5_6 take about an hour
+# at the top; this stage moves no cell that was there.
+
+source $::env(FLOW_DIR)/open.tcl
+source $::env(FLOW_DIR)/mode_session.tcl
+set_dont_use $dont_use
+
+# Margins in ps. Sign-off read the routed top's hold as the flow's extracted
+# sessions did (-6.2 ps on run 19 and run 20), so the hold margin covers only
+# the new output nets, which are timed without wires; a hold cell beside its
+# load adds under a femtofarad. Setup keeps 10 ps for those nets. The slew
+# margin is that of the ECO rounds (eco.tcl).
+set post_eco_hold_margin 8
+set post_eco_setup_margin 10
+set post_eco_slew_margin 15
+
+set block [ord::get_db_block]
+proc post_eco_placement {} {
+    global block
+    set places [dict create]
+    foreach inst [$block getInsts] {
+        dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
+    }
+    return $places
+}
+set before [post_eco_placement]
+
+# Parasitics of the routed nets, extracted in a session of their own
+# (extract.tcl). A net that this stage adds has none until it is routed, so
+# the repairs keep margins on both sides.
+source $::env(FLOW_DIR)/extract.tcl
+global_route -start_incremental
+extract_routed post_eco_${mode}_before $::env(INPUT_DB)
+puts "post eco $mode: before"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# Slew and capacitance, with the level's pin limit on every pin that has no
+# tighter one (the partitions' views carry none), and with the ports that
+# every mode holds constant lifted for a second pass (eco.tcl)
+if {$eco_pin_slew_limit ne ""} {
+    set_max_transition $eco_pin_slew_limit [current_design]
+}
+repair_design -slew_margin $post_eco_slew_margin -cap_margin 10
+if {[llength $eco_static_ports]} {
+    dict for {port value} $eco_static_ports { unset_case_analysis [get_ports $port] }
+    repair_design -slew_margin $post_eco_slew_margin -cap_margin 10
+    dict for {port value} $eco_static_ports { set_case_analysis $value [get_ports $port] }
+}
+
+# Hold, with a margin over the sign-off figure, and setup kept beyond what
+# is timed, since a new cell's output net has no wire yet
+repair_hold_timing -hold_margin $post_eco_hold_margin -setup_margin $post_eco_setup_margin
+puts "post eco $mode: after the repairs, new nets without wires"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# Only new and resized cells may move, a site clear on each side of them
+# (DRT-1231, eco.tcl); every old cell is locked while the placement is
+# legalized, and free again afterwards
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+    if {[lindex [dict get $before $name] 1] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+set_placement_padding -global -left 0 -right 0
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# Every net of a cell that was added, resized or moved loses its wires, and
+# gets guides from the incremental global route
+set changed {}
+dict for {name place} [post_eco_placement] {
+    if {[dict exists $before $name] && [dict get $before $name] eq $place} continue
+    lappend changed $name
+}
+set touched [dict create]
+foreach name $changed {
+    foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        dict set touched [$net getName] $net
+    }
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "post eco $mode: [llength $changed] cells added or changed, [dict size $touched] nets to route again"
+foreach name [lsort $changed] {
+    puts "  $name [[[$block findInst $name] getMaster] getName]"
+}
+global_route -end_incremental
+
+write_db $out_dir/$::env(OUTPUT_DB)
