@@ -13,15 +13,8 @@ if {!$repair_hold} {
 }
 
 set block [ord::get_db_block]
-proc placement {} {
-    global block
-    set places [dict create]
-    foreach inst [$block getInsts] {
-        dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
-    }
-    return $places
-}
-set before [placement]
+source $::env(FLOW_DIR)/eco_cells.tcl
+set before [eco_placement]
 
 # Parasitics of the routed nets, extracted from the input database in a
 # session of its own (extract.tcl). Nets that the repair adds or changes have
@@ -239,40 +232,13 @@ repair_hold_timing -hold_margin $eco_hold_margin -setup_margin $hold_setup_margi
 if {[llength $guarded]} { unset_dont_touch $guarded }
 report_worst_slack -min
 
-# Only new and resized cells may move: every cell that was there before is
-# locked while the placement is legalized, and free again afterwards
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
-    if {[lindex [dict get $before $name] 1] ne [[$inst getMaster] getName]} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-}
-# A new cell that abuts an old one can take that cell's only pin access
-# point (DRT-1231), so new cells keep a site clear on each side
-set_placement_padding -global -left 1 -right 1
-detailed_placement
-set_placement_padding -global -left 0 -right 0
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
+# Only new and resized cells may move (eco_cells.tcl)
+eco_legalize $before
 
 # Every net of a cell that was added or resized loses its wires, so the router
 # connects it again. No other cell moved, and other nets keep their wires.
-set changed {}
-dict for {name place} [placement] {
-    if {[dict exists $before $name] && [dict get $before $name] eq $place} continue
-    lappend changed [$block findInst $name]
-}
-set touched [dict create]
-foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial]} continue
-        dict set touched [$net getName] $net
-    }
-}
+set changed [eco_changed_cells $before]
+set touched [eco_cell_nets $changed]
 # and so does every net whose hold cell was taken out
 foreach name [dict keys $trim_nets] {
     set net [$block findNet $name]

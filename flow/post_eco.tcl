@@ -28,15 +28,8 @@ set post_eco_setup_margin 10
 set post_eco_slew_margin 15
 
 set block [ord::get_db_block]
-proc post_eco_placement {} {
-    global block
-    set places [dict create]
-    foreach inst [$block getInsts] {
-        dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
-    }
-    return $places
-}
-set before [post_eco_placement]
+source $::env(FLOW_DIR)/eco_cells.tcl
+set before [eco_placement]
 
 # Parasitics of the routed nets, extracted in a session of their own
 # (extract.tcl). A net that this stage adds has none until it is routed, so
@@ -70,39 +63,13 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# Only new and resized cells may move, a site clear on each side of them
-# (DRT-1231, eco.tcl); every old cell is locked while the placement is
-# legalized, and free again afterwards
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
-    if {[lindex [dict get $before $name] 1] ne [[$inst getMaster] getName]} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-}
-set_placement_padding -global -left 1 -right 1
-detailed_placement
-set_placement_padding -global -left 0 -right 0
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
+# Only new and resized cells may move (eco_cells.tcl)
+eco_legalize $before
 
 # Every net of a cell that was added, resized or moved loses its wires, and
 # gets guides from the incremental global route
-set changed {}
-dict for {name place} [post_eco_placement] {
-    if {[dict exists $before $name] && [dict get $before $name] eq $place} continue
-    lappend changed $name
-}
-set touched [dict create]
-foreach name $changed {
-    foreach iterm [[$block findInst $name] getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial]} continue
-        dict set touched [$net getName] $net
-    }
-}
+set changed [eco_changed_cells $before]
+set touched [eco_cell_nets $changed]
 dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
