@@ -78,9 +78,16 @@ set_false_path -hold -from $async_inputs
 # Outside shift the tester holds scan_in, and scan_out follows its chain's last
 # register with nothing sampling it. So scan_in is held and scan_out takes a
 # plain bound. The bound leaves out the clock's latency, since a chain's last
-# register can sit anywhere on the die, behind 600 ps of trunk and tree.
+# register can sit anywhere on the die, behind 600 ps of trunk and tree. A
+# partition's chains end inside it, and its view gives each scan_out pin one
+# arc from the partition's clock pin, with the partition's own tree inside
+# it (up to 420 ps of link tree through the rate mux), which the option
+# cannot take out: with views timed with their wires, u_channel3's arc from
+# lnk_full to scan_out[7] reads 644 ps at SS, and its spine to the SW corner
+# 477 ps more (run 22 at global route). So the bound is 1000 ps past the
+# partition's tree, 1500 ps in all.
 set_case_analysis 0 [get_ports scan_in*]
-set_max_delay 1000 -ignore_clock_latency -to [get_ports scan_out*]
+set_max_delay 1500 -ignore_clock_latency -to [get_ports scan_out*]
 set_false_path -hold -to [get_ports scan_out*]
 
 # Crossings
