@@ -231,7 +231,7 @@ produce the figure.
      - top_eco_guard.rst
    * - 20
      - rwc_top
-     - run 19's route with stage 5_7 swapping any combinational cell of a failing path (86 cells), GDS; figures from the flow's sessions on the final database, no sign-off run
+     - run 19's route with stage 5_7 swapping any combinational cell of a failing path (86 cells), GDS; figures from the flow's sessions on the final database; the timing reports of a sign-off run with --only sdc,constrained,exceptions,clocks, stopped in its first audit, read setup -0.2 and hold -6.2
      - +2.5
      - 0
      - -6.2 (FF)
@@ -239,5 +239,25 @@ produce the figure.
      - 0 (router; the kit's deck not run)
      - \-
      - top_eco_guard.rst
+   * - 21
+     - rwc_top
+     - run 20 with a post-route ECO (5_8: 89 slew buffers and 356 hold cells beside their pins) and a route again on the kept guides (5_9, 3 h 02 min on 8 threads), GDS; figures from the flow's sessions with the partition's views as now written (with wires)
+     - -173.6
+     - -10,872
+     - -1.65 (FF)
+     - \-
+     - 0 (router; the kit's deck not run)
+     - 90,002 with macros (55%)
+     - top_post_eco.rst
+   * - 22
+     - rwc_top
+     - floorplan to global route on the partition's views with wires; scan_out bound then corrected, stopped after global route
+     - -171.9
+     - -3,557
+     - +24.3
+     - \-
+     - \-
+     - 89,771 with macros (55%)
+     - top_views_rebuild.rst
 
 Bench runs on the RTL are recorded in bench.rst.

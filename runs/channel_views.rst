@@ -63,4 +63,6 @@ What it changes
   13 and 8 ps at FF (the view's least path is early-derated and its
   greatest is not derated).
 - The LEF is unchanged. The top is built again from its floorplan on the new
-  views (run 22).
+  views (runs 22 and 23, runs/top_views_rebuild.rst). The routed top of
+  run 21, built on the old views, reads -173.6 ps at SS in its own timing
+  with the new ones (runs/top_post_eco.rst).

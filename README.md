@@ -8,7 +8,7 @@ is four identical channel partitions (`rwc_channel`) along the north edge and a
 shared top (`rwc_top`) with four banks, the crossbars, the miss and put engines,
 translation and configuration, in ASAP7 at 1.0 GHz.
 
-![rwc_top routed (run 19, the ECO chain on run 15; run 20 has the same wires): M4 to M7 with the outlines of the partitions along the north edge and the SRAM row along the south edge](runs/rwc_top_final.png)
+![rwc_top routed (run 21: the ECO chain on run 15, setup swaps, the post-route ECO and its route; made by flow/picture.py): M4 to M7 with the outlines of the partitions along the north edge and the SRAM row along the south edge](runs/rwc_top_final.png)
 
 The design is **not signed off** as a whole. The partition `rwc_channel` is:
 the whole `signoff run signoff/rwc_channel.toml` on its routed database of
@@ -92,6 +92,11 @@ run 20's final files; `make` builds the top without the chain
 | top setup and hold, global route | slack at least 0 | +9.9 ps setup, +5.2 ps hold in full, SS and FF (estimates) | run 12, runs/top_fourth_route.rst |
 | top setup and hold, routed, run 18 | slack at least 0 | setup -139.5 ps at SS in full and half, 138 of 46,454 endpoints, -6.24 ns in all (u_cfg_decode/state[3] to u_bank3/l0_line[14]); hold +4.8 ps at FF in every mode (setup miss; the flow's extraction read -139.51 and +4.78) | top sign-off run of run 18, runs/top_signoff.rst |
 | top setup and hold, routed, run 20 | slack at least 0 | setup +2.46 ps at SS in full and half, TNS 0; hold -6.21 ps at FF in every mode (hold miss; the flow's extraction, no sign-off run) | sessions of their own on the final database of run 20, runs/top_eco_guard.rst |
+| top setup and hold, routed, run 21, views with wires | slack at least 0 | setup -173.6 ps at SS in full and half, TNS -10.87 ns (u_channel3/wd_data[21] to u_miss_engine/u_put/buffer[21], a partition output that the old views timed about 190 ps early); hold -1.65 ps at FF in every mode (an SRAM data input of bank 2); shift setup met (miss) | sessions of their own on the final database of run 21 (post-route ECO), the flow's extraction, runs/top_post_eco.rst |
+| top slew, routed, run 21 | at most 320 ps | no pin over the limit, the kit's limit set on every pin including the partitions' (run 20: 10 pins, up to 380.5 ps) | the same sessions, runs/top_post_eco.rst |
+| top setup and hold, routed, run 20, sign-off's timing | slack at least 0 | setup -0.2 ps at SS in full and half (rtr_in_flit[53] to u_fabric_port/in_flit[53]); hold -6.2 ps at FF in every mode (miss; old views) | the timing reports of a sign-off run of run 20 with `--only sdc,constrained,exceptions,clocks`, stopped in its first constraint audit to free memory (no verdict) |
+| top timing at global route, run 22, views with wires | slack at least 0 | setup -171.9 ps at SS on scan_out[30] (bound of mode full), -87.8 ps inside the top; hold +24.3 ps; 12,695 hold cells after the tree against 605 in run 15 (miss; the scan_out bound was then corrected) | stage 5_1 of run 22, runs/top_views_rebuild.rst |
+| partition views, clock-to-output | the routed partition's own timing | wd_data[18] 494.5 ps at SS from the fab_clk pin (1.44 fF); sign-off's SPEF in the same script 512.7 ps; the views before read 330.1 ps, written without wires | flow/abstract.tcl on the partition of run 17, runs/channel_views.rst |
 | top setup and hold, routed, run 19 | slack at least 0 | setup -57.2 ps at SS in full and half, 67 of 46,454 endpoints, -1.20 ns in all (u_bank0/u_data0a/u_macro/rd_out[5] to u_bank0/u_resp/b_data[261]); hold -6.2 ps at FF in every mode, 45 endpoints, -0.10 ns in all (u_bank2/u_resp/b_data[462] to u_rd_xbar/launch_data[718]) (miss) | sign-off run of run 19 with `--only parasitics,slack,electrical,corners,clocks`, runs/top_eco_guard.rst |
 | top slew, routed, run 19 | at most 320 ps | 368.5 ps, 4 pins at SS in every mode, none over capacitance (miss); with the kit's limit on the whole design the flow also finds 6 partition pins over it, up to 380.5 ps | sign-off run of run 19 with `--only`, runs/top_eco_guard.rst |
 | top setup and hold, ECO rounds of run 19, before routing | slack at least 0 | setup +10.49 ps, hold -4.90 ps in full and half, SS and FF; the nets that the rounds changed are timed without wires (estimates) | a session on 5_5_eco_shift.odb of run 19, runs/top_eco_guard.rst |
@@ -170,7 +175,7 @@ needed only for `make model`.
 
     make synth              # both levels
     make final-rwc_channel  # the partition to GDS, with the ECO rounds, a full route after them (ECO=0: without) and setup swaps in place
-    make final-rwc_top      # the top to GDS, on the routed partition's views
+    make final-rwc_top      # the top to GDS, on the routed partition's views, with the ECO chain and the post-route ECO
     make signoff            # both levels to GDS, the sign-off command on each, then the own checks
     make own-checks         # scan shift through every chain, flat timing, level targets
     make own-checks-fails   # each of them on a bad input
@@ -202,9 +207,11 @@ buffered) would change its global route, so `make` keeps its routed databases
 only with `-o build/rwc_channel/5_2_route.odb` and `-o
 build/rwc_channel/5_6_eco_route.odb` and would otherwise rebuild them from
 the floorplan. The partition's final database comes from the ECO rounds, a
-full route after them and stage `5_7_setup_swap`, the top's from its
-detailed route and the same stage; `ECO=0` or `ECO=1` sets the rounds for
-both levels (runs/channel_eco.rst).
+full route after them and stage `5_7_setup_swap`, the top's from the same
+chain and then a post-route ECO for its last hold and slew misses
+(`5_8_post_eco`) and a route again on the kept guides (`5_9_post_route`,
+runs/top_post_eco.rst); `ECO=0` or `ECO=1` sets the rounds for both levels
+(runs/channel_eco.rst).
 The top's detailed route needs about 32 GB, so the two levels must not route
 at the same time.
 
@@ -225,22 +232,22 @@ The list of misses with their figures is `signoff/pending`. The main ones:
 
 - the top's cell count (79,768 against the 54,000 that the specification's
   size allows; about 11,000 in each bank);
-- the top's hold on a routed database: -6.2 ps at FF in every mode on 45
-  inputs of the read crossbar's launch registers in sign-off of run 19
-  (-6.21 ps in the flow on run 20), where the capturing clock arrives
-  115 ps after the launching one; and its slew, 4 pins over 320 ps in
-  sign-off (6 partition pins more in the flow). Both need cells and wires
-  on the routed database (runs/top_eco_guard.rst);
-- the top's setup: met on run 20 in the flow's sessions (+2.46 ps), which
-  has had no sign-off run; sign-off of run 19 read -57.2 ps before its
-  swaps;
-- the partition's view: scalar setup and hold times on its pins and no
-  slew limit there, so the top's timing charges no input slew to the
-  partition (flat timing found its first cell 272 ps slower behind 987 ps
-  of slew, -147.8 ps) and sign-off's slew check passes the pins; the top's
-  rounds now give the design the kit's limit;
-- the top's fab_clk insertion, 684.5 ps at SS in flat timing of run 18
-  against 600 (skew 90.5 ps, within its limit);
+- the top's setup with the partition's views as now written, with their
+  wires: the routed top of run 21 misses by 173.6 ps at SS in modes full
+  and half on partition outputs into the miss engine, as flat timing had
+  shown (-177.1 ps on run 19). The views used until run 21 were written
+  without a wire and timed those outputs up to about 190 ps early, in the
+  flow and in sign-off alike (runs/channel_views.rst). The top is being
+  built again on the new views (runs 22 and 23, runs/top_views_rebuild.rst);
+- the top's hold on a routed database: -1.65 ps at FF in every mode on an
+  SRAM data input after the post-route ECO of run 21 (run 20: -6.2 ps on
+  45 crossbar inputs, now met); its slew is within the limit on run 21
+  (runs/top_post_eco.rst);
+- the partition's view gives scalar setup and hold times on its pins and
+  no slew limit there, so the top's timing charges no input slew to the
+  partition; the top's ECO stages give the design the kit's limit;
+- the top's fab_clk insertion, 683.6 ps at SS in flat timing of run 19
+  against 600 (skew 94.0 ps, within its limit);
 - the link-input budgets of both levels: flat timing of run 18 misses the
   partitions' link inputs by 31.5 ps at SS and holds them by 3.3 ps at FF;
 - a whole sign-off run of the top lasts longer than the rest of a session
@@ -249,8 +256,16 @@ The list of misses with their figures is `signoff/pending`. The main ones:
 - `make signoff` from a clean checkout has not run end to end;
 - chain lengths of 1,500 and 2,500 flops against about 1,000.
 
-Twelve faults of the flow were found and mended, after the routed databases
-of runs 11, 13, 15 and 18 were built:
+Thirteen faults of the flow were found and mended, after the routed databases
+of runs 11, 13, 15, 18 and 20 were built:
+
+- The partition's timing views were written in a session that extracted
+  the routed partition with `extract_parasitics`, which annotates nothing
+  that the timer reads, so they were timed without a wire: an output's
+  clock-to-output arc read 330 ps where the partition's own timing gives
+  494 ps at SS, and the top's repair and sign-off both counted partition
+  outputs up to about 190 ps early. The views now read the SPEF of an
+  extraction in a session of its own (runs/channel_views.rst).
 
 - In mode shift the kit's clock gates lose their rising-edge arc in OpenSTA
   (scan_en holds their SE at 1), so the flow's shift hold stages timed 1,594
