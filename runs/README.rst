@@ -259,5 +259,15 @@ produce the figure.
      - \-
      - 89,771 with macros (55%)
      - top_views_rebuild.rst
+   * - 23
+     - rwc_top
+     - run 22 from global placement with the scan_out bound of modes full and half at 1500 ps; stopped after global route (950 hold cells after the tree, no overflow)
+     - +4.1
+     - 0
+     - +23.9
+     - 0
+     - \-
+     - 89,753 with macros (55%)
+     - top_views_rebuild.rst
 
 Bench runs on the RTL are recorded in bench.rst.

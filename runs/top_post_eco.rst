@@ -109,3 +109,22 @@ partition's views as now written (with wires)::
   ``u_miss_engine/u_put/buffer[21]``, -173.6 ps (flat timing of run 19:
   -177.1 ps on ``wd_data[18]`` to ``buffer[402]``). With the old views the
   flow read +2.46 ps on run 20.
+
+Flat timing of run 21
+---------------------
+
+``make flat-timing CHECK_STAGE=final`` with the final netlists and SPEF
+that the sign-off command wrote for run 21 (its parasitics step) and for
+the partition of run 17, FLAT_JOBS=2::
+
+    full, half   SS  setup -177.9 ps (u_channel3/wd_data[21] to u_miss_engine/u_put/buffer[21])
+                     hold +21.8; fab_clk 589.2 to 683.8 ps, skew 94.5
+                 FF  setup +207.3, hold -1.6 (u_bank2/u_tag/u_macro/wd_in[48])
+                     fab_clk 396.8 to 479.5 ps, skew 82.7
+    shift        SS  pass (setup +592.2, hold +24.9)
+                 FF  hold -2.3 (rtr_out_flit[112], an output port)
+    link inputs  SS  -31.5 ps (u_channel0/u_link_rx/wide_data[80]), as in run 18
+
+The top's own timing through the new views read -173.6 ps on the same
+endpoint, 4.3 ps short of flat timing; through the old views it read
++2.46 ps on run 20. The partition's link trees reach 417.0 ps at SS.

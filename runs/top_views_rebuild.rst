@@ -47,6 +47,32 @@ the stage's database with its global-route estimate, mode full, SS:
 
 So the functional-mode bound on scan_out went to 1500 ps (1000 past the
 partition's tree, with the reason in the SDC), and the top starts again
-from global placement (run 23). Whether the scan_out misses, which the
-setup repair could not mend, made the hold repair after it place cells one
-load at a time (12,695 against 605) is not shown: run 23 will tell.
+from global placement (run 23). The sign-off command's early run on the
+top's netlist passes the changed constraints (exceptions, constrained and
+sdc, 29 exceptions over 163 endpoints).
+
+Run 23: global placement to global route
+----------------------------------------
+
+The same inputs with the new scan_out bound. Stage ``4_2_repair``::
+
+    setup repair, start   -195.9 ps (u_miss_engine/u_put/g_beat[2] clock-gate enable), 2,551 endpoints
+    setup repair, end     +4.8 ps, TNS 0 (700 cells resized, 464 of them to a faster flavour)
+    hold endpoints        13,471, from -103.1 ps
+    hold cells inserted   950
+    stage end             setup +2.14 ps, hold +9.49 ps, TNS 0
+
+So with the scan_out misses gone the hold repair took 950 cells, near run
+15's 605, where run 22 took 12,695. The trunk: 130 taps, 252 pads, 713
+trim pads at 528 leaves against an aim of 596.0 ps.
+
+At global route (stage ``5_1_groute``, the flow's global-route estimate,
+SS and FF, mode full): setup +4.05 ps, hold +23.86 ps, TNS 0, 89,753 um2
+(55%); the clock-first global route had no overflow on any layer (M2
+29.1%, M6 29.7% used). Run 15 read -26.1 ps there. The picture of the
+placement after that stage is runs/rwc_top_groute_r23.png (made by
+flow/picture.py).
+
+Run 23 stops at global route in this session: its detailed route takes
+about 2 h 30 min on 10 threads and 35 GB, and the ECO chain after it
+two routes more.

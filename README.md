@@ -95,6 +95,7 @@ run 20's final files; `make` builds the top without the chain
 | top setup and hold, routed, run 21, views with wires | slack at least 0 | setup -173.6 ps at SS in full and half, TNS -10.87 ns (u_channel3/wd_data[21] to u_miss_engine/u_put/buffer[21], a partition output that the old views timed about 190 ps early); hold -1.65 ps at FF in every mode (an SRAM data input of bank 2); shift setup met (miss) | sessions of their own on the final database of run 21 (post-route ECO), the flow's extraction, runs/top_post_eco.rst |
 | top slew, routed, run 21 | at most 320 ps | no pin over the limit, the kit's limit set on every pin including the partitions' (run 20: 10 pins, up to 380.5 ps) | the same sessions, runs/top_post_eco.rst |
 | top setup and hold, routed, run 20, sign-off's timing | slack at least 0 | setup -0.2 ps at SS in full and half (rtr_in_flit[53] to u_fabric_port/in_flit[53]); hold -6.2 ps at FF in every mode (miss; old views) | the timing reports of a sign-off run of run 20 with `--only sdc,constrained,exceptions,clocks`, stopped in its first constraint audit to free memory (no verdict) |
+| top timing at global route, run 23, views with wires | slack at least 0 | setup +4.05 ps, hold +23.86 ps in full, SS and FF, TNS 0, no overflow (estimates; run 15: -26.1 ps) | stage 5_1 of run 23, runs/top_views_rebuild.rst |
 | top timing at global route, run 22, views with wires | slack at least 0 | setup -171.9 ps at SS on scan_out[30] (bound of mode full), -87.8 ps inside the top; hold +24.3 ps; 12,695 hold cells after the tree against 605 in run 15 (miss; the scan_out bound was then corrected) | stage 5_1 of run 22, runs/top_views_rebuild.rst |
 | partition views, clock-to-output | the routed partition's own timing | wd_data[18] 494.5 ps at SS from the fab_clk pin (1.44 fF); sign-off's SPEF in the same script 512.7 ps; the views before read 330.1 ps, written without wires | flow/abstract.tcl on the partition of run 17, runs/channel_views.rst |
 | top setup and hold, routed, run 19 | slack at least 0 | setup -57.2 ps at SS in full and half, 67 of 46,454 endpoints, -1.20 ns in all (u_bank0/u_data0a/u_macro/rd_out[5] to u_bank0/u_resp/b_data[261]); hold -6.2 ps at FF in every mode, 45 endpoints, -0.10 ns in all (u_bank2/u_resp/b_data[462] to u_rd_xbar/launch_data[718]) (miss) | sign-off run of run 19 with `--only parasitics,slack,electrical,corners,clocks`, runs/top_eco_guard.rst |
@@ -110,6 +111,9 @@ run 20's final files; `make` builds the top without the chain
 | top slew, routed, run 13 | at most 320 ps | 1,123 ps, 659 pins at SS (miss; 368 behind tie cells) | top sign-off run, run 13 |
 | top DRC and LVS, run 18 | clean | 0 DRC markers beyond the stock deck's on 335 of 1,674 windows (138,209 markers in 17 rules that stock blocks break too are not judged), LVS pass (metal and vias traced to the cells' pins) | top sign-off run of run 18, runs/top_signoff.rst |
 | top DRC and LVS | clean | 0 DRC markers beyond the stock deck's on 335 windows, LVS pass | top sign-off run, run 13 |
+| flat timing, both levels routed, run 21 | slack at least 0 | setup -177.9 ps at SS in full and half (u_channel3/wd_data[21] to u_miss_engine/u_put/buffer[21]; the top's own timing reads -173.6 ps through the new views), link inputs -31.5 ps; hold -1.6 ps at FF in full and half, -2.3 ps in shift; shift at SS passes (miss) | `make flat-timing CHECK_STAGE=final` with sign-off's SPEF of run 21 and of the partition of run 17, runs/top_post_eco.rst |
+| clock insertion and skew, fab_clk, run 21 | insertion at most 600 ps, skew at most 100 ps | 589.2 to 683.8 ps at SS (skew 94.5), 396.8 to 479.5 ps at FF (skew 82.7) (insertion miss) | flat timing of run 21, runs/top_post_eco.rst |
+| IR drop, top, run 21 | at most 2.5% at the top, 3% with the partition's | 1.74% (VSS), 1.69% (VDD); 2.16% with the partition's 0.416% | sign-off run of run 21 with `--only routing,ir,levels,goals,faults,record` (ir passes) |
 | flat timing, both levels routed, run 19 | slack at least 0 | setup -177.1 ps at SS in full and half (u_channel3/u_wdata/wd_data[18] to u_miss_engine/u_put/buffer[402], the partition's register clocked 143 ps after the top's; link inputs -31.7 ps), hold -6.2 ps at FF in every mode; shift at SS passes (miss) | `make flat-timing CHECK_STAGE=final` with sign-off's SPEF, run 19, runs/top_eco_guard.rst |
 | clock insertion and skew, fab_clk, run 19 | insertion at most 600 ps, skew at most 100 ps | 589.6 to 683.6 ps at SS (skew 94.0), 397.2 to 479.2 ps at FF (skew 82.0) (insertion miss) | flat timing of run 19, runs/top_eco_guard.rst |
 | flat timing, both levels routed, run 18 | slack at least 0 | setup -147.8 ps at SS in full and half (fab_clk into u_channel0/u_tx_wide behind 987 ps of slew at the partition's pin; link inputs -31.5 ps), hold +3.3 ps at FF and +21.8 ps at SS in full, +2.3 ps at FF in shift (miss) | `make flat-timing CHECK_STAGE=final` on run 18 with the partition of run 17, both SPEFs from sign-off (runs/top_signoff.rst); the flow's SPEF for the top read the same (runs/top_eco.rst) |
@@ -238,7 +242,9 @@ The list of misses with their figures is `signoff/pending`. The main ones:
   shown (-177.1 ps on run 19). The views used until run 21 were written
   without a wire and timed those outputs up to about 190 ps early, in the
   flow and in sign-off alike (runs/channel_views.rst). The top is being
-  built again on the new views (runs 22 and 23, runs/top_views_rebuild.rst);
+  built again on the new views: run 23 reads setup +4.05 ps and hold
+  +23.86 ps at global route, and is not routed yet
+  (runs/top_views_rebuild.rst);
 - the top's hold on a routed database: -1.65 ps at FF in every mode on an
   SRAM data input after the post-route ECO of run 21 (run 20: -6.2 ps on
   45 crossbar inputs, now met); its slew is within the limit on run 21
