@@ -128,3 +128,29 @@ the partition of run 17, FLAT_JOBS=2::
 The top's own timing through the new views read -173.6 ps on the same
 endpoint, 4.3 ps short of flat timing; through the old views it read
 +2.46 ps on run 20. The partition's link trees reach 417.0 ps at SS.
+
+Sign-off of run 21
+------------------
+
+``signoff run signoff/rwc_top.toml --only parasitics,slack,electrical,corners``
+on a copy of the checkout at commit 6f6c3cd with run 21's final files, the
+partition of run 17 and its views as now written (1 h 12 min)::
+
+    PASS  parasitics   3 of 3 items passed
+    FAIL  electrical   19 of 20 items passed
+            fail pending/*: nothing fails under the pending row rwc_top:electrical: remove the row
+    OPEN  slack        48 of 54 items passed
+            fail output_setup/full/SS: -0.015613 ns (at least 0), u_channel3/ready to ch3_ready; 16 of 1393 endpoints miss, by 0.1159 ns in all
+            fail setup/full/SS: -0.17359 ns (at least 0), u_channel3/wd_data[21] to u_miss_engine/u_put/buffer[21]$_DFF_P_/D; 231 of 46454 endpoints miss, by 10.76 ns in all
+            fail hold/full/FF: -0.001646 ns (at least 0), u_bank2/fill_offer_line[23]$_DFF_P_/QN to u_bank2/u_tag/u_macro/wd_in[48]; 1 of 46445 endpoints miss
+            (half: the same setup and hold; shift: the same hold)
+    PASS  corners      14 of 14 items passed
+    figures: period_ns=1 setup_slack_ns=-0.17359 hold_slack_ns=-0.001646
+
+Every electrical item passes, so the pending row on slew is gone. The
+output miss on ``ch3_ready`` is new with the new views: the partition's
+``ready`` leaves it about as late as its other outputs now read.
+
+A second run with ``--only routing,ir,levels,goals,faults,record`` passed
+ir (VDD 1.69%, VSS 1.74%, against 2.5%; 3,200 s) and was stopped at landing
+in the routing check's tiles.

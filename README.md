@@ -92,8 +92,8 @@ run 20's final files; `make` builds the top without the chain
 | top setup and hold, global route | slack at least 0 | +9.9 ps setup, +5.2 ps hold in full, SS and FF (estimates) | run 12, runs/top_fourth_route.rst |
 | top setup and hold, routed, run 18 | slack at least 0 | setup -139.5 ps at SS in full and half, 138 of 46,454 endpoints, -6.24 ns in all (u_cfg_decode/state[3] to u_bank3/l0_line[14]); hold +4.8 ps at FF in every mode (setup miss; the flow's extraction read -139.51 and +4.78) | top sign-off run of run 18, runs/top_signoff.rst |
 | top setup and hold, routed, run 20 | slack at least 0 | setup +2.46 ps at SS in full and half, TNS 0; hold -6.21 ps at FF in every mode (hold miss; the flow's extraction, no sign-off run) | sessions of their own on the final database of run 20, runs/top_eco_guard.rst |
-| top setup and hold, routed, run 21, views with wires | slack at least 0 | setup -173.6 ps at SS in full and half, TNS -10.87 ns (u_channel3/wd_data[21] to u_miss_engine/u_put/buffer[21], a partition output that the old views timed about 190 ps early); hold -1.65 ps at FF in every mode (an SRAM data input of bank 2); shift setup met (miss) | sessions of their own on the final database of run 21 (post-route ECO), the flow's extraction, runs/top_post_eco.rst |
-| top slew, routed, run 21 | at most 320 ps | no pin over the limit, the kit's limit set on every pin including the partitions' (run 20: 10 pins, up to 380.5 ps) | the same sessions, runs/top_post_eco.rst |
+| top setup and hold, routed, run 21, views with wires | slack at least 0 | setup -173.6 ps at SS in full and half, 231 of 46,454 endpoints, -10.76 ns in all (u_channel3/wd_data[21] to u_miss_engine/u_put/buffer[21], a partition output that the old views timed about 190 ps early); output setup -15.6 ps at SS in full (u_channel3/ready to ch3_ready); hold -1.6 ps at FF in every mode, one SRAM data input of bank 2; shift setup met (miss). The flow's sessions read the same -173.6 and -1.65 ps | sign-off run of run 21 with `--only parasitics,slack,electrical,corners` (slack open, parasitics and corners pass), runs/top_post_eco.rst |
+| top slew, routed, run 21 | at most 320 ps | no pin over the limit: sign-off's electrical check passes all 19 items; the flow's sessions, with the kit's limit set on every pin including the partitions', find none either (run 20: 10 pins, up to 380.5 ps) | sign-off run of run 21 with `--only parasitics,slack,electrical,corners`; the flow's sessions, runs/top_post_eco.rst |
 | top setup and hold, routed, run 20, sign-off's timing | slack at least 0 | setup -0.2 ps at SS in full and half (rtr_in_flit[53] to u_fabric_port/in_flit[53]); hold -6.2 ps at FF in every mode (miss; old views) | the timing reports of a sign-off run of run 20 with `--only sdc,constrained,exceptions,clocks`, stopped in its first constraint audit to free memory (no verdict) |
 | top timing at global route, run 23, views with wires | slack at least 0 | setup +4.05 ps, hold +23.86 ps in full, SS and FF, TNS 0, no overflow (estimates; run 15: -26.1 ps) | stage 5_1 of run 23, runs/top_views_rebuild.rst |
 | top timing at global route, run 22, views with wires | slack at least 0 | setup -171.9 ps at SS on scan_out[30] (bound of mode full), -87.8 ps inside the top; hold +24.3 ps; 12,695 hold cells after the tree against 605 in run 15 (miss; the scan_out bound was then corrected) | stage 5_1 of run 22, runs/top_views_rebuild.rst |
