@@ -148,9 +148,24 @@ partition of run 17 and its views as now written (1 h 12 min)::
     figures: period_ns=1 setup_slack_ns=-0.17359 hold_slack_ns=-0.001646
 
 Every electrical item passes, so the pending row on slew is gone. The
-output miss on ``ch3_ready`` is new with the new views: the partition's
-``ready`` leaves it about as late as its other outputs now read.
+output miss on ``ch3_ready`` was not in the sign-off run of run 19, which
+read the old views; its path has not been looked at here.
 
-A second run with ``--only routing,ir,levels,goals,faults,record`` passed
-ir (VDD 1.69%, VSS 1.74%, against 2.5%; 3,200 s) and was stopped at landing
-in the routing check's tiles.
+A second run beside it, ``--only routing,ir,levels,goals,faults,record``::
+
+    PASS  ir           2 of 2 items passed, 3200 s   (VDD 1.69%, VSS 1.74%, against 2.5%)
+    FAIL  routing      6 of 7 items passed, 4316 s
+            fail pending/*: nothing fails under the pending row rwc_top:routing: remove the row
+    FAIL  levels       1 of 2 items passed, 0 s
+            fail pending/*: nothing fails under the pending row rwc_top:levels: remove the row
+    ERROR goals        0 of 3 items passed, 0 s
+            error bench_read_gbps: this run measured no figure bench_read_gbps; ...
+    N/A   faults       no [[fault]] is listed for this run
+    OPEN  record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for rwc_top: run once with --record, and commit it
+    figures: wire_length_um=1.9292e+06
+
+Routing and levels pass on every item of their own, so their pending rows
+are gone. The goals are the bench's figures, which a run measures only with
+its bench check: this run left the bench out, so the goals check could not
+run here (it is no pass). The record has no row of the top yet.

@@ -113,6 +113,8 @@ run 20's final files; `make` builds the top without the chain
 | top DRC and LVS | clean | 0 DRC markers beyond the stock deck's on 335 windows, LVS pass | top sign-off run, run 13 |
 | flat timing, both levels routed, run 21 | slack at least 0 | setup -177.9 ps at SS in full and half (u_channel3/wd_data[21] to u_miss_engine/u_put/buffer[21]; the top's own timing reads -173.6 ps through the new views), link inputs -31.5 ps; hold -1.6 ps at FF in full and half, -2.3 ps in shift; shift at SS passes (miss) | `make flat-timing CHECK_STAGE=final` with sign-off's SPEF of run 21 and of the partition of run 17, runs/top_post_eco.rst |
 | clock insertion and skew, fab_clk, run 21 | insertion at most 600 ps, skew at most 100 ps | 589.2 to 683.8 ps at SS (skew 94.5), 396.8 to 479.5 ps at FF (skew 82.7) (insertion miss) | flat timing of run 21, runs/top_post_eco.rst |
+| routing rules and connectivity, top, run 21 | the technology LEF's rules hold, no open or short | pass (routing check: every item but the stale pending row, which is now removed; wire length 1.929 m) | sign-off run of run 21 with `--only routing,ir,levels,goals,faults,record` |
+| hardened partition, top, run 21 | the partition passed a whole run on this GDS and RTL | pass (levels check) | the same run |
 | IR drop, top, run 21 | at most 2.5% at the top, 3% with the partition's | 1.74% (VSS), 1.69% (VDD); 2.16% with the partition's 0.416% | sign-off run of run 21 with `--only routing,ir,levels,goals,faults,record` (ir passes) |
 | flat timing, both levels routed, run 19 | slack at least 0 | setup -177.1 ps at SS in full and half (u_channel3/u_wdata/wd_data[18] to u_miss_engine/u_put/buffer[402], the partition's register clocked 143 ps after the top's; link inputs -31.7 ps), hold -6.2 ps at FF in every mode; shift at SS passes (miss) | `make flat-timing CHECK_STAGE=final` with sign-off's SPEF, run 19, runs/top_eco_guard.rst |
 | clock insertion and skew, fab_clk, run 19 | insertion at most 600 ps, skew at most 100 ps | 589.6 to 683.6 ps at SS (skew 94.0), 397.2 to 479.2 ps at FF (skew 82.0) (insertion miss) | flat timing of run 19, runs/top_eco_guard.rst |
