@@ -168,4 +168,5 @@ A second run beside it, ``--only routing,ir,levels,goals,faults,record``::
 Routing and levels pass on every item of their own, so their pending rows
 are gone. The goals are the bench's figures, which a run measures only with
 its bench check: this run left the bench out, so the goals check could not
-run here (it is no pass). The record has no row of the top yet.
+run there. A third run, ``--only bench,goals``, passed both (bench 21 of
+21 items in 133 s, goals 3 of 3). The record has no row of the top yet.
