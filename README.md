@@ -62,10 +62,23 @@ in every mode (45 endpoints into the read crossbar) and 4 pins over slew
 (368.5 ps). Run 20 is the same route with stage `5_7_setup_swap` moving
 any combinational cell of a failing path to a faster flavour, not only hold
 cells (86 cells): the flow's sessions on its final database read setup
-+2.46 ps in every mode and hold -6.21 ps; it has had no sign-off run.
-Hold and slew need cells and wires on the routed database. The build keeps
-run 20's final files; `make` builds the top without the chain
-(ECO_rwc_top=0).
++2.46 ps in every mode and hold -6.21 ps.
+
+The partition's timing views were then found to have been written without
+a wire (runs/channel_views.rst): they timed the partition's outputs up to
+about 190 ps early, in the flow and in sign-off alike, which is why flat
+timing missed setup where the top's own timing did not. The views now read
+an extracted SPEF. Run 21 puts cells for the last hold and slew misses on
+run 20's routed database and routes it again (stages `5_8_post_eco` and
+`5_9_post_route`, runs/top_post_eco.rst). Sign-off of run 21 with `--only`
+and the new views passes parasitics, corners, electrical (no pin over
+slew), routing, levels, IR (1.74%), bench and goals; slack stays open at
+setup -173.6 ps at SS on partition outputs into the miss engine, and hold
+-1.6 ps at FF on one SRAM input. Flat timing agrees within 4.3 ps. The top
+is being built again on the new views: run 23 reads setup +4.05 ps and hold
++23.86 ps at global route, not yet routed (runs/top_views_rebuild.rst).
+The build keeps run 21's final files, and run 23's stages up to global
+route; `make` builds the top with the ECO chain and the post-route ECO.
 
 `signoff/pending` lists every miss with its figure.
 
