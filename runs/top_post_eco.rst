@@ -170,3 +170,7 @@ are gone. The goals are the bench's figures, which a run measures only with
 its bench check: this run left the bench out, so the goals check could not
 run there. A third run, ``--only bench,goals``, passed both (bench 21 of
 21 items in 133 s, goals 3 of 3). The record has no row of the top yet.
+A fourth, ``--only antenna,placement,grid,macros``, passed grid (7 of 7),
+placement (4 of 4) and macros (19 of 19); antenna is not applicable (the
+kit has no antenna rules). Not run on run 21: drc, lvs, power, the
+function and logic checks, the constraint audits and clocks.

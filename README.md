@@ -72,7 +72,8 @@ an extracted SPEF. Run 21 puts cells for the last hold and slew misses on
 run 20's routed database and routes it again (stages `5_8_post_eco` and
 `5_9_post_route`, runs/top_post_eco.rst). Sign-off of run 21 with `--only`
 and the new views passes parasitics, corners, electrical (no pin over
-slew), routing, levels, IR (1.74%), bench and goals; slack stays open at
+slew), routing, levels, IR (1.74%), bench, goals, grid, placement and
+macros (drc, lvs, power and the constraint audits were not run on it); slack stays open at
 setup -173.6 ps at SS on partition outputs into the miss engine, and hold
 -1.6 ps at FF on one SRAM input. Flat timing agrees within 4.3 ps. The top
 is being built again on the new views: run 23 reads setup +4.05 ps and hold
