@@ -1,7 +1,9 @@
-// Snoop slots between rsp_snp_* and the tx narrow FIFO, served in arrival order.
-// On arrival a snoop records which tracker entries have data for its line in the tx
-// wide FIFO, and it waits until all of them have left. Data that arrives later never
-// holds it, because that data can depend on the write that sent the snoop.
+// Snoop slots between rsp_snp_* and the tx narrow FIFO. On arrival a snoop records
+// which tracker entries have data for its line in the tx wide FIFO, and it waits until
+// all of them have left. Data that arrives later never holds it, because that data can
+// depend on the write that sent the snoop. The oldest slot that is free to go leaves
+// first, so a held snoop never blocks a snoop of another line, while snoops of one
+// line keep their order.
 module rwc_snoop_queue #(
     parameter int ENTRIES = 16,
     parameter int SLOTS = 4,
@@ -44,40 +46,75 @@ module rwc_snoop_queue #(
     end
 
     // Slots
+    // older[s][t]: slot t holds an older snoop than slot s. same[s][t]: slot
+    // t held an older snoop of the same line when slot s arrived.
+    logic [SLOTS-1:0] slot_valid;
     logic [29:0] slot_line [SLOTS];
     logic [ENTRIES-1:0] slot_hold [SLOTS];
-    logic [SW-1:0] wr;
-    logic [SW-1:0] rd;
-    logic [SW:0] count;
+    logic [SLOTS-1:0] older [SLOTS];
+    logic [SLOTS-1:0] same [SLOTS];
+    logic [SLOTS-1:0] slot_ready;
+    logic [SLOTS-1:0] pick;
+    logic [SLOTS-1:0] fill;
+    logic [SLOTS-1:0] arrive_same;
     logic push;
     logic pop;
-    logic head_free;
+
+    for (genvar t = 0; t < SLOTS; t++) begin : g_same
+        assign arrive_same[t] = slot_valid[t] & (slot_line[t] == arrive_line);
+    end
+
+    for (genvar t = 0; t < SLOTS; t++) begin : g_ready
+        assign slot_ready[t] = slot_valid[t]
+                             & ((slot_hold[t] & entry_in_tx) == '0)
+                             & ((same[t] & slot_valid) == '0);
+        assign pick[t] = slot_ready[t] & ((slot_ready & older[t]) == '0);
+    end
+
+    // first free slot takes the arrival
+    always_comb begin
+        fill = '0;
+        for (int t = SLOTS - 1; t >= 0; t--) begin
+            if (!slot_valid[t]) begin
+                fill = SLOTS'(1) << t;
+            end
+        end
+        if (!push) begin
+            fill = '0;
+        end
+    end
+
+    always_comb begin
+        tx_line = '0;
+        for (int t = 0; t < SLOTS; t++) begin
+            tx_line = tx_line | ({30{pick[t]}} & slot_line[t]);
+        end
+    end
 
     assign push = run & arrive_valid;
-    assign head_free = (slot_hold[rd] & entry_in_tx) == '0;
-    assign pop = run & (count != '0) & head_free & ~tx_full;
+    assign pop = run & (slot_ready != '0) & ~tx_full;
     assign tx_push = pop;
-    assign tx_line = slot_line[rd];
 
     always_ff @(posedge clk) begin
-        for (int s = 0; s < SLOTS; s++) begin
-            slot_hold[s] <= slot_hold[s] & entry_in_tx;
-        end
-        if (push) begin
-            slot_line[wr] <= arrive_line;
-            slot_hold[wr] <= arrive_hold;
+        for (int t = 0; t < SLOTS; t++) begin
+            slot_hold[t] <= slot_hold[t] & entry_in_tx;
+            if (fill[t]) begin
+                slot_line[t] <= arrive_line;
+                slot_hold[t] <= arrive_hold;
+                older[t] <= slot_valid;
+                same[t] <= arrive_same;
+            end else begin
+                older[t] <= older[t] & ~fill;
+                same[t] <= same[t] & ~fill;
+            end
         end
     end
 
     always_ff @(posedge clk) begin
         if (!rst_n || !run) begin
-            wr <= '0;
-            rd <= '0;
-            count <= '0;
+            slot_valid <= '0;
         end else begin
-            wr <= wr + SW'(push);
-            rd <= rd + SW'(pop);
-            count <= count + (SW+1)'(push) - (SW+1)'(pop);
+            slot_valid <= (slot_valid & ~(pick & {SLOTS{pop}})) | fill;
         end
     end
 
@@ -90,7 +127,7 @@ module rwc_snoop_queue #(
         if (run) begin
             freed = (SW+1)'(pop);
         end else begin
-            freed = count + (SW+1)'(arrive_valid);
+            freed = (SW+1)'($countones(slot_valid)) + (SW+1)'(arrive_valid);
         end
     end
 

@@ -354,10 +354,6 @@ of runs 11, 13, 15, 18 and 20 were built:
 
 Weaknesses found by the bench and not yet answered:
 
-- A snoop can wait in the partition's snoop queue behind a snoop that is held
-  behind wide data for another line, which the interface specification rules
-  out for narrow messages. Hosts return credits independently, so it does not
-  deadlock.
 - The bank's acknowledge table was never written in any run; an
   acknowledgement seems unable to arrive before its WRITE's entry.
 - Error injection reaches data bits 0 and 1 only, so correction of the other
