@@ -51,7 +51,6 @@ module rwc_host #(
 
     bit          was_ready = 0;
     int          cycle_count = 0;
-    int          gen_count = 0;
 
     initial begin
         for (int tag = 0; tag < 256; tag++) begin
@@ -276,7 +275,7 @@ module rwc_host #(
         req.op = RX_READ;
         case (gen_mode[CHANNEL])
             1: begin
-                line = gen_base[CHANNEL] + longint'((gen_start[CHANNEL] + gen_count) % gen_span[CHANNEL]);
+                line = gen_base[CHANNEL] + longint'((gen_start[CHANNEL] + gen_count[CHANNEL]) % gen_span[CHANNEL]);
             end
             default: begin
                 line = pool[urand(pool.size())];
@@ -356,7 +355,7 @@ module rwc_host #(
         if (from_queue) begin
             void'(host_queue[CHANNEL].pop_front());
         end else begin
-            gen_count++;
+            gen_count[CHANNEL]++;
             if (gen_limit[CHANNEL] > 0) begin
                 gen_limit[CHANNEL]--;
             end
@@ -442,6 +441,7 @@ module rwc_host #(
         end else begin
             cycle_count++;
         end
+        link_cycles[CHANNEL]++;
 
         // requests left without an answer
         if ((cycle_count % 1024) == 1023) begin

@@ -8,6 +8,8 @@ module rwc_tb;
     real  full_phase_ns [4] = '{0.13, 0.37, 0.61, 0.83};
     real  half_phase_ns [4] = '{0.42, 1.18, 0.77, 1.55};
     real  full_stretch_ns [4] = '{0.0, 0.0, 0.0, 0.0};
+    real  full_period_ns [4] = '{1.0, 1.0, 1.0, 1.0};
+    real  fab_edge_ns = 0.0;
     real  half_stretch_ns [4] = '{0.0, 0.0, 0.0, 0.0};
     logic fab_clk = 0;
     logic scan_clk = 0;
@@ -61,6 +63,7 @@ module rwc_tb;
         void'($value$plusargs("period_ns=%f", fab_period_ns));
         forever begin
             #(fab_period_ns * 0.5 * 1ns) fab_clk = 1;
+            fab_edge_ns = now_ns();
             #(fab_period_ns * 0.5 * 1ns) fab_clk = 0;
         end
     end
@@ -73,7 +76,8 @@ module rwc_tb;
 
     // Link clocks: 1.0 ns and 2.0 ns, each channel at its own phase. A
     // stretch lengthens one low phase, which moves the phase against fab_clk.
-    // A stop holds both clocks of a channel low.
+    // A stop holds both clocks of a channel low. The workload also runs the
+    // full-rate clocks slightly slow, so that their phase drifts.
     for (genvar i = 0; i < 4; i++) begin : g_link_clock
         initial begin
             real extra;
@@ -87,7 +91,7 @@ module rwc_tb;
                 full_clk[i] = 0;
                 extra = full_stretch_ns[i];
                 full_stretch_ns[i] = 0.0;
-                #(500ps + extra * 1ns);
+                #((full_period_ns[i] - 0.5 + extra) * 1ns);
             end
         end
 
@@ -570,24 +574,97 @@ module rwc_tb;
     // Runs
     //------------------------------------------------------------------
 
-    // Sustained hits: each channel reads consecutive lines from its own
-    // starting bank after a warm-up pass, then random lines of the same set.
+    // Sustained hits. Every host first reads all 256 lines of four pages, so
+    // that every later READ hits. In each set the hosts start from idle, host
+    // h at line h and a few fab cycles after host h-1, and then send a READ in
+    // every link cycle in which they hold a wide credit. Where the block
+    // settles depends on the link phases and on how the hosts started, so the
+    // sets vary both, and a last set runs every link at 1001 ps so that its
+    // phase drifts through a whole cycle every 1 us. Each set is measured over
+    // 1 us after 500 ns of settling (2 us for the drifting set), and the worst
+    // set is the figure.
     localparam int WORK_PAGE = 24'h000100;
+    localparam int WORK_SETS = 8;
+    localparam real WORK_SETTLE_NS = 500.0;
+    localparam real WORK_WINDOW_NS = 1000.0;
+    localparam real WORK_DRIFT_NS = 2000.0;
+
+    // rising edge of each link clock after fab_clk's, in ns
+    real work_phase_ns [WORK_SETS][4] = '{
+        '{0.145, 0.095, 0.309, 0.192},
+        '{0.145, 0.095, 0.309, 0.192},
+        '{0.630, 0.870, 0.110, 0.330},
+        '{0.020, 0.520, 0.270, 0.770},
+        '{0.400, 0.400, 0.400, 0.400},
+        '{0.905, 0.655, 0.035, 0.455},
+        '{0.145, 0.095, 0.309, 0.192},
+        '{0.630, 0.870, 0.110, 0.330}
+    };
+
+    // fab cycles between the starts of consecutive hosts
+    int work_stagger [WORK_SETS] = '{0, 1, 4, 4, 2, 3, 4, 1};
+
+    // Each link moves to its new phase by one stretched low phase.
+    task automatic move_link_phases(real target_ns [4]);
+        real offset;
+        for (int h = 0; h < 4; h++) begin
+            link_edge(h);
+            offset = now_ns() - fab_edge_ns;
+            full_stretch_ns[h] = target_ns[h] - offset;
+            while (full_stretch_ns[h] < 0.05) begin
+                full_stretch_ns[h] += fab_period_ns;
+            end
+        end
+        cycles(4);
+    endtask
+
+    task automatic start_streams(int stagger);
+        for (int h = 0; h < 4; h++) begin
+            gen_count[h] = 0;
+        end
+        for (int h = 0; h < 4; h++) begin
+            gen_mode[h] = 1;
+            cycles(stagger);
+        end
+    endtask
+
+    // Flits per link cycle, counted by the hosts at their own edges, so a
+    // link at 1001 ps is judged by the share of its cycles that carry data.
+    task automatic measure_reads(real window_ns, output real gbps);
+        int flits [4];
+        int link_start [4];
+        real share;
+        for (int h = 0; h < 4; h++) begin
+            flits[h] = data_flits[h];
+            link_start[h] = link_cycles[h];
+        end
+        #(window_ns * 1ns);
+        gbps = 0.0;
+        for (int h = 0; h < 4; h++) begin
+            flits[h] = data_flits[h] - flits[h];
+            link_start[h] = link_cycles[h] - link_start[h];
+            share = real'(flits[h]) / real'(link_start[h]);
+            gbps += 32.0 * share;
+            if (!quiet) begin
+                $display("  channel %0d: %0d data flits in %0d link cycles", h, flits[h], link_start[h]);
+            end
+        end
+        gbps = real'($rtoi(gbps * 100.0 + 0.5)) / 100.0;
+    endtask
 
     task automatic run_workload();
-        int flits_before [4];
-        int flits_after [4];
         real start_ns;
-        real window_ns;
-        int total;
-        map_pages(WORK_PAGE, 2);
+        real gbps;
+        real worst;
+        map_pages(WORK_PAGE, 4);
         set_probe_lines(WORK_PAGE);
         for (int h = 0; h < 4; h++) begin
             gen_base[h] = line_at(WORK_PAGE, 0);
-            gen_span[h] = 128;
-            gen_start[h] = 33 * h;
-            gen_limit[h] = 128;
+            gen_span[h] = 256;
+            gen_start[h] = h;
+            gen_limit[h] = 256;
             gen_mode[h] = 1;
+            max_outstanding[h] = 200;
         end
         wait_idle();
         note("warm-up done");
@@ -595,41 +672,55 @@ module rwc_tb;
         for (int h = 0; h < 4; h++) begin
             gen_limit[h] = -1;
         end
-        cycles(400);
-        window_ns = 2000.0;
+        worst = 1.0e9;
         start_ns = now_ns();
-        for (int h = 0; h < 4; h++) begin
-            flits_before[h] = data_flits[h];
-        end
-        #(window_ns * 1ns);
-        total = 0;
-        for (int h = 0; h < 4; h++) begin
-            flits_after[h] = data_flits[h];
-            total += flits_after[h] - flits_before[h];
-            $display("channel %0d: %0d data flits in %0.0f ns", h, flits_after[h] - flits_before[h], window_ns);
+        for (int set = 0; set <= WORK_SETS; set++) begin
+            if (set < WORK_SETS) begin
+                stop_generators();
+                wait_idle();
+                move_link_phases(work_phase_ns[set]);
+                start_streams(work_stagger[set]);
+                cycles(int'(WORK_SETTLE_NS));
+                measure_reads(WORK_WINDOW_NS, gbps);
+                $display("set %0d, phases %0.0f/%0.0f/%0.0f/%0.0f ps, stagger %0d: %0.2f GB/s", set,
+                         1000.0 * work_phase_ns[set][0], 1000.0 * work_phase_ns[set][1],
+                         1000.0 * work_phase_ns[set][2], 1000.0 * work_phase_ns[set][3], work_stagger[set], gbps);
+            end else begin
+                stop_generators();
+                wait_idle();
+                for (int h = 0; h < 4; h++) begin
+                    full_period_ns[h] = 1.001;
+                end
+                start_streams(1);
+                cycles(int'(WORK_SETTLE_NS));
+                measure_reads(WORK_DRIFT_NS, gbps);
+                $display("set %0d, links at 1001 ps, stagger 1: %0.2f GB/s at 1 ns a link cycle", set, gbps);
+                for (int h = 0; h < 4; h++) begin
+                    full_period_ns[h] = 1.0;
+                end
+            end
+            if (gbps < worst) begin
+                worst = gbps;
+            end
         end
         $display("FIGURE workload_start_ns %0.1f", start_ns);
-        $display("FIGURE workload_end_ns %0.1f", start_ns + window_ns);
-        $display("FIGURE read_gbps %0.2f", real'(total) * 32.0 / window_ns);
+        $display("FIGURE workload_end_ns %0.1f", now_ns());
+        $display("FIGURE read_gbps %0.2f", worst);
+        if (worst < 128.0) begin
+            fail($sformatf("sustained read hits reach %0.2f GB/s in the worst set, below 128", worst));
+        end
 
-        // random lines of the same cached set
-        for (int l = 0; l < 128; l++) begin
-            pool.push_back(line_at(WORK_PAGE, 0) + longint'(l));
+        // random lines of the same pages
+        pool.delete();
+        for (int l = 0; l < 256; l++) begin
+            pool.push_back(line_at(WORK_PAGE, l));
         end
         for (int h = 0; h < 4; h++) begin
             gen_mode[h] = 2;
         end
         cycles(200);
-        window_ns = 1000.0;
-        total = 0;
-        for (int h = 0; h < 4; h++) begin
-            flits_before[h] = data_flits[h];
-        end
-        #(window_ns * 1ns);
-        for (int h = 0; h < 4; h++) begin
-            total += data_flits[h] - flits_before[h];
-        end
-        $display("FIGURE read_random_gbps %0.2f", real'(total) * 32.0 / window_ns);
+        measure_reads(1000.0, gbps);
+        $display("FIGURE read_random_gbps %0.2f", gbps);
     endtask
 
     // Read-hit latency with no other traffic, at several phases of each
@@ -2064,7 +2155,7 @@ module rwc_tb;
             end
         end
         case (test_name)
-            "workload": watchdog_ns = 12000.0;
+            "workload": watchdog_ns = 24000.0;
             "latency": watchdog_ns = 8000.0;
             "directed": watchdog_ns = 30000.0;
             "races": watchdog_ns = 50000.0;
