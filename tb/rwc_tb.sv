@@ -1354,6 +1354,79 @@ module rwc_tb;
         check_done_after_answer(id, 1, start, "snoop behind tx data");
     endtask
 
+    // A snoop held behind wide data must not hold the snoop of another line.
+    // Host 0 holds A (bank 0) and B (bank 1) and withholds its wide credits
+    // with B's data queued, so host 1's SNOOP of B waits. Host 3's SNOOP of A
+    // must still reach host 0, and host 3's WRITE must complete. No snoop
+    // latency is specified, so the bound is twice the 18 ns read-hit limit,
+    // which covers a WRITE's way in and a snoop's way out (an idle block
+    // takes about 26 ns).
+    localparam real SNOOP_PASS_NS = 36.0;
+
+    task automatic snoop_past_held_snoop();
+        longint line_a;
+        longint line_b;
+        int balance;
+        int cmd;
+        int write_cmd;
+        real start;
+        note("snoop of one line past a snoop held behind another line's data");
+        line_a = line_at(RACE_PAGE + 1, 52);
+        line_b = line_at(RACE_PAGE + 1, 53);
+        void'(read_line(0, line_a));
+        cmd = read_line(0, line_b);
+        wait_cmd(cmd);
+        wait_idle();
+        snoop_ns[0].delete(line_a);
+        snoop_ns[0].delete(line_b);
+        data_ns[0].delete(line_b);
+
+        // host 0 spends its wide credits, and B's data waits behind them
+        tx_hold[0] = 1;
+        tx_release[0][1] = 1000;
+        balance = tx_balance[0][0];
+        for (int n = 0; n < (balance + 1) / 2; n++) begin
+            void'(read_line(0, probe_line[0]));
+        end
+        cycles(200);
+        void'(read_line(0, line_b));
+        cycles(60);
+        void'(write_line_as(1, line_b, alloc_id(), 0));
+        cycles(60);
+        if (snoop_ns[0].exists(line_b)) begin
+            fail($sformatf("snoop past a held snoop: host 0 got the SNOOP of line %08h ahead of its data", line_b));
+        end
+
+        write_cmd = write_line_as(3, line_a, alloc_id(), 0);
+        while (host_queue[3].size() != 0) begin
+            @(posedge fab_clk);
+        end
+        start = now_ns();
+        while (!snoop_ns[0].exists(line_a) && now_ns() - start < SNOOP_PASS_NS) begin
+            @(posedge fab_clk);
+        end
+        if (!snoop_ns[0].exists(line_a)) begin
+            fail($sformatf("snoop past a held snoop: no SNOOP of line %08h at host 0 %0.0f ns after the WRITE, %s",
+                           line_a, SNOOP_PASS_NS, "while the SNOOP of another line waits behind data"));
+        end else begin
+            note($sformatf("SNOOP of line %08h at host 0 %0.1f ns after host 3's WRITE", line_a,
+                           snoop_ns[0][line_a] - start));
+        end
+        while (!cmd_done[write_cmd] && now_ns() - start < 600.0) begin
+            @(posedge fab_clk);
+        end
+        if (!cmd_done[write_cmd]) begin
+            fail($sformatf("snoop past a held snoop: host 3's WRITE of line %08h is still open", line_a));
+        end
+
+        tx_release[0][0] = 1000;
+        wait_idle();
+        tx_hold[0] = 0;
+        tx_release[0][0] = 0;
+        tx_release[0][1] = 0;
+        check_snoop_after_data(0, line_b, "snoop past a held snoop");
+    endtask
+
     // snoop not held behind a later read (R9), from the message model (case 5)
     task automatic snoop_past_waiting_read();
         longint line;
@@ -1631,6 +1704,7 @@ module rwc_tb;
         snoop_data_order();
         write_during_fill();
         snoop_behind_tx_data();
+        snoop_past_held_snoop();
         snoop_past_waiting_read();
         two_writes();
         write_order();
