@@ -18,8 +18,9 @@ fi
 
 # name, model, then constant=value pairs that set its size
 runs=(
-    "messages_two_lines   rwc_messages    LINES=2 HOST_REQUESTS=2 RESETS=0 CONFIGS=0"
-    "messages_link_reset  rwc_messages    LINES=2 HOST_REQUESTS=1 RESETS=1 CONFIGS=0"
+    "messages_two_lines   rwc_messages    LINES=2 HOST_REQUESTS=2 LINE_REQUESTS=1 WRITER_SNOOPED=0 RESETS=0 CONFIGS=0"
+    "messages_own_line    rwc_messages    LINES=1 HOST_REQUESTS=2 LINE_REQUESTS=2 WRITER_SNOOPED=1 RESETS=1 CONFIGS=1"
+    "messages_link_reset  rwc_messages    LINES=2 HOST_REQUESTS=1 LINE_REQUESTS=1 WRITER_SNOOPED=0 RESETS=1 CONFIGS=0"
     "messages_remap       rwc_messages    LINES=1 HOST_REQUESTS=1 RESETS=1 CONFIGS=1"
     "sf_single_upset      rwc_sf_pipeline HOSTS=2 SETS=2 CORRECTABLE_UPSETS=1 UNCORRECTABLE_UPSETS=0"
     "sf_double_upset      rwc_sf_pipeline HOSTS=2 SETS=2 CORRECTABLE_UPSETS=0 UNCORRECTABLE_UPSETS=1"

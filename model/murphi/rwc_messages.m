@@ -4,6 +4,8 @@ const
   HOSTS: 2;
   LINES: 2;
   HOST_REQUESTS: 2;
+  LINE_REQUESTS: 2;
+  WRITER_SNOOPED: 1;
   VERSIONS: 4;
   RESETS: 0;
   CONFIGS: 0;
@@ -17,10 +19,10 @@ type
   version_t: scalarset(VERSIONS);
   page_t: enum { PAGE_A, PAGE_B };
 
-  -- host side of one line
-  host_state_t: enum { H_IDLE, H_READ, H_WRITE };
+  -- host side of one line, with its open READ and WRITE
   host_line_t: record
-    state: host_state_t;
+    reading: boolean;
+    writing: boolean;
     valid: boolean;
     version: version_t;
     early: boolean;
@@ -38,12 +40,14 @@ type
     issued: 0..HOST_REQUESTS;
   end;
 
-  -- bank output, data and snoops in bank order
+  -- bank output, data and snoops in bank order. A completion names the
+  -- request that it answers by its line and by write.
   message_kind_t: enum { M_DATA, M_WR_CMP, M_ERR_CMP, M_SNOOP };
   message_t: record
     kind: message_kind_t;
     host: host_t;
     line: line_t;
+    write: boolean;
     version: version_t;
     early: boolean;
   end;
@@ -104,8 +108,6 @@ type
     entries: array[0..FABRIC_QUEUE-1] of fabric_entry_t;
     count: 0..FABRIC_QUEUE;
   end;
-
-  host_set_t: array[host_t] of boolean;
 
   line_value_t: record
     valid: boolean;
@@ -169,6 +171,7 @@ end;
 procedure send_data(h: host_t; l: line_t; v: version_t; early: boolean);
 var m: message_t;
 begin
+  undefine m;
   m.kind := M_DATA;
   m.host := h;
   m.line := l;
@@ -177,13 +180,14 @@ begin
   push_output(m);
 end;
 
-procedure send_completion(kind: message_kind_t; h: host_t; l: line_t);
+procedure send_completion(kind: message_kind_t; h: host_t; l: line_t; write: boolean);
 var m: message_t;
 begin
   undefine m;
   m.kind := kind;
   m.host := h;
   m.line := l;
+  m.write := write;
   push_output(m);
 end;
 
@@ -387,8 +391,8 @@ begin
   return mshr.state != MSHR_FREE & mshr.line = l;
 end;
 
--- snoops every present host except the writer
-procedure start_write(kind: busy_kind_t; l: line_t; exclude: host_set_t);
+-- snoops every present host, the writer too
+procedure start_write(kind: busy_kind_t; l: line_t);
 begin
   mark_early(l);
   nic[l].valid := false;
@@ -398,7 +402,7 @@ begin
   busy[l].refused := false;
   for h: host_t do
     busy[l].waiting[h] := false;
-    if presence[l][h] & !exclude[h] then
+    if presence[l][h] then
       if snoops.count = SNOOP_QUEUE then
         error "bank snoop queue overflow";
       end;
@@ -423,7 +427,8 @@ var n: 0..VERSIONS;
 begin
   for h: host_t do
     for l: line_t do
-      host[h][l].state := H_IDLE;
+      host[h][l].reading := false;
+      host[h][l].writing := false;
       drop_copy(h, l);
       snoop[h][l] := SNP_NONE;
     end;
@@ -480,12 +485,13 @@ end;
 
 -- hosts
 
-function outstanding(h: host_t): 0..LINES;
-var n: 0..LINES;
+function outstanding(h: host_t): 0..2*LINES;
+var n: 0..2*LINES;
 begin
   n := 0;
   for l: line_t do
-    if host[h][l].state != H_IDLE then n := n + 1; end;
+    if host[h][l].reading then n := n + 1; end;
+    if host[h][l].writing then n := n + 1; end;
   end;
   return n;
 end;
@@ -493,15 +499,15 @@ end;
 ruleset h: host_t; l: line_t do
 
   rule "host reads"
-    !down[h] & host[h][l].state = H_IDLE & !host[h][l].valid
-    & outstanding(h) < HOST_REQUESTS
+    !down[h] & !host[h][l].reading & !host[h][l].valid
+    & (LINE_REQUESTS = 2 | !host[h][l].writing) & outstanding(h) < HOST_REQUESTS
   ==>
   begin
     undefine requests[h].entries[requests[h].count];
     requests[h].entries[requests[h].count].write := false;
     requests[h].entries[requests[h].count].line := l;
     requests[h].count := requests[h].count + 1;
-    host[h][l].state := H_READ;
+    host[h][l].reading := true;
   end;
 
   -- a host may drop a shared copy at any time, leaving a stale presence bit
@@ -527,9 +533,11 @@ end;
 
 ruleset h: host_t; l: line_t; v: version_t do
 
-  -- the writer drops its own copy first and is never snooped
+  -- The writer drops its own copy first, but a READ of the line that it
+  -- sent earlier and that is still open can bring a copy back.
   rule "host writes"
-    !down[h] & host[h][l].state = H_IDLE & outstanding(h) < HOST_REQUESTS
+    !down[h] & !host[h][l].writing & (LINE_REQUESTS = 2 | !host[h][l].reading)
+    & outstanding(h) < HOST_REQUESTS
     & !version_used(l, v)
   ==>
   begin
@@ -538,7 +546,7 @@ ruleset h: host_t; l: line_t; v: version_t do
     requests[h].entries[requests[h].count].line := l;
     requests[h].entries[requests[h].count].version := v;
     requests[h].count := requests[h].count + 1;
-    host[h][l].state := H_WRITE;
+    host[h][l].writing := true;
   end;
 
 end;
@@ -553,22 +561,24 @@ ruleset h: host_t do
     m := tx[h].entries[0];
     pop_tx(h);
     if m.kind = M_DATA then
-      if host[h][m.line].state != H_READ then
+      if !host[h][m.line].reading then
         error "DATA without a READ";
       end;
       host[h][m.line].valid := true;
       host[h][m.line].version := m.version;
       host[h][m.line].early := m.early;
-    elsif m.kind = M_WR_CMP then
-      if host[h][m.line].state != H_WRITE then
-        error "WR_CMP without a WRITE";
+      host[h][m.line].reading := false;
+    elsif m.write then
+      if !host[h][m.line].writing then
+        error "completion without a WRITE";
       end;
+      host[h][m.line].writing := false;
     else
-      if host[h][m.line].state = H_IDLE then
-        error "ERR_CMP without a request";
+      if m.kind != M_ERR_CMP | !host[h][m.line].reading then
+        error "ERR_CMP without a READ";
       end;
+      host[h][m.line].reading := false;
     end;
-    host[h][m.line].state := H_IDLE;
   end;
 
 end;
@@ -596,7 +606,8 @@ ruleset h: host_t do
     resets_left := resets_left - 1;
     down[h] := true;
     for l: line_t do
-      host[h][l].state := H_IDLE;
+      host[h][l].reading := false;
+      host[h][l].writing := false;
       drop_copy(h, l);
       if snoop[h][l] = SNP_HELD | snoop[h][l] = SNP_LINK | snoop[h][l] = SNP_RSP then
         snoop[h][l] := SNP_BANK;
@@ -708,15 +719,21 @@ ruleset h: host_t do
   ==>
   var l: line_t;
       v: version_t;
-      exclude: host_set_t;
   begin
     l := requests[h].entries[0].line;
     v := requests[h].entries[0].version;
     pop_request(h);
-    for other: host_t do
-      exclude[other] := other = h;
+
+    -- Leaving the writer's own snoop out keeps the larger runs in time. It
+    -- is allowed only where a host never writes a line while its READ of it
+    -- is open, so the writer has no copy and no data on its way.
+    if WRITER_SNOOPED = 0 then
+      if LINE_REQUESTS != 1 then
+        error "the writer's snoop is left out while it may have a READ open";
+      end;
+      presence[l][h] := false;
     end;
-    start_write(B_WRITE, l, exclude);
+    start_write(B_WRITE, l);
     busy[l].writer := h;
     busy[l].version := v;
     busy[l].put_state := PUT_WAIT;
@@ -776,9 +793,9 @@ ruleset l: line_t do
     check_completion(l);
     if busy[l].kind = B_WRITE then
       if busy[l].refused then
-        send_completion(M_ERR_CMP, busy[l].writer, l);
+        send_completion(M_ERR_CMP, busy[l].writer, l, true);
       else
-        send_completion(M_WR_CMP, busy[l].writer, l);
+        send_completion(M_WR_CMP, busy[l].writer, l, true);
         committed[busy[l].page][l] := busy[l].version;
         truth[l].valid := true;
         truth[l].version := busy[l].version;
@@ -822,7 +839,7 @@ rule "bank takes fill"
 ==>
 begin
   if mshr.refused then
-    send_completion(M_ERR_CMP, mshr.host, mshr.line);
+    send_completion(M_ERR_CMP, mshr.host, mshr.line, false);
   else
     send_data(mshr.host, mshr.line, mshr.version, mshr.early);
     if mshr.install then
@@ -941,13 +958,9 @@ ruleset l: line_t do
   rule "bank starts invalidation"
     config = CFG_INVAL & inval_todo[l] & busy[l].kind = B_FREE
   ==>
-  var exclude: host_set_t;
   begin
     inval_todo[l] := false;
-    for h: host_t do
-      exclude[h] := false;
-    end;
-    start_write(B_INVAL, l, exclude);
+    start_write(B_INVAL, l);
   end;
 
 end;
@@ -974,7 +987,8 @@ end;
 invariant "a host that may write finds a free data version"
   forall l: line_t do
     (exists h: host_t do
-       !down[h] & host[h][l].state = H_IDLE & outstanding(h) < HOST_REQUESTS
+       !down[h] & !host[h][l].writing & (LINE_REQUESTS = 2 | !host[h][l].reading)
+       & outstanding(h) < HOST_REQUESTS
      end)
     -> exists v: version_t do !version_used(l, v) end
   end;
@@ -1008,4 +1022,6 @@ invariant "remote line holds the last completed write"
 
 liveness "every request and configuration is answered"
   config != CFG_INVAL
-  & forall h: host_t do forall l: line_t do host[h][l].state = H_IDLE end end;
+  & forall h: host_t do forall l: line_t do
+      !host[h][l].reading & !host[h][l].writing
+    end end;

@@ -704,7 +704,6 @@ module rwc_bank #(
     rwc_bank_sfmerge u_merge (
         .current(l2_entries),
         .is_read(l2_read),
-        .is_write(l2_op == OP_WRITE),
         .cancel(l2_cancel),
         .chan(l2_chan),
         .tag(l2_line[27:8]),

@@ -2,7 +2,6 @@
 module rwc_bank_sfmerge (
     input  logic [51:0] current,
     input  logic        is_read,
-    input  logic        is_write,
     input  logic        cancel,
     input  logic [1:0]  chan,
     input  logic [19:0] tag,
@@ -66,9 +65,12 @@ module rwc_bank_sfmerge (
     assign changed = write != 2'b00;
     assign merged = {write[1] ? new_entry[1] : entry[1], write[0] ? new_entry[0] : entry[0]};
 
-    // Snoops of a write spare the writer; an invalidation snoops every holder
+    // A write or invalidation snoops every holder, the writer too. The
+    // writer dropped its copy before sending the WRITE, but a READ of the
+    // line that it sent earlier can still bring one, and the snoop that
+    // follows that data removes it.
     assign hit_presence = ({4{match[0]}} & entry[0][23:20]) | ({4{!match[0] && match[1]}} & entry[1][23:20]);
-    assign snoop_mask = is_read ? 4'b0000 : (hit_presence & ~(is_write ? chan_bit : 4'b0000));
+    assign snoop_mask = is_read ? 4'b0000 : hit_presence;
 
     assign free_entry = free_target ? entry[1] : entry[0];
     assign victim = is_read && !hit && valid[0] && valid[1] && !cancel;
