@@ -1,12 +1,14 @@
 // Response path of one bank. Messages wait as short descriptors, and a line
 // is named by its data address, so its halves are read from the data macros
 // only when it leaves, one flit per cycle, into a three-flit output buffer.
-// Each channel keeps its own order, and the reader serves the channels
-// round-robin, so every bank walks through the channels in the same cyclic
-// order and the read-data crossbar can match all four banks in every cycle.
-// A read hit that finds the path idle skips the queue and reads its first
-// half in L1. The crossbar sees each flit as it is captured (out_valid,
-// out_chan, out_type) and pops the buffer head one cycle after its grant.
+// Each channel keeps its own order. While the bank is busy it sends wide
+// flits on a fixed schedule: every pair of cycles is a slot, and in slot s
+// bank b starts a line only for channel b - s, so the four banks always
+// address four different partitions and the read-data crossbar never has to
+// hold one back. A read hit that finds the path idle skips the queue and
+// reads its first half in L1. The crossbar sees each flit as it is captured
+// (out_valid, out_chan, out_type) and pops the buffer head one cycle after
+// its grant.
 module rwc_bank_resp #(
     parameter int BANK = 0
 ) (
@@ -83,12 +85,11 @@ module rwc_bank_resp #(
 
     // Descriptor chosen for the next issue, and channels one-hot
     logic [QUEUE-1:0] pick_q;
-    logic [3:0]   pick_turn_q;
-    logic [3:0]   last_turn;
+    logic [QUEUE-1:0] fresh_q;
+    logic         fresh_ok;
     logic         pick_any;
     logic         pick_valid;
     logic [QUEUE-1:0] pick;
-    logic [3:0]   pick_turn;
     logic [1:0]   pick_chan;
     logic [2:0]   pick_type;
     logic [4:0]   pick_id;
@@ -96,10 +97,25 @@ module rwc_bank_resp #(
     logic [3:0]   entry_turn [QUEUE];
     logic [3:0]   has_pop;
     logic [3:0]   has_stay;
+    logic [3:0]   snoop_pop;
+    logic [3:0]   snoop_stay;
+    logic [3:0]   want_pop;
+    logic [3:0]   want_stay;
     logic [3:0]   turn_pop;
     logic [3:0]   turn_stay;
     logic [QUEUE-1:0] after_pop;
     logic [QUEUE-1:0] after_stay;
+
+    // slot schedule, counted alike in every bank from reset
+    logic [2:0]   cycle_phase;
+    logic [2:0]   next_phase;
+    logic [1:0]   owner_now;
+    logic [1:0]   owner_next;
+    logic [3:0]   owner_before;
+    logic [3:0]   allowed;
+    logic [2:0]   busy_left;
+    logic         busy;
+    logic         slot_fits;
 
     // first channel with a request after the last one served
     function automatic logic [3:0] round_robin(
@@ -150,8 +166,8 @@ module rwc_bank_resp #(
     // A descriptor is first of its channel once every older one of that
     // channel has left. The next pick is chosen a cycle ahead from registers
     // only, so that the macro address comes from a one-hot register select.
-    // An empty pick falls back to the slot pushed last cycle, which is then
-    // the only one.
+    // An empty pick falls back to the slot pushed last cycle, when that one
+    // is first of its channel and may go in the next cycle.
     for (genvar e = 0; e < QUEUE; e++) begin : g_first
         assign entry_turn[e] = 4'b0001 << q_chan[e];
         assign q_first[e] = q_valid[e] && ((q_ahead[e] & q_valid) == '0);
@@ -160,7 +176,7 @@ module rwc_bank_resp #(
     end
 
     assign pick_any = pick_q != '0;
-    assign pick = pick_any ? pick_q : q_valid;
+    assign pick = pick_any ? pick_q : fresh_q;
 
     always_comb begin
         pick_chan = '0;
@@ -175,28 +191,44 @@ module rwc_bank_resp #(
         end
     end
 
-    assign pick_turn = 4'b0001 << pick_chan;
+    // Owner channels of the slot now and of the slot of the next cycle. The
+    // bank counts as busy for eight cycles after it issued a flit, which
+    // covers one round of slots.
+    assign next_phase = cycle_phase + 3'd1;
+    assign owner_now = BANK_ID - cycle_phase[2:1];
+    assign owner_next = BANK_ID - next_phase[2:1];
+    assign owner_before = 4'b0001 << 2'(owner_next - 2'd1);
+    assign busy = busy_left != 3'd0;
+    assign allowed = !busy ? 4'b1111 : (next_phase[0] ? 4'b0000 : (4'b0001 << owner_next));
 
-    // Round-robin over channels: after the pick when it issues now, after
-    // the last channel served when it does not
+    // A busy bank starts a wide message only for the owner of the next
+    // slot, in its first cycle, and fills other cycles with snoops, which
+    // have their own path through the crossbar. The rotation starts from
+    // the owner.
     always_comb begin
         has_pop = '0;
         has_stay = '0;
+        snoop_pop = '0;
+        snoop_stay = '0;
         for (int e = 0; e < QUEUE; e++) begin
             has_pop |= {4{q_next[e] && pick_any}} & entry_turn[e];
             has_stay |= {4{q_first[e]}} & entry_turn[e];
+            snoop_pop |= {4{q_next[e] && pick_any && (q_type[e] == TYPE_SNOOP)}} & entry_turn[e];
+            snoop_stay |= {4{q_first[e] && (q_type[e] == TYPE_SNOOP)}} & entry_turn[e];
         end
     end
 
-    assign turn_pop = round_robin(has_pop, pick_turn_q);
-    assign turn_stay = round_robin(has_stay, last_turn);
+    assign want_pop = (has_pop & allowed) | snoop_pop;
+    assign want_stay = (has_stay & allowed) | snoop_stay;
+    assign turn_pop = round_robin(want_pop, owner_before);
+    assign turn_stay = round_robin(want_stay, owner_before);
 
     for (genvar e = 0; e < QUEUE; e++) begin : g_after
         assign after_pop[e] = q_next[e] && ((turn_pop & entry_turn[e]) != '0);
         assign after_stay[e] = q_first[e] && ((turn_stay & entry_turn[e]) != '0);
     end
 
-    assign pick_valid = q_valid != '0;
+    assign pick_valid = pick != '0;
     assign head_line = (pick & q_line) != '0;
 
     // A flit takes a buffer entry when it is issued; the entry is free
@@ -209,7 +241,8 @@ module rwc_bank_resp #(
     // half of every read in L1 is read, and only the capture waits for its
     // hit, which keeps the tag compare off the macro's enable and address
     // but for the way bit.
-    assign fast_ok = !line_open && (q_valid == '0) && !older_push && room && !first_block;
+    assign slot_fits = !busy || (!cycle_phase[0] && (fast_chan == owner_now));
+    assign fast_ok = !line_open && (q_valid == '0) && !older_push && room && !first_block && slot_fits;
     assign pop_q = !line_open && pick_valid && room && !(head_line && first_block);
 
     always_comb begin
@@ -259,26 +292,27 @@ module rwc_bank_resp #(
         assign q_same[e] = q_chan[e] == push_chan;
     end
 
+    assign fresh_ok = ((q_valid & q_same) == '0)
+                    && ((push_type == TYPE_SNOOP) || ((allowed & (4'b0001 << push_chan)) != '0));
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             q_valid <= '0;
             queued <= 3'd0;
             pick_q <= '0;
-            pick_turn_q <= '0;
-            last_turn <= 4'b1000;
+            fresh_q <= '0;
+            cycle_phase <= 3'd0;
+            busy_left <= 3'd0;
         end else begin
             queued <= queued + {2'b00, push} - {2'b00, pop_q};
             q_valid <= (q_valid & ~q_pop) | (push ? q_slot : '0);
-            if (pop_q) begin
-                pick_q <= after_pop;
-                pick_turn_q <= turn_pop;
-                last_turn <= pick_turn;
-            end else begin
-                pick_q <= after_stay;
-                pick_turn_q <= turn_stay;
-                if (fast_take) begin
-                    last_turn <= 4'b0001 << fast_chan;
-                end
+            pick_q <= pop_q ? after_pop : after_stay;
+            fresh_q <= (push && fresh_ok) ? q_slot : '0;
+            cycle_phase <= next_phase;
+            if (issue) begin
+                busy_left <= 3'd7;
+            end else if (busy) begin
+                busy_left <= busy_left - 3'd1;
             end
         end
     end

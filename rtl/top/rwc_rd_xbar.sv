@@ -3,9 +3,11 @@
 // Each partition takes at most one wide flit and one snoop per cycle. A bank
 // shows each flit's header in the cycle the flit enters its output buffer,
 // and the crossbar keeps a copy of the headers still waiting there. For
-// every partition and class a round-robin arbiter picks among the banks whose
-// oldest waiting header is for it, and the grant is registered before it
-// goes back to the bank, which then pops that flit into its launch register.
+// every partition and class an arbiter picks among the banks whose oldest
+// waiting header is for it, and the grant is registered before it goes back
+// to the bank, which then pops that flit into its launch register. Wide
+// flits go first to the bank that owns the partition in the banks' slot
+// schedule, so a flit sent on that schedule never waits.
 // The partition-side register selects from the four launch registers, so the
 // data buses and the grants each cross the spine between two registers. A
 // bank that sent DATA0 to a partition keeps that partition for its DATA1.
@@ -59,6 +61,9 @@ module rwc_rd_xbar (
     logic [3:0][3:0]    line_hold;
     logic [3:0]         held;
 
+    // slot count of the flits shown now, one cycle behind the banks' own
+    logic [2:0]         shown_phase;
+
     logic [3:0]         credit_seen;
     logic [3:0][2:0]    snoop_credits;
     logic [3:0]         snoop_sent;
@@ -80,6 +85,14 @@ module rwc_rd_xbar (
             credit_seen <= '0;
         end else begin
             credit_seen <= rsp_snp_credit;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            shown_phase <= 3'd7;
+        end else begin
+            shown_phase <= shown_phase + 3'd1;
         end
     end
 
@@ -158,15 +171,14 @@ module rwc_rd_xbar (
 
         assign held[c] = (line_hold[c] & wide_request[c]) != 4'b0000;
 
-        rwc_top_rr_arb #(
-            .N(4)
-        ) u_wide_arb (
-            .clk(clk),
-            .rst_n(rst_n),
-            .request(wide_request[c]),
-            .advance(!held[c]),
-            .grant(round_grant[c])
-        );
+        // the owner of partition c in slot s is bank c + s
+        logic [1:0] owner;
+        logic [3:0] upper;
+
+        assign owner = 2'(c) + shown_phase[2:1];
+        assign upper = wide_request[c] & (4'b1111 << owner);
+        assign round_grant[c] = (upper != '0) ? (upper & (~upper + 1'b1))
+                                              : (wide_request[c] & (~wide_request[c] + 1'b1));
 
         assign wide_grant[c] = held[c] ? line_hold[c] : round_grant[c];
         assign wide_win[c] = wide_grant[c] & wide_request[c];
