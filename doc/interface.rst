@@ -123,8 +123,9 @@ narrow  SNOOP       4     invalidate the line at ``[51:16]``; tag is 0
 
 A READ is answered by DATA0 and DATA1 (in that order, possibly with flits of
 other responses between them) or by one ERR_CMP. A WRITE is answered by one
-WR_CMP or one ERR_CMP. Tags are the host's own: the block never compares them,
-and a host may reuse a tag once its answer has been presented.
+WR_CMP or one ERR_CMP, and only after both its data flits have been received.
+Tags are the host's own: the block never compares them, and a host may reuse a
+tag once its answer has been presented.
 
 Credits. The block returns one credit per pulse of ``chI_rx_credit[c]``. After
 ``chI_ready`` rises it grants 8 wide and 8 narrow credits, one pulse per cycle
@@ -137,7 +138,9 @@ Host obligations, which the block relies on:
 - A host answers every SNOOP with one SNOOP_RSP for the same address, whatever
   else it is waiting for, after it has invalidated its copy.
 - A host that sends a WRITE has invalidated its own copy of the line first. The
-  block does not snoop the writer.
+  block still snoops the writer if its presence bit is set, because a READ of
+  the line that the writer sent earlier can bring the old data back after
+  the WRITE. That SNOOP is presented after the READ's data.
 - A host may drop a shared copy at any time without telling the block. The
   presence bit that stays costs only a snoop.
 - A host caches a line only from DATA0 and DATA1 that it receives, and only as
@@ -160,7 +163,8 @@ class   message     flits   contents
 ======  ==========  ======  ===================================================
 wide    GET         1       ``[3:0]`` = 1, ``[15:8]`` miss tag, ``[111:64]`` remote address
 wide    PUT         3       ``[3:0]`` = 2, ``[15:8]`` put tag, ``[111:64]`` remote
-                            address, then the two data flits (first half first)
+                            address, then its two data flits (first half first),
+                            which are the next two wide flits after the header
 narrow  CFG_RSP     1       ``[3:0]`` = 3, ``[15:8]`` configuration tag,
                             ``[23:16]`` status, ``[63:32]`` read data
 ======  ==========  ======  ===================================================
@@ -184,8 +188,10 @@ in any order.
 Configuration
 -------------
 
-A CFG packet holds an operation in ``[3:0]``, a window page in ``[39:16]`` and a
-remote page in ``[99:64]``. Each is answered by one CFG_RSP with the same tag.
+A CFG packet holds an operation in ``[3:0]``, a window page in ``[39:16]``, a
+remote page in ``[99:64]`` and the fields of INJECT in ``[43:40]``. Bits of a
+CFG packet outside these fields are ignored. Each packet is answered by one
+CFG_RSP with the same tag.
 
 ====  ===========  ============================================================
 op    name         action
@@ -200,11 +206,15 @@ op    name         action
 5     INJECT       arms error injection in bank ``[41:40]``: the next
                    snoop-filter write in that bank flips data bit 0 (``[43:42]``
                    = 1) or data bits 0 and 1 (``[43:42]`` = 2) of the entry it
-                   writes; 0 disarms
+                   writes, and 0 disarms. ``[43:42]`` = 3 is an unknown
+                   operation (status 2) and changes nothing
 ====  ===========  ============================================================
 
 Status is 0 for done, 1 when MAP finds both ways of the translation set holding
 other pages (nothing changes), and 2 for an unknown operation.
+
+A remote page may be mapped to only one window page at a time, because the
+block keeps no coherence between two window pages on one remote page.
 
 A MAP of an unmapped page takes effect at once. A MAP that changes a mapping,
 or an UNMAP, is answered only after this sequence, so no read that follows the
@@ -229,9 +239,11 @@ check bits of an extended Hamming code (SEC-DED). On every lookup:
 - A correctable error (one bit) is corrected, the corrected and merged entry is
   written back, and the corrected-error counter increments.
 - An uncorrectable error (two bits) drops the entry: it is written back as
-  invalid and the uncorrectable-error counter increments. The line that it
-  tracked is then no longer snooped on a write. This is reported, not hidden:
-  software reads the counter and must treat the window as suspect.
+  invalid and the uncorrectable-error counter increments. The entry reads as
+  invalid to the lookup that found it, which then goes on as for a line
+  without an entry. The line that it tracked is then no longer snooped on a
+  write. This is reported, not hidden: software reads the counter and must
+  treat the window as suspect.
 
 Resets
 ------
@@ -254,12 +266,13 @@ reset             clears                             minimum low        outcome 
                                                                         channels are not disturbed
 ================  =================================  =================  ============================================
 
-Both clocks of a channel must run during a reset and until ``ready`` rises: a
-channel whose link clock is stopped stays not ready. The minimum length covers
-the reset synchronizer (3 cycles), the FIFO pointer
-handshake (request, acknowledge and clear through two-stage synchronizers, 3
-cycles of each clock each way), at the slowest link clock of 2 ns: about 18 ns,
-taken up to 32 ns.
+Both clocks of a channel must run during a reset and until ``ready`` rises.
+Until its link clocks have run through a link reset, a channel's ``chI_ready``,
+``chI_tx_valid`` and ``chI_rx_credit`` are undefined, and the controller
+ignores them. The minimum length covers the reset synchronizer (3 cycles) and
+the FIFO pointer handshake (request, acknowledge and clear through two-stage
+synchronizers, 3 cycles of each clock each way), at the slowest link clock of
+2 ns: about 18 ns, taken up to 32 ns.
 
 ``ready``. ``chI_ready`` is low while channel I's link side or fab side is in
 reset, while the top is in reset or clearing its tables, and while channel I
@@ -269,15 +282,15 @@ low, the port accepts no flit and no credit, presents no flit and returns no
 credit. The fall of ``ready`` cancels every credit and every unfinished message
 on both sides, and tells the host that the block has forgotten which lines it
 holds: the host drops its copies of window lines. The rise starts a new credit
-grant. A flit presented in the first cycle in which ``ready`` reads 1 is
-accepted as normal.
+grant. A flit or credit presented in the first cycle in which ``ready`` reads
+1 is accepted as normal.
 
 Snoops at a link reset. The partition answers no snoop itself. While
 ``lnk_up`` is low, every bank takes each snoop that it has outstanding to that
 channel as answered and sends it no new one, and the partition drops the
-snoops that still reach it. ``lnk_up`` stays low until 16 cycles after the
-channel's last request has been answered, so no SNOOP_RSP still in flight
-reaches a bank once the channel is up again.
+snoops that still reach it. ``lnk_up`` rises at least 16 ``fab_clk`` cycles
+after the cycle in which ``rsp_*`` carried the channel's last answer, so no
+SNOOP_RSP still in flight reaches a bank once the channel is up again.
 
 FIFO pointers. A side in reset holds its FIFO pointers. It raises a reset
 request through a synchronizer to the other side, which enters reset too and
@@ -322,7 +335,9 @@ The bank that owns a line is the ordering point for it. For requests that meet:
    * - two READs of one line, any hosts
      - both are answered with the line's data; order is free
    * - READ and WRITE of one line, other host
-     - a READ that reaches the bank after the WRITE waits until the WRITE completes and returns new data; one that reached it before returns old data, or the WRITE's data if it missed and the router read its GET after the PUT (its fill is then not installed, and its requester is snooped behind the data)
+     - a READ that reaches the bank after the WRITE waits until the WRITE completes and returns new data; one that reached it before returns old data, or the data of that WRITE or of a later one if it missed and the router read its GET after their PUTs (its fill is then not installed, and its requester is snooped behind the data)
+   * - READ and WRITE of one line, same host
+     - both reach the bank in the order in which the host sent them. A READ sent first returns old data, or the data of that WRITE or of a later one if it missed and the router read its GET after their PUTs, and the host is snooped after that data. A READ sent after the WRITE waits until the WRITE completes and returns new data
    * - READ after own WR_CMP
      - returns the new data
    * - two WRITEs of one line
@@ -332,7 +347,7 @@ The bank that owns a line is the ordering point for it. For requests that meet:
    * - SNOOP and data to one host, one line
      - the snoop is presented after data that the bank sent before it, and never while the requester's fill is still in flight
    * - snoop-filter set full on a READ
-     - a victim entry is chosen, its hosts are snooped, and a WRITE to the victim's line waits for those answers too
+     - a victim entry is chosen, its hosts are snooped, and a WRITE to the victim's line waits for those answers too. The READ does not wait for them
    * - lookups to one set in every cycle
      - accepted one per cycle per bank, the second taking the entry merged by the first
    * - READ of an unmapped page
@@ -370,10 +385,10 @@ port                   dir   width  function
 ``req_op``             out   1      0 READ, 1 WRITE
 ``req_line``           out   30     line address
 ``req_id``             out   5      tracker entry
-``req_credit``         in    4      one pulse per freed request slot, per bank (2 slots each after reset)
+``req_credit``         in    4      one pulse per freed request slot, per bank
 ``req_snp_valid``      out   1      a snoop response for ``req_snp_line``
 ``req_snp_line``       out   30     line that was snooped
-``req_snp_credit``     in    4      one pulse per freed snoop-response slot, per bank (2 each)
+``req_snp_credit``     in    4      one pulse per freed snoop-response slot, per bank
 ``wd_valid``           out   1      a write-data beat of the WRITE last pulled
 ``wd_ready``           in    1      the top takes the beat in this cycle
 ``wd_beat``            out   2      beat 0 to 3, 16 bytes each, in address order
@@ -388,7 +403,7 @@ port                   dir   width  function
 ``rsp_data``           in    256    data
 ``rsp_snp_valid``      in    1      a snoop for this channel's host
 ``rsp_snp_line``       in    30     line to invalidate
-``rsp_snp_credit``     out   1      one pulse per freed snoop slot (4 after reset)
+``rsp_snp_credit``     out   1      one pulse per freed snoop slot
 ``scan_clk``           in    1      scan shift clock
 ``scan_en``            in    1      scan shift enable
 ``test_mode``          in    1      selects ``scan_clk``
@@ -396,12 +411,16 @@ port                   dir   width  function
 ``scan_out``           out   8      chain outputs
 =====================  ====  =====  ===============================================
 
+After fab reset the partition holds 2 request and 2 snoop-response slots per
+bank, with no pulse on ``req_credit`` or ``req_snp_credit``. The top holds no
+snoop slot until the partition's 4 ``rsp_snp_credit`` pulses.
+
 The tracker issues a READ only when it has reserved two slots in its tx wide
 FIFO and the skid buffer in front of it (20 slots in all), and a WRITE when it
 has one, so ``rsp_*`` has no back-pressure. The top presents no new snoop on
-``rsp_snp_*`` more than 8 cycles after ``lnk_up`` falls, and the partition
-keeps ``ready`` low until 16 cycles after its last outstanding request has been
-answered.
+``rsp_snp_*`` more than 8 cycles after ``lnk_up`` falls. ``lnk_up`` rises at
+least 16 ``fab_clk`` cycles after the cycle in which ``rsp_*`` carried the
+channel's last answer, and ``ready`` rises only after it.
 
 A WRITE's header goes on ``req_*``, and its data waits in the partition until
 the top pulls it. In a cycle in which ``wd_pull`` is 1, the top asks for the

@@ -26,7 +26,8 @@ Message model
 -------------
 
 Each host sees one or two lines of one window page, all in one bank. A host
-has at most ``HOST_REQUESTS`` requests outstanding and at most one per line.
+has at most ``HOST_REQUESTS`` requests outstanding and at most one READ and
+one WRITE per line, which it may send in either order.
 It may drop a shared copy at any time, so stale presence bits occur. The
 parts and the rules that they carry are:
 
@@ -34,7 +35,8 @@ parts and the rules that they carry are:
 part                      what the model does
 ========================  ==================================================================
 host                      READ only without a copy, WRITE after dropping its own copy,
-                          answers every SNOOP, caches DATA only for its own READ
+                          also while its READ of the line is open, answers every SNOOP,
+                          caches DATA only for its own READ
 rx wide path              one queue per host for link, rx FIFO and bank input. The bank
                           serves the head only, so a waiting request blocks the ones behind
 narrow path               each snoop of one line to one host has its own slot from the
@@ -43,8 +45,9 @@ narrow path               each snoop of one line to one host has its own slot fr
 tracker                   counts issued requests and holds a snoop while DATA for its line
                           is in the tx wide FIFO
 bank                      NIC copy, presence bits, one write or invalidation per line in
-                          progress, snoop queue, one output queue for data and snoops in
-                          bank order (R9)
+                          progress, which snoops every present host, the writer too,
+                          snoop queue, one output queue for data and snoops in bank
+                          order (R9)
 miss register             set at the READ's lookup with the requester's presence bit. A
                           WRITE or invalidation of its line clears its install bit (R8),
                           and a snoop to its requester waits until its fill is in the bank
@@ -106,11 +109,25 @@ remap was stopped after five minutes and 24 million states, and two ways per
 set after four minutes and 8 million states. Each model is checked at the
 sizes below instead.
 
+The writer's own snoop multiplies the message model's states by about ten,
+because a host that wrote a line after dropping its copy still has its
+presence bit. With it, two lines at two requests per host were stopped after
+five minutes and 10.5 million states, and two lines with a link reset after
+three minutes and 1.2 million states, still in the liveness check. These two
+runs leave the writer's snoop out (``WRITER_SNOOPED`` at 0). The model allows
+that only where no host writes a line while its own READ of it is open, so
+the writer has no copy and no data on its way, and its snoop would find
+nothing to invalidate. ``messages_own_line`` and ``messages_remap`` keep it.
+
 ====================  ==========================================================  =====================================
 run                   size                                                        covers
 ====================  ==========================================================  =====================================
-messages_two_lines    2 hosts, 2 lines, 2 requests per host                       crossed reads and writes, R1, R8, R9
-messages_link_reset   2 hosts, 2 lines, 1 request per host, one link reset        R3 with traffic on a second line
+messages_two_lines    2 hosts, 2 lines, 2 requests per host, 1 per line, no       crossed reads and writes, R1, R8, R9
+                      snoop of the writer
+messages_own_line     2 hosts, 1 line, 2 requests per host, both on the line,     a READ and a WRITE of one line from
+                      one link reset, one remap or unmap                          one host, with R3 and R5
+messages_link_reset   2 hosts, 2 lines, 1 request per host, one link reset, no    R3 with traffic on a second line
+                      snoop of the writer
 messages_remap        2 hosts, 1 line, 1 request per host, one link reset, one    R5, and R3 during a remap
                       remap or unmap
 sf_single_upset       2 hosts, 2 sets, 1 way, 2 tags, one single-bit upset        forward, buffer, correction
@@ -156,15 +173,16 @@ Results
 ====================  ==========  =======
 run                   states      seconds
 ====================  ==========  =======
-messages_two_lines       887,392       64
-messages_link_reset      105,061        6
-messages_remap            25,067        1
-sf_single_upset        1,081,548       44
-sf_double_upset        1,090,179       47
-sf_three_sets            817,355       27
+messages_two_lines       851,035      115
+messages_own_line        583,478       87
+messages_link_reset      104,789       12
+messages_remap            54,427        6
+sf_single_upset        1,081,548       72
+sf_double_upset        1,090,179       71
+sf_three_sets            817,355       40
 ====================  ==========  =======
 
-The whole target takes about 4 minutes, including the generation and
+The whole target takes about 10 minutes, including the generation and
 compilation of the verifiers.
 
 Decisions
@@ -183,11 +201,15 @@ gives that counterexample.
   WRITE's data, when the router reads its GET after the PUT. The fill is not
   installed, and the host is snooped after it, so coherence holds. The
   interface specification says that such a READ returns old data.
-- The partition keeps every snoop in its slot until the host's response has
-  been forwarded, and on a link reset it answers every snoop in its slots.
-  The bank takes as answered only a snoop that it has not yet sent to a down
-  channel. If the bank also took its sent snoops as answered, the
-  partition's answer would arrive unexpected (case 8).
+- A WRITE snoops the writer too when its presence bit is set. The writer
+  dropped its copy before it sent the WRITE, but a READ of the line that it
+  sent just before can still bring the old data back. The snoop then
+  follows that data like any other (case 15).
+- At a link reset the partition answers no snoop. While ``lnk_up`` is low,
+  the bank takes every snoop that it has outstanding to the channel as
+  answered, sent or not, and sends it no new one, and the partition drops
+  the snoops that still reach it. The message model checks another rule,
+  given under what the models leave out.
 - An invalidation of step 2 of a remap clears the install bit of a miss to
   its line, like a WRITE. The mark of step 1 is then not needed for the get
   in flight, and the model passes without it. The model keeps both.
@@ -219,14 +241,21 @@ What the models leave out
 - Two-entry sets in the pipeline model (1 way), and more than 3 sets.
 - Flits. DATA0 and DATA1 are one message, a WRITE carries its data, and the
   narrow class has a slot per snoop, so its credits never run out. Request
-  tags are the line.
+  tags are the line and whether the request is a WRITE.
 - Configuration beyond one remap or unmap (MAP of an unmapped page,
   READ_MAP, READ_ERRORS, INJECT), fab reset, rate switch and the FIFO pointer
   handshake (R2, R4).
 - Snoop-filter errors in the message model. A dropped entry stops snoops of
   its line, which the interface specification reports rather than hides.
 - The two lines of the message model are never checked together with a link
-  reset at two requests per host, nor with a remap.
+  reset at two requests per host, nor with a remap, nor with a READ and a
+  WRITE of one line open in one host, nor with the writer's own snoop.
+- The design's rule for snoops at a link reset. The message model instead
+  has the partition answer every snoop in its slots, and at once every snoop
+  that arrives while the link is down, while the bank takes as answered only
+  the snoops that it has not yet sent (case 8). It does not check that the
+  bank takes its sent snoops as answered, nor that no SNOOP_RSP still in
+  flight reaches the bank after ``lnk_up`` rises.
 
 Counterexamples
 ---------------
@@ -253,9 +282,11 @@ case  rule removed                           size                          failu
 12    buffer forwarded to reads              2 sets                        lookup saw an entry that differs from the reference     2,776
 13    write-back of a corrected entry        2 sets, single-bit upset      single-bit upset counted twice                          20,308
 14    stall on a full buffer                 3 sets                        write-back buffer overflow                              8,213
+15    writer snooped by its own WRITE        1 line, 2 requests per host   write completed with older data still on its way to a   507
+                                                                           host
 ====  =====================================  ============================  ======================================================  =======
 
-Cases 1 to 4 and 10 also fail at the sizes of ``make model``.
+Cases 1 to 4, 10 and 15 also fail at the sizes of ``make model``.
 
 1. **Fill installed during a write (R8).** Host 1 READs X, which misses.
    Host 0 WRITEs X before the fill returns. The PUT reaches the router ahead
@@ -341,3 +372,13 @@ Cases 1 to 4 and 10 also fail at the sizes of ``make model``.
     consecutive cycles, with no idle cycle, overflow the two-entry buffer.
     Checks: lookups to three sets in every cycle, counting that no lookup
     waits more than three cycles.
+15. **Writer not snooped.** Host 1 READs X, which misses, and WRITEs X
+    right after it. The WRITE clears host 1's presence bit without a snoop,
+    and it completes while the READ's fill is still in the miss engine. The
+    fill brings the old line, which host 1 keeps, and a later WRITE of X by
+    host 0 finds no presence bit and does not snoop it either. Checks: host 0
+    sends READ X and then WRITE X one link cycle later, with X cached in the
+    NIC and with a miss whose GET is answered before and after the PUT.
+    SNOOP X to host 0 is presented after DATA1 of the READ and before
+    WR_CMP, and a WRITE of X by host 1 after that WR_CMP leaves host 0
+    without a copy.
