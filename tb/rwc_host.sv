@@ -334,8 +334,9 @@ module rwc_host #(
         end
         line = longint'(req.addr[35:6]);
 
-        // one host keeps a WRITE apart from its own requests to the line
-        if (req.op == RX_WRITE && ((line_reads.exists(line) && line_reads[line] > 0)
+        // A host keeps a WRITE apart from its own requests to the line,
+        // unless it may write over its own open READ.
+        if (req.op == RX_WRITE && ((line_reads.exists(line) && line_reads[line] > 0 && !write_over_read[CHANNEL])
                                    || (line_writes.exists(line) && line_writes[line] > 0))) begin
             return;
         end
@@ -384,6 +385,9 @@ module rwc_host #(
                      line, req.id);
         end
         if (req.op == RX_WRITE) begin
+            if (line_reads.exists(line) && line_reads[line] > 0) begin
+                own_read_writes[CHANNEL]++;
+            end
             line_writes[line] = line_writes.exists(line) ? line_writes[line] + 1 : 1;
             host_copy[CHANNEL].delete(line);
             note_write_sent(line, req.id);

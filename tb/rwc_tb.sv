@@ -937,6 +937,49 @@ module rwc_tb;
         end
     endtask
 
+    // A host that writes a line while its own READ of it is open may keep
+    // that READ's data as a shared copy, so the block must snoop the writer
+    // behind the data before the WRITE completes; the scoreboard checks the
+    // writer's copy at WR_CMP. Host 0 sends the READ and the WRITE in
+    // consecutive link cycles, on a line that misses, one that host 0 held
+    // before, one that host 2 holds, and one that both hold, in every bank.
+    localparam int OWN_PAGE = 24'h000FE4;
+
+    task automatic write_over_own_read();
+        longint line;
+        int id;
+        int cmd;
+        note("WRITE of a line while the writer's own READ of it is open");
+        map_pages(OWN_PAGE, 1);
+        write_over_read[0] = 1;
+        for (int k = 0; k < 16; k++) begin
+            line = line_at(OWN_PAGE, k);
+            if (k / 4 == 1 || k / 4 == 3) begin
+                void'(read_line(0, line, EXPECT_LEGAL));
+            end
+            if (k / 4 >= 2) begin
+                void'(read_line(2, line, EXPECT_LEGAL));
+            end
+            wait_idle();
+
+            // READ, WRITE header and its two data flits back to back
+            id = alloc_id();
+            void'(read_line(0, line, EXPECT_LEGAL));
+            cmd = write_line_as(0, line, id, 0);
+            wait_cmd(cmd);
+            wait_idle();
+
+            // a later WRITE by another host, then reads of its data
+            id = alloc_id();
+            cmd = write_line_as(1, line, id, 0);
+            wait_cmd(cmd);
+            void'(read_line(0, line, EXPECT_WRITE, id));
+            void'(read_line(2, line, EXPECT_WRITE, id));
+            wait_idle();
+        end
+        write_over_read[0] = 0;
+    endtask
+
     task automatic run_directed();
         map_pages(PROBE_PAGE, 1);
         set_probe_lines(PROBE_PAGE);
@@ -948,6 +991,7 @@ module rwc_tb;
         data1_gap_max = 0;
         lookups_against_misses();
         victim_stream();
+        write_over_own_read();
         probe_cfg_credits();
     endtask
 
@@ -1749,6 +1793,7 @@ module rwc_tb;
         for (int h = 0; h < 4; h++) begin
             tx_return_pct[h] = 60;
             max_outstanding[h] = 12;
+            write_over_read[h] = 1;
         end
         start_mixed(300, 30);
         cycles(800);
@@ -1772,6 +1817,8 @@ module rwc_tb;
             void'(read_line(n % 4, pool[n], EXPECT_LEGAL));
         end
         wait_idle();
+        $display("mixed: %0d WRITEs sent while the writer's own READ of the line was open",
+                 own_read_writes[0] + own_read_writes[1] + own_read_writes[2] + own_read_writes[3]);
     endtask
 
     // Link resets: each channel alone in mid traffic, at the minimum length,

@@ -87,6 +87,7 @@ package rwc_tb_pkg;
     int gen_count [4];
     int gen_limit [4];
     int gen_write_pct [4];
+    bit write_over_read [4];
     int max_outstanding [4];
     longint pool [$];
     int next_write_id = 24'h100000;
@@ -103,6 +104,7 @@ package rwc_tb_pkg;
     // host status, written by the host models
     int host_pending [4];
     int data_flits [4];
+    int own_read_writes [4];
     int link_cycles [4];
     int tx_received [4][2];
     int rx_credits [4][2];
@@ -196,6 +198,7 @@ package rwc_tb_pkg;
             gen_count[h] = 0;
             gen_limit[h] = -1;
             gen_write_pct[h] = 0;
+            write_over_read[h] = 0;
             max_outstanding[h] = 48;
             tx_hold[h] = 0;
             tx_return_pct[h] = 100;
@@ -204,6 +207,7 @@ package rwc_tb_pkg;
             rate_req[h] = 0;
             host_pending[h] = 0;
             data_flits[h] = 0;
+            own_read_writes[h] = 0;
             link_cycles[h] = 0;
             snoops_seen[h] = 0;
             last_latency_ns[h] = 0.0;
@@ -619,9 +623,10 @@ package rwc_tb_pkg;
             done_id[rline] = id;
         end
 
-        // every other host's copy was snooped before the write completed
+        // every host's copy was snooped before the write completed, the
+        // writer's too, which may have kept the data of its own earlier READ
         for (int h = 0; h < 4; h++) begin
-            if (h != host && host_copy[h].exists(line)) begin
+            if (host_copy[h].exists(line)) begin
                 ident_t copy;
                 copy = host_copy[h][line];
                 if (copy.rline == rline && ident_index(copy) < index) begin
