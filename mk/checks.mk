@@ -1,7 +1,7 @@
 # Own checks: scan shift, flat timing and the level targets
 
 .PHONY: own-checks own-checks-fails scan-shift scan-shift-rwc_channel scan-shift-rwc_top scan-shift-fails \
-        flat-timing flat-timing-fails level-report level-report-fails
+        flat-timing flat-timing-fails level-report level-report-fails check-floorplan-pending-fails
 
 CHECKS_OUT ?= $(BUILD)/checks
 SIGNOFF_OUT ?= $(BUILD)/signoff
@@ -124,3 +124,23 @@ level-report-fails: $(call database,rwc_channel) $(call database,rwc_top)
 	    [ $${PIPESTATUS[0]} -ne 0 ]
 	@grep -q "FAIL ir_drop_pct_levels 3.10" $(CHECKS_OUT)/level_report_cases/over.txt
 	@echo "level_report fails on a missing IR figure and on 3.10% in all, as it must"
+
+# The floorplan check must fail on a miss that signoff/pending leaves out or
+# lists with another figure, and without signoff/pending. The cases take the
+# placed partition's chain length, which is listed there as a miss.
+FLOORPLAN_CASES := $(CHECKS_OUT)/floorplan_cases
+CHECK_FLOORPLAN = env PENDING=$(1) openroad -python -no_splash -exit scripts/check_floorplan.py rwc_channel $(2) \
+    flow/rwc_channel/settings.tcl > $(FLOORPLAN_CASES)/$(3).txt 2>&1
+
+check-floorplan-pending-fails: $(BUILD)/rwc_channel/3_3_place.odb
+	@mkdir -p $(FLOORPLAN_CASES)
+	@grep -q '^scan_chain_length ' signoff/pending || { echo "check-floorplan-pending-fails: signoff/pending has no scan_chain_length"; exit 1; }
+	@grep -v '^scan_chain_length ' signoff/pending > $(FLOORPLAN_CASES)/pending_unlisted
+	@sed -E '/^scan_chain_length / s/[0-9],[0-9]{3}/9,999/g' signoff/pending > $(FLOORPLAN_CASES)/pending_other_figure
+	@! $(call CHECK_FLOORPLAN,$(FLOORPLAN_CASES)/pending_unlisted,$<,unlisted)
+	@grep '^FAIL scan chains of .* flops, at most 1,000$$' $(FLOORPLAN_CASES)/unlisted.txt
+	@! $(call CHECK_FLOORPLAN,$(FLOORPLAN_CASES)/pending_other_figure,$<,other_figure)
+	@grep '^FAIL scan chains of .* lists scan_chain_length without ' $(FLOORPLAN_CASES)/other_figure.txt
+	@! $(call CHECK_FLOORPLAN,$(FLOORPLAN_CASES)/no_such_file,$<,no_pending)
+	@grep '^FAIL no $(FLOORPLAN_CASES)/no_such_file$$' $(FLOORPLAN_CASES)/no_pending.txt
+	@echo "check_floorplan fails on a chain miss left out of signoff/pending or listed with another figure, and without the file, as it must"

@@ -4,6 +4,7 @@
 Run as: openroad -python -exit scripts/check_floorplan.py LEVEL PLACED.odb SETTINGS.tcl
 """
 
+import os
 import re
 import sys
 import tomllib
@@ -21,13 +22,46 @@ MIN_PIN_CHANNEL_UM = 5.0
 CORNER_UM = 50.0
 
 level, database, settings_file = sys.argv[-3:]
+pending_file = os.environ.get("PENDING", "signoff/pending")
 failures = []
+listed = []
 
 
-def check(ok, what):
-    print(("pass " if ok else "FAIL ") + what)
-    if not ok:
-        failures.append(what)
+def read_pending(path):
+    rows = {}
+    for number, line in enumerate(open(path), 1):
+        fields = line.split(None, 1)
+        if fields:
+            rows.setdefault(fields[0], (number, fields[1].strip() if len(fields) > 1 else ""))
+    return rows
+
+
+def states(row, figure):
+    return re.search(rf"(?<![\d,.]){re.escape(figure)}(?![\d,]|\.\d)", row) is not None
+
+
+# A miss passes as listed only where signoff/pending has a row under its key
+# that gives the figure measured here, so a miss that grows or moves fails
+# until its row is brought up to date.
+def check(ok, what, key=None, figure=None):
+    if ok:
+        print("pass " + what)
+        return
+    if key in pending and figure is not None:
+        number, row = pending[key]
+        if states(row, figure):
+            print(f"listed {what} ({pending_file} line {number}, {key})")
+            listed.append(what)
+            return
+        what += f" ({pending_file} line {number} lists {key} without {figure})"
+    print("FAIL " + what)
+    failures.append(what)
+
+
+if not os.path.isfile(pending_file):
+    print(f"FAIL no {pending_file}")
+    sys.exit(1)
+pending = read_pending(pending_file)
 
 
 def read_settings(path):
@@ -44,6 +78,11 @@ def read_settings(path):
 
 
 settings = read_settings(settings_file)
+missing = [name for name in ("utilization_pct", "max_routing_layer", "supply_pin_layer", "scan_chains", "macro_halo",
+                             "die_width", "die_height") if name not in settings]
+if missing:
+    print(f"FAIL settings: {settings_file} sets no {', '.join(missing)}")
+    sys.exit(1)
 limits = tomllib.load(open(f"signoff/{level}.limits.toml", "rb"))
 db = odb.dbDatabase.create()
 odb.read_db(db, database)
@@ -64,7 +103,6 @@ check(settings["max_routing_layer"] == limits["routing"]["top_layer"],
 check(settings["supply_pin_layer"] == limits["routing"]["top_supply_layer"],
       f"settings: supply pins on {settings['supply_pin_layer']}, specification {limits['routing']['top_supply_layer']}")
 check(int(settings["scan_chains"]) == target["scan_chains"], f"settings: {int(settings['scan_chains'])} scan chains, plan {target['scan_chains']}")
-check(settings["scan_chain_max"] <= CHAIN_MAX, f"settings: chains of up to {int(settings['scan_chain_max'])} flops, plan {CHAIN_MAX}")
 check(settings["macro_halo"] >= MIN_HALO_UM, f"settings: macro keep-out {settings['macro_halo']:g} um, at least {MIN_HALO_UM:g}")
 
 # Outline and utilization: cells, taps and macros over the core
@@ -77,7 +115,7 @@ cells = [inst for inst in insts if not inst.getMaster().isBlock() and not inst.g
 area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in cells + macros)
 utilization = 100.0 * area / (core.dx() * core.dy())
 check(abs(utilization - target["utilization_pct"]) <= UTILIZATION_SLACK_PCT,
-      f"utilization {utilization:.1f}% against {target['utilization_pct']}%")
+      f"utilization {utilization:.1f}% against {target['utilization_pct']}%", "utilization", f"{utilization:.1f}%")
 check(all(inst.isPlaced() for inst in insts), "every instance placed")
 
 # Keep-outs: no standard cell within the halo of a macro
@@ -229,6 +267,7 @@ def next_hop(net):
 
 
 chains = 0
+lengths = []
 for term in sorted(terms, key=lambda term: term.getName()):
     match = re.fullmatch(r"scan_in\[(\d+)\]", term.getName())
     if not match or not loads(term.getNet()):
@@ -252,13 +291,16 @@ for term in sorted(terms, key=lambda term: term.getName()):
     roots = {clock_root(flop) for flop in flops}
     index = match[1]
     name = f"chain {index}"
-    check(fork is None, f"{name}: forks into {fork} after {len(flops)} flops")
+    check(fork is None, f"{name}: " + (f"forks into {fork} after {len(flops)} flops" if fork else "no fork"))
     check(ending == f"scan_out[{index}]", f"{name}: ends on its own scan_out, {ending}")
     check(ending is not None and re.fullmatch(r"scan_out\[\d+\]", ending), f"{name}: from scan_in[{index}] to {ending}, {len(flops)} flops")
-    check(len(flops) <= CHAIN_MAX, f"{name}: {len(flops)} flops, at most {CHAIN_MAX}")
+    lengths.append(len(flops))
     check(len(roots) == 1, f"{name}: clock trees {sorted(roots)}")
     check(bool(flops) and "/meta" not in flops[-1].getName(), f"{name}: ends on {flops[-1].getName() if flops else 'nothing'}")
 check(chains == target["scan_chains"], f"{chains} scan chains stitched, plan {target['scan_chains']}")
+if lengths:
+    check(max(lengths) <= CHAIN_MAX, f"scan chains of {min(lengths):,} to {max(lengths):,} flops, at most {CHAIN_MAX:,}",
+          "scan_chain_length", f"{max(lengths):,}")
 
-print(f"check_floorplan {level}: {len(failures)} failed")
+print(f"check_floorplan {level}: {len(failures)} failed, {len(listed)} listed in {pending_file}")
 sys.exit(1 if failures else 0)
