@@ -3,6 +3,24 @@
 set db [ord::get_db]
 set block [ord::get_db_block]
 
+# Link port buffers
+# The stage sizes port buffers by exact port name, and at the top the link
+# ports are bused (lnk_full[0] ..), so their buffers are sized here.
+set link_ports 0
+set link_buffers 0
+foreach term [$block getBTerms] {
+    if {![regexp {^lnk_(full|half)\[[0-9]+\]$} [$term getName]]} continue
+    incr link_ports
+    foreach load [[$term getNet] getITerms] {
+        set inst [$load getInst]
+        if {[$load isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+            $inst swapMaster [$db findMaster $cts_port_buffer]
+            incr link_buffers
+        }
+    }
+}
+puts "link clocks: $link_buffers buffers on $link_ports ports sized to $cts_port_buffer"
+
 # The H-tree is the common path of every fab_clk register, so its buffers can
 # be SLVT without skew between the levels. Paths from a hub to its taps and
 # the pads stay LVT like the trees below them, so they track over corners.
