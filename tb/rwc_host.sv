@@ -402,7 +402,20 @@ module rwc_host #(
     task automatic host_cycle();
         logic ready_now;
         bit quiet_window;
+        bit flip;
         ready_now = ready;
+
+        // An armed rate switch starts right after a cycle in which the host
+        // sent a wide flit (1: any, 2: a WRITE header) and a wide credit.
+        flip = rx_valid && !rx_vc && tx_credit[0] && ready_now === 1'b1;
+        if (rate_flip_after[CHANNEL] == 2) begin
+            flip = flip && rx_flit[3:0] == 4'(RX_WRITE) && wdata_left == 2;
+        end
+        if (rate_flip_after[CHANNEL] != 0 && flip) begin
+            rate_req[CHANNEL] = !rate_req[CHANNEL];
+            rate_flip_after[CHANNEL] = 0;
+            rate_flips[CHANNEL]++;
+        end
         drive_idle();
         rate_half = rate_req[CHANNEL];
         if (!judge) begin

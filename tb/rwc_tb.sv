@@ -980,6 +980,111 @@ module rwc_tb;
         write_over_read[0] = 0;
     endtask
 
+    // Invalidations of both ways of one cache set close together. Line X
+    // and line Y = X + 512 share bank and cache set, so one tag word holds
+    // both. Each case takes a set of its own and ends with READs that must
+    // return the new data, which fails if one tag update overwrote the other.
+    localparam int SET_PAGE = 24'h000970;
+
+    function automatic longint set_line(int pair, int bank);
+        return line_at(SET_PAGE + pair / 16, 4 * (pair % 16) + bank);
+    endfunction
+
+    task automatic read_back(longint line, int id);
+        void'(read_line(2, line, EXPECT_WRITE, id));
+        void'(read_line(3, line, EXPECT_WRITE, id));
+        wait_idle();
+    endtask
+
+    task automatic same_set_writes();
+        longint x;
+        longint y;
+        int id_x;
+        int id_y;
+        int pair;
+        int cmd;
+        note("WRITEs and fills of both ways of one cache set close together");
+        map_pages(SET_PAGE, 16);
+        pair = 0;
+
+        // two channels, the second WRITE 0 to 3 cycles behind the first
+        for (int gap = 0; gap < 4; gap++) begin
+            for (int b = 0; b < 4; b++) begin
+                x = set_line(pair, b);
+                y = x + 512;
+                pair++;
+                void'(read_line(2, x));
+                void'(read_line(3, y));
+                wait_idle();
+                id_x = alloc_id();
+                id_y = alloc_id();
+                void'(write_line_as(0, x, id_x, 0));
+                cycles(gap);
+                void'(write_line_as(1, y, id_y, 0));
+                wait_idle();
+                read_back(x, id_x);
+                read_back(y, id_y);
+            end
+        end
+
+        // One channel. Host 0 withholds its wide credits until both WRITEs
+        // wait for a tx slot, so that they issue in consecutive cycles as
+        // slots come back.
+        for (int b = 0; b < 4; b++) begin
+            x = set_line(pair, b);
+            y = x + 512;
+            pair++;
+            void'(read_line(2, x));
+            void'(read_line(3, y));
+            wait_idle();
+            tx_hold[0] = 1;
+            tx_release[0][1] = 1000;
+            for (int n = 0; n < (tx_balance[0][0] + 21) / 2; n++) begin
+                void'(read_line(0, probe_line[0]));
+            end
+            while (host_queue[0].size() != 0) begin
+                @(posedge fab_clk);
+            end
+            cycles(100);
+            id_x = alloc_id();
+            id_y = alloc_id();
+            void'(write_line_as(0, x, id_x, 0));
+            cmd = write_line_as(0, y, id_y, 0);
+            while (host_queue[0].size() != 0) begin
+                @(posedge fab_clk);
+            end
+            cycles(40);
+            tx_release[0][0] = 1000;
+            wait_cmd(cmd);
+            wait_idle();
+            tx_hold[0] = 0;
+            tx_release[0][0] = 0;
+            tx_release[0][1] = 0;
+            read_back(x, id_x);
+            read_back(y, id_y);
+        end
+
+        // a fill of X beside a WRITE of Y, swept over the fill's steps
+        get_delay_min = 12;
+        get_delay_max = 12;
+        for (int offset = 0; offset < 24; offset++) begin
+            x = set_line(pair, offset % 4);
+            y = x + 512;
+            pair++;
+            void'(read_line(3, y));
+            wait_idle();
+            id_y = alloc_id();
+            void'(read_line(2, x, EXPECT_INIT, rline_of(remote_page(page_of(x)), x)));
+            cycles(4 + offset);
+            void'(write_line_as(0, y, id_y, 0));
+            wait_idle();
+            void'(read_line(1, x, EXPECT_INIT, rline_of(remote_page(page_of(x)), x)));
+            read_back(y, id_y);
+        end
+        get_delay_min = 4;
+        get_delay_max = 24;
+    endtask
+
     task automatic run_directed();
         map_pages(PROBE_PAGE, 1);
         set_probe_lines(PROBE_PAGE);
@@ -992,6 +1097,7 @@ module rwc_tb;
         lookups_against_misses();
         victim_stream();
         write_over_own_read();
+        same_set_writes();
         probe_cfg_credits();
     endtask
 
@@ -2181,12 +2287,50 @@ module rwc_tb;
         wait_idle();
     endtask
 
+    // Rate switches in which every controller sends up to the link cycle
+    // before its change of chI_rate_half: in that cycle it sends a wide flit
+    // and returns a wide credit, while read data flows to it. In half of the
+    // switches of each direction the flit is a WRITE header, whose data flits
+    // follow the switch. Every request must be answered and every credit
+    // must come home.
+    task automatic switch_behind_traffic();
+        int flips [4];
+        note("rate switches right behind the controller's last flit and credit");
+        for (int h = 0; h < 4; h++) begin
+            flips[h] = rate_flips[h];
+            tx_return_pct[h] = 100;
+        end
+        start_mixed(-1, 25);
+        cycles(100);
+        for (int round = 0; round < 8; round++) begin
+            for (int h = 0; h < 4; h++) begin
+                rate_flip_after[h] = 1 + (round / 2) % 2;
+            end
+            for (int h = 0; h < 4; h++) begin
+                while (rate_flip_after[h] != 0) begin
+                    @(posedge fab_clk);
+                end
+                wait_rate(h, rate_req[h]);
+            end
+            cycles(60);
+        end
+        stop_generators();
+        wait_idle();
+        check_credits_home();
+        for (int h = 0; h < 4; h++) begin
+            if (rate_flips[h] - flips[h] != 8 || rate_req[h] != 0) begin
+                fail($sformatf("channel %0d: %0d of 8 rate switches behind traffic", h, rate_flips[h] - flips[h]));
+            end
+        end
+    endtask
+
     // Rate switches in both directions under traffic
     task automatic run_rate();
         fill_mixed_pool();
         for (int h = 0; h < 4; h++) begin
             max_outstanding[h] = 16;
         end
+        switch_behind_traffic();
         start_mixed(-1, 25);
         cycles(200);
         for (int round = 0; round < 8; round++) begin
@@ -2278,12 +2422,12 @@ module rwc_tb;
         case (test_name)
             "workload": watchdog_ns = 24000.0;
             "latency": watchdog_ns = 8000.0;
-            "directed": watchdog_ns = 30000.0;
+            "directed": watchdog_ns = 60000.0;
             "races": watchdog_ns = 50000.0;
             "mixed": watchdog_ns = 10000.0;
             "reset_link": watchdog_ns = 30000.0;
             "reset_fab": watchdog_ns = 16000.0;
-            "rate": watchdog_ns = 8000.0;
+            "rate": watchdog_ns = 16000.0;
             default: begin
                 $display("unknown run %s", test_name);
                 $display("BENCH FAIL");

@@ -100,6 +100,8 @@ package rwc_tb_pkg;
     int snoop_delay [4];
     bit noise [4];
     bit rate_req [4];
+    int rate_flip_after [4];
+    int rate_flips [4];
 
     // host status, written by the host models
     int host_pending [4];
@@ -205,6 +207,8 @@ package rwc_tb_pkg;
             snoop_delay[h] = 0;
             noise[h] = 0;
             rate_req[h] = 0;
+            rate_flip_after[h] = 0;
+            rate_flips[h] = 0;
             host_pending[h] = 0;
             data_flits[h] = 0;
             own_read_writes[h] = 0;
