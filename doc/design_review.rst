@@ -2,7 +2,7 @@ Design review
 =============
 
 Every fault below was shown with a concrete case worked through the plan. Rows
-R1 to R16 come from the review of the architecture plan, and rows S1 to S4 from
+R1 to R16 come from the review of the architecture plan, and rows S1 to S6 from
 the review of the interface that followed it. The fixes are in the plan and the
 Interface document, and every serious fault has a run that covers it.
 
@@ -187,3 +187,29 @@ Interface document, and every serious fault has a run that covers it.
        cancels credits and unfinished messages on both sides, and its rise
        starts a new grant.
      - Bench run resets, counting credits.
+   * - S5
+     - One tag word holds both ways of a cache set. A WRITE that invalidates
+       one way writes the word in L1 while the next lookup reads it in L0, so
+       a WRITE of the other way in the next bank cycle wrote the old word
+       back and revived the first way. A READ then hit old data after the
+       first WRITE had completed. A fill that installs a way loses an
+       invalidation of the other way in the same manner.
+     - serious
+     - A WRITE in L1 holds the next lookup's tag read for a cycle, and a
+       fill holds lookups during its steps.
+     - Bench run directed: WRITEs of both ways of one set in consecutive
+       bank cycles from two channels and from one, and a fill beside a
+       WRITE of the other way, each followed by READs of the new data.
+   * - S6
+     - The controller was quiet only from the fall of ``chI_tx_valid`` and
+       ``chI_rx_credit`` until ``chI_rate_now`` changed, a window that it
+       cannot see begin. A flit or credit sent just before the old clock
+       stopped was lost, or was taken again while the clock stood.
+     - serious
+     - The controller stops at its own change of ``chI_rate_half`` and sends
+       nothing until ``chI_rate_now`` equals it. The block takes everything
+       sent up to that link cycle and holds the credits that fall due.
+     - Bench run rate: switches in both directions right behind the
+       controller's last wide flit and credit, in half of them a WRITE
+       header whose data follows the switch, with every request answered
+       and every credit counted.
