@@ -84,8 +84,14 @@ flat-timing: $(call flat_netlist,rwc_top) $(call flat_netlist,rwc_channel)
 	echo "flat_timing: $$failed of $${#pids[@]} sessions failed (reports in $(FLAT_OUT))"; \
 	[ $$failed -eq 0 ]
 
-# The check must fail when a partition's rate mux drives no register, and in
-# mode shift when the clock gates are left as the constraints hold them
+# The check must fail when a partition's rate mux drives no register, in
+# mode shift when the clock gates are left as the constraints hold them, and
+# when lnk_full[0] reaches u_channel0 through four hold cells: their delay
+# lies ahead of the partition's pin, so lnk_full0 must come out at least
+# 200 ps later than lnk_full1.
+LATE_LINK = s/(rwc_channel\s+u_channel0\s*\([^;]*?\.lnk_full\()([^)]*)\)([^;]*;)/$$1 . "lnk_late_3)" . $$3 \
+    . join("", map { "\n HB4xp67_ASAP7_75t_R lnk_late_$$_ (.A(" . ($$_ ? "lnk_late_" . ($$_ - 1) : $$2) . "), .Y(lnk_late_$$_));" } 0 .. 3)/se
+
 flat-timing-fails: $(call flat_netlist,rwc_top) $(call flat_netlist,rwc_channel)
 	@mkdir -p $(FLAT_OUT)
 	@perl -0pe 's/(\\u_ratemux\/u_test_mux\/u_mux\s*\([^;]*?\.Y\()[^)]*\)/$$1)/s' $(word 2,$^) > $(FLAT_OUT)/rwc_channel_cut.v
@@ -98,7 +104,16 @@ flat-timing-fails: $(call flat_netlist,rwc_top) $(call flat_netlist,rwc_channel)
 	@mv $(FLAT_OUT)/shift_slow.txt $(FLAT_OUT)/gates_shift_slow.txt
 	@grep -q "FAIL shift: [0-9]* scan inputs without a hold check" $(FLAT_OUT)/gates_shift_slow.txt
 	@grep "^FAIL shift" $(FLAT_OUT)/gates_shift_slow.txt
-	@echo "flat_timing fails on a rate mux that drives nothing and on untimed scan inputs, as it must"
+	@perl -0pe '$(LATE_LINK)' $< > $(FLAT_OUT)/rwc_top_late_link.v
+	@! cmp -s $< $(FLAT_OUT)/rwc_top_late_link.v || { echo "flat-timing-fails: u_channel0's lnk_full pin was not found"; exit 1; }
+	@! $(call flat_timing,full,slow,$(FLAT_OUT)/rwc_top_late_link.v,$(word 2,$^))
+	@mv $(FLAT_OUT)/full_slow.txt $(FLAT_OUT)/late_full_slow.txt
+	@grep -q "^lnk_full0 insertion_ps full slow: .* FAIL$$" $(FLAT_OUT)/late_full_slow.txt
+	@grep "^lnk_full[01] insertion_ps" $(FLAT_OUT)/late_full_slow.txt
+	@awk '/^lnk_full[01] insertion_ps/ { sub(",", "", $$6); late[$$1] = $$6 } \
+	    END { exit !("lnk_full0" in late && "lnk_full1" in late && late["lnk_full0"] - late["lnk_full1"] >= 200) }' \
+	    $(FLAT_OUT)/late_full_slow.txt
+	@echo "flat_timing fails on a rate mux that drives nothing, on untimed scan inputs and on a late link pin, as it must"
 
 # Utilization, plain channels, outline, SLVT share and the IR drop of both levels
 LEVEL_REPORT = openroad -python -no_splash -exit scripts/level_report.py $(1) 2>&1 | grep -v -e ORD-0039 -e "swig/python"

@@ -180,6 +180,10 @@ proc insertion {clock sinks reference from limit_insertion limit_skew} {
         return
     }
     set start [get_property $reference arrival_max_rise]
+    if {![string is double -strict $start] || abs($start) > 1e20} {
+        fail "$clock: no arrival at $from"
+        return
+    }
     set lowest 1e30
     set highest -1e30
     set missing 0
@@ -234,7 +238,9 @@ if {$mode ne "shift"} {
     insertion fab_clk $sinks [lindex $reference 0] "the fab_clk pin" 600 100
 }
 
-# Link clocks: every register behind the rate mux, from the partition's pin
+# Link clocks: every register behind the rate mux, from the top's own link
+# pin. The block is handed over at its pins, so the port buffer and the wire
+# to the partition count, as they do for fab_clk.
 if {$mode ne "shift"} {
     set registers [dict create]
     foreach pin [all_registers -clock_pins] {
@@ -252,9 +258,15 @@ if {$mode ne "shift"} {
         foreach pin [get_fanout -from $mux -flat] {
             if {[dict exists $registers [get_full_name $pin]]} { lappend sinks $pin }
         }
-        set reference [get_pins -of_objects [get_nets $partition/$link]]
-        if {[llength $reference] == 0} { stop "$partition/$link drives nothing" }
-        insertion $clock $sinks [lindex $reference 0] "$partition/$link" 420 80
+        set port "$link\[$index\]"
+        if {[llength [get_ports -quiet $port]] != 1} { stop "no port $port at the top" }
+        set reference [sta::get_port_pin [get_ports $port]]
+        set sources [lmap source [get_property [get_clocks $clock] sources] { get_full_name $source }]
+        if {$sources ne [list $port]} {
+            fail "$clock: defined on $sources, not on the top's pin $port"
+            continue
+        }
+        insertion $clock $sinks $reference $port 420 80
     }
 }
 
