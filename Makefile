@@ -58,6 +58,10 @@ SWAP_CELLS_rwc_top := any
 ROUTE_THREADS_rwc_channel := 8
 ROUTE_THREADS_rwc_top := 10
 POST_ROUTE_THREADS_rwc_top := 8
+# The partition's route after its ECO rounds runs when the machine has
+# nothing else to do, on 14 threads
+ECO_ROUTE_THREADS_rwc_channel := 14
+ECO_ROUTE_THREADS_rwc_top := 10
 
 # The top routes its clock nets globally before its signals: in one global
 # route with them its trunk came 62 to 72 ps late at the partitions' pins
@@ -73,7 +77,7 @@ KIT_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.
 RTL := $(sort $(wildcard rtl/*/*.sv))
 MODES := full half shift
 
-.PHONY: all model synth floorplan place route abstract clock-groups clock-compare ci-place check-floorplan check-floorplan-fails FORCE
+.PHONY: all model synth floorplan place route abstract views clock-groups clock-compare ci-place check-floorplan check-floorplan-fails FORCE
 
 all: place route
 
@@ -188,7 +192,7 @@ $(BUILD)/$(1)/5_5_eco_shift.odb: $(BUILD)/$(1)/5_4_eco_half.odb $$($(1)_settings
 	$$(call openroad,$(1),flow/eco.tcl,5_5_eco_shift,INPUT_DB=$$< MODE=shift OUTPUT_DB=5_5_eco_shift.odb CORNERS="slow fast")
 
 $(BUILD)/$(1)/5_6_eco_route.odb: $(BUILD)/$(1)/5_5_eco_shift.odb $$($(1)_settings) $$(call hashes,flow/droute.tcl)
-	$$(call openroad,$(1),flow/droute.tcl,5_6_eco_route,INPUT_DB=$$< STRIP_WIRES=1 OUTPUT_DB=5_6_eco_route.odb THREADS=$(ROUTE_THREADS_$(1)))
+	$$(call openroad,$(1),flow/droute.tcl,5_6_eco_route,INPUT_DB=$$< STRIP_WIRES=1 OUTPUT_DB=5_6_eco_route.odb THREADS=$(ECO_ROUTE_THREADS_$(1)))
 
 # The last setup misses of the routed database, mended by threshold-voltage
 # swaps in place, with no wire changed (flow/setup_swap.tcl): of hold cells
@@ -248,6 +252,50 @@ $(BUILD)/rwc_channel/views/rwc_channel.lef: $(CHANNEL_VIEW_DB) $(call hashes,$(O
 
 $(BUILD)/rwc_channel/views/rwc_channel_%.lib: $(CHANNEL_VIEW_DB) $(call hashes,$(OPEN) flow/abstract.tcl flow/extract.tcl flow/extract_spef.tcl constraints/rwc_channel_full.sdc)
 	$(call openroad,rwc_channel,flow/abstract.tcl,abstract_$*,INPUT_DB=$< VIEW=lib CORNER=$(CORNER_$*))
+
+# Hand-off views of each level beside its GDS (Integration, Views).
+# The partition's LEF and Liberty are the abstract above. TOP_VIEW_DB points
+# the top's views at another database, as CHANNEL_VIEW_DB does the partition's.
+TOP_VIEW_DB ?= $(BUILD)/rwc_top/final/rwc_top.odb
+VIEW_DB_rwc_channel := $(CHANNEL_VIEW_DB)
+VIEW_DB_rwc_top := $(TOP_VIEW_DB)
+
+# Netlist, SPEF and SDC of one level (level, the partition's views that the
+# top's SDC is written on)
+define views
+$(BUILD)/$(1)/views/$(1).v: $(VIEW_DB_$(1)) $$(call hashes,$$(OPEN) flow/views.tcl flow/extract.tcl)
+	$$(call openroad,$(1),flow/views.tcl,views_netlist,INPUT_DB=$$< VIEW=netlist)
+
+$(BUILD)/$(1)/views/$(1).spef: $(VIEW_DB_$(1)) $$(call hashes,$$(OPEN) flow/extract.tcl flow/extract_spef.tcl)
+	@mkdir -p $$(@D)
+	$$(call openroad,$(1),flow/extract_spef.tcl,views_spef,INPUT_DB=$$< SPEF=$$@)
+
+$(BUILD)/$(1)/views/$(1)_%.sdc: $(BUILD)/$(1)/views/$(1).v $(BUILD)/$(1)/views/$(1).spef $(2) $$(call hashes,flow/views_sdc.tcl flow/platform.tcl flow/$(1)/settings.tcl constraints/$(1)_%.sdc)
+	@echo "== $(1): sdc $$*"
+	@env LEVEL=$(1) MODE=$$* OUT_DIR=$(BUILD)/$(1) BLOCK_DIR=$(BUILD)/rwc_channel/views \
+	    sta -no_init -exit flow/views_sdc.tcl > $(BUILD)/$(1)/logs/views_sdc_$$*.log 2>&1 \
+	    || { tail -30 $(BUILD)/$(1)/logs/views_sdc_$$*.log; exit 1; }
+
+VIEWS_$(1) += $(BUILD)/$(1)/views/$(1).v $(BUILD)/$(1)/views/$(1).spef $(foreach mode,$(MODES),$(BUILD)/$(1)/views/$(1)_$(mode).sdc)
+
+views-$(1): $(BUILD)/$(1)/final/$(1).gds $$(VIEWS_$(1))
+.PHONY: views-$(1)
+endef
+
+# The top's LEF as the partition's, and its Liberty from the SPEF view, one
+# corner a session
+$(BUILD)/rwc_top/views/rwc_top.lef: $(TOP_VIEW_DB) $(CHANNEL_VIEWS) $(call hashes,$(OPEN) flow/abstract.tcl)
+	$(call openroad,rwc_top,flow/abstract.tcl,abstract_lef,INPUT_DB=$< VIEW=lef)
+
+$(BUILD)/rwc_top/views/rwc_top_%.lib: $(TOP_VIEW_DB) $(BUILD)/rwc_top/views/rwc_top.spef $(CHANNEL_VIEWS) $(call hashes,$(OPEN) flow/views.tcl flow/extract.tcl constraints/rwc_top_full.sdc)
+	$(call openroad,rwc_top,flow/views.tcl,views_$*,INPUT_DB=$< VIEW=lib CORNER=$(CORNER_$*))
+
+VIEWS_rwc_channel := $(CHANNEL_VIEWS)
+VIEWS_rwc_top := $(BUILD)/rwc_top/views/rwc_top.lef $(foreach process,SS FF TT,$(BUILD)/rwc_top/views/rwc_top_$(process).lib)
+$(eval $(call views,rwc_channel,))
+$(eval $(call views,rwc_top,$(BUILD)/rwc_channel/views/rwc_channel.v $(BUILD)/rwc_channel/views/rwc_channel.spef))
+
+views: views-rwc_channel views-rwc_top
 
 # The top's global route, congestion and picture
 $(BUILD)/rwc_top/4_groute.odb: $(BUILD)/rwc_top/3_3_place.odb $(rwc_top_settings) $(call hashes,flow/global_route.tcl)

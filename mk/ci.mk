@@ -6,7 +6,7 @@ SO_OUT := $(BUILD)/signoff
 .PHONY: ci ci-function ci-function-rwc_channel ci-function-rwc_top ci-early xcheck xcheck-channel xcheck-top xcheck-fails rate-switch rate-switch-rtl rate-switch-fails
 
 # The test command that the README gives
-ci: ci-function ci-place ci-early check-floorplan-fails xcheck xcheck-fails rate-switch-rtl rate-switch-fails
+ci: ci-function ci-place ci-early check-floorplan-rwc_channel check-floorplan-fails check-floorplan-pending-fails xcheck xcheck-fails rate-switch-rtl rate-switch-fails
 
 # Testbench, mutants, coverage, design rules and the lock at both levels
 ci-function: ci-function-rwc_channel ci-function-rwc_top

@@ -1,11 +1,12 @@
 # Sign-off of both levels from a clean checkout: every stage to GDS, then the
-# command on the partition and on the top, then the project's own checks
+# command on the partition and on the top, the hand-off views and the
+# project's own checks
 
 SIGNOFF_CORES := 8
 
 .PHONY: signoff signoff-rwc_channel signoff-rwc_top
 
-signoff: signoff-rwc_channel signoff-rwc_top
+signoff: signoff-rwc_channel signoff-rwc_top views
 	$(MAKE) own-checks CHECK_STAGE=final
 	$(MAKE) rate-switch CHANNEL_NETLIST=$(BUILD)/rwc_channel/final/rwc_channel.v
 

@@ -22,7 +22,6 @@ set supply_pin_layer M6
 # scan
 set muxed_clock_ports {fab_clk}
 set scan_chains 8
-set scan_chain_max 1000
 set scan_port_first 0
 
 # placement

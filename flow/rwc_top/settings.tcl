@@ -25,7 +25,6 @@ set supply_pin_layer M7
 # scan
 set muxed_clock_ports {}
 set scan_chains 8
-set scan_chain_max 1000
 # the partitions take scan_in and scan_out 0 to 31
 set scan_port_first 32
 

@@ -207,7 +207,8 @@ needed only for `make model`.
     make synth              # both levels
     make final-rwc_channel  # the partition to GDS, with the ECO rounds, a full route after them (ECO=0: without) and setup swaps in place
     make final-rwc_top      # the top to GDS, on the routed partition's views, with the post-route ECO (ECO_rwc_top=1 adds the ECO rounds)
-    make signoff            # both levels to GDS, the sign-off command on each, then the own checks
+    make views              # the hand-off views of both levels from their routed databases (Integration, Views)
+    make signoff            # both levels to GDS, the sign-off command on each, the hand-off views, then the own checks
     make own-checks         # scan shift through every chain, flat timing, level targets
     make own-checks-fails   # each of them on a bad input
     make model              # the Murphi protocol models (not in CI)
@@ -215,10 +216,10 @@ needed only for `make model`.
 
 `make ci` runs `signoff run --only lock,design,bench,mutants,coverage` at both
 levels, the partition through placement with its checks, `signoff run --early`
-on the placed partition and on the top's netlist, the floorplan check on a bad
-input, and the four-state and rate-switch simulations with their failing
-inputs. On a fresh clone it took 16 minutes with four jobs on this machine
-(commit 9db86db).
+on the placed partition and on the top's netlist, the floorplan check on the
+placed partition and on bad inputs, and the four-state and rate-switch
+simulations with their failing inputs. On a fresh clone it took 16 minutes
+with four jobs on this machine (commit 9db86db).
 
 `make signoff` has not been run end to end yet. In run 11 `make` twice
 started the partition over from synthesis, asked for the top's targets, with
