@@ -5,8 +5,9 @@ rwc caches lines of a remote-memory window for one NIC and keeps them coherent
 with four host caching agents, one behind each host-link channel. A host READ
 that hits is answered from the cache. A miss becomes a GET to the NIC router,
 and the returned line is installed and forwarded. A host WRITE invalidates the
-NIC copy and every other host copy, then leaves as a PUT. The ports, messages
-and ordering rules are in the Interface document, which this plan builds on.
+NIC copy and every host copy, the writer's too, then leaves as a PUT. The
+ports, messages and ordering rules are in the Interface document, which this
+plan builds on.
 
 The block is built in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C, 5% OCV, hold also at
 FF) with Yosys and OpenROAD. It has two levels: a channel partition that is
@@ -312,8 +313,9 @@ tree          insertion from                           max     skew max
 ============  =======================================  ======  ========
 ``fab_clk``   the SW corner pin to every ``fab_clk``   600 ps  100 ps
               register and SRAM, at every level
-link          the partition's clock pins, through the  420 ps  80 ps
-              mux, at both rates
+link          the top's ``lnk_full[I]`` and            420 ps  80 ps
+              ``lnk_half[I]`` pins, through the mux,
+              at both rates, at SS and FF
 ============  =======================================  ======  ========
 
 The link tree is built once behind the mux and must meet skew and hold at both
@@ -371,9 +373,9 @@ fabric pins.
 
 .. code-block:: text
 
-   +--------------------------------------------------------------------+ 214
+   +--------------------------------------------------------------------+ 269.73
    |  [ channel 0 ]    [ channel 1 ]    [ channel 2 ]    [ channel 3 ]  |
-   |                                                                    | 151
+   |                                                                    | 189
    |  spine: request and read-data crossbars, bank control, fab_clk     |
    |  ======== cell-free band for the buses ===========================  |
    |                                                                    |  88
@@ -426,14 +428,15 @@ total                                      67,905
 =========================================  ==========
 
 At 52% the core must be 130,590 um2. The core is 617.84 um wide (1.08 um
-margin), so it must be 211.4 um tall, and we take a die of 620 x 214 um
-(2.9 to 1), with a core of 617.84 x 211.68 um (784 rows) at 51.9%. A die of
-620 x 205 um would put the same content at 54.2%. The first synthesis sets the
-top's cell area and with it the final height.
+margin), so it must be 211.4 um tall, which gives a die of 620 x 214 um
+(2.9 to 1). A die of 620 x 205 um would put the same content at 54.2%. The
+top's cells take far more area than this estimate, and the layout's die is
+620 x 269.73 um (2.30 to 1), with a core of 615.68 x 265.41 um (2.16 um
+margin).
 
-From north to south the height is divided as follows: 2.16 um from the edge to
+From north to south the height is divided as follows: 6.48 um from the edge to
 the partitions (the stubs from the top's pins to the partition pins run there
-on M5), 60.48 um of partition, a spine of about 63 um, a 2 um halo, 84 um of
+on M5), 74.25 um of partition, a spine of about 101 um, a 2 um halo, 84 um of
 SRAM row and 2.16 um to the south edge.
 
 SRAM row
@@ -453,7 +456,7 @@ next to the macro pins, and the rest of the bank's logic is in the spine above
 it. These channels carry logic, so the 12 um limit for plain channels does not
 apply to them. The translation macros stand side by side in the north half of
 the centre region, so the fabric port's registers sit directly above its pins.
-``fab_clk``, ``fab_rst_n`` and the test pins are on M6 on the west edge, next
+``fab_clk``, ``fab_rst_n`` and the test pins are on M4 on the west edge, next
 to the SW corner.
 
 Wiring across a vertical cut
@@ -528,17 +531,16 @@ both       M1, M2                  rails on every row                     0.018 
 partition  M5                      straps, ending at the core edge        0.12        5.4 per pair
 partition  M6                      straps, which are the supply pins      0.288       5.4 per pair
 top        M5                      straps in the cell areas               0.12        5.4 per pair
-top        M6                      straps in the cell areas               0.288       10.8 per pair
-top        M5 over each SRAM       two straps per net on its M4 pins      0.288       per macro
-top        M6 over the SRAM row    straps across the macro straps         0.288       16.8 per pair
+top        M6                      straps in the cell areas               0.288       5.4 per pair
+top        M5 over each SRAM       straps on its M4 pins                  0.12        2.7 per pair
+top        M6 over the SRAM row    straps across the macro straps         0.288       5.4 per pair
 top        M7                      straps over the whole die, which are   0.544       10.8 per pair
                                    the supply pins
 =========  ======================  =====================================  ==========  =============
 
 M5 and M7 both run vertically, so the M6 straps over the SRAM row are what
 join each macro's grid to M7 (R11). Over the partitions the top's M7 straps
-land on the partitions' M6 supply pins. The top's M6 pitch in the spine is
-twice the partition's, to keep horizontal tracks for the buses.
+land on the partitions' M6 supply pins.
 
 For the partition the drop is mostly in the vias. At an estimated 20 mW per
 partition (28.6 mA at 0.70 V) and the kit's layer resistances, the rails
@@ -645,17 +647,46 @@ macro pair for one cycle, so the lookups and the macros could deliver twice
 that (R6). From the response queues onwards there is no such surplus. A bank
 launches one flit per cycle and a partition takes one flit per cycle, so the
 read-data crossbar must form a full match between banks and partitions in
-almost every cycle, and the 16-slot tx wide FIFO absorbs only short gaps. The
-slot loop, from issue to the return of the freed slot, is 12 cycles without
-the spine registers and about 15 with them, so 16 slots keep one flit per cycle
-flowing (R7).
+every cycle. A cycle in which two banks want one partition is lost for good
+by the bank that waits, and its lines hold their tx slots longer. With
+round-robin banks and a round-robin crossbar the banks could settle into a
+pattern that repeats such a collision, and the tracker, short of slots, then
+issued at a pace that kept the pattern going.
+
+The banks therefore send on a fixed schedule while they are busy. Every bank
+counts cycles from reset in the same way, and each pair of cycles is a slot.
+In slot s bank b may start a line, or any other wide message, only for
+channel (b - s) mod 4, and only in the first cycle of the slot. In every slot
+the busy banks address different partitions, so a scheduled flit never waits
+in the crossbar. For example, in slot 0 banks 0 to 3 send to channels 0, 1, 2
+and 3, and in slot 1 to channels 3, 0, 1 and 2. Snoops may go in any cycle
+because they have their own path. A bank counts as busy for eight cycles after
+it issued a flit. An idle bank sends at once, so the read-hit latency does not
+change. The crossbar gives each partition first to the bank that owns it in
+the current slot, so a flit sent off the schedule (a hit taken from L1 just as
+its bank becomes busy) is the one that waits.
+
+The schedule costs a wait at the bank instead. A channel's slot at a bank
+comes round every eight cycles, so a line waits up to seven cycles for it. A
+channel that reads consecutive lines asks banks 0, 1, 2 and 3 two cycles
+apart, which is the order in which its slots come round, so all its lines
+wait about the same time and the tracker settles to a pace that matches the
+slots. The slot loop, from issue to the return of the freed slot, is 12 cycles
+without the spine registers and about 15 with them. Against the tracker's 20
+tx slots (R7) this leaves 5 to 8 cycles for the wait at the bank, which is
+enough when the link clocks hold their phase to ``fab_clk``. When a link's
+phase drifts, each cycle that it slips moves that channel's requests one cycle
+later against the slots, and a line that then just misses its slot waits the
+full seven cycles. With links at 1001 ps this costs about 0.3% of the link
+cycles.
 
 The throughput workload lets each channel read consecutive lines, each channel
-starting at a different bank. In steady state the four channels then move
-through the banks in step and never want the same bank in the same cycle. The
-testbench prints ``read_gbps`` for this workload, measured at the tx pins, and
-the target is 128 GB/s. It also prints the figure for random lines, which is
-recorded beside it without a target.
+starting at a different bank, with hosts that send a READ in every cycle in
+which they hold a wide credit. 128 GB/s must hold for it at every relative
+phase of the link clocks to ``fab_clk``. The testbench prints ``read_gbps``
+for this workload, measured at the tx pins as the worst over several phase
+sets and a run with drifting links, and the target is 128 GB/s. It also prints
+the figure for random lines, which is recorded beside it without a target.
 
 Test
 ----
