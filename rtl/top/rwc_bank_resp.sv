@@ -116,6 +116,8 @@ module rwc_bank_resp #(
     logic [2:0]   busy_left;
     logic         busy;
     logic         slot_fits;
+    logic [3:0]   queued_chans;
+    logic         one_stream;
 
     // first channel with a request after the last one served
     function automatic logic [3:0] round_robin(
@@ -199,7 +201,18 @@ module rwc_bank_resp #(
     assign owner_next = BANK_ID - next_phase[2:1];
     assign owner_before = 4'b0001 << 2'(owner_next - 2'd1);
     assign busy = busy_left != 3'd0;
-    assign allowed = !busy ? 4'b1111 : (next_phase[0] ? 4'b0000 : (4'b0001 << owner_next));
+
+    // A queue that holds two or more entries, all for one channel, serves
+    // that channel at once, so a host streaming from one bank keeps its link.
+    always_comb begin
+        queued_chans = '0;
+        for (int e = 0; e < QUEUE; e++) begin
+            queued_chans |= {4{q_valid[e]}} & entry_turn[e];
+        end
+    end
+
+    assign one_stream = (queued >= 3'd2) && ((queued_chans & (queued_chans - 4'd1)) == '0);
+    assign allowed = (!busy || one_stream) ? 4'b1111 : (next_phase[0] ? 4'b0000 : (4'b0001 << owner_next));
 
     // A busy bank starts a wide message only for the owner of the next
     // slot, in its first cycle, and fills other cycles with snoops, which
