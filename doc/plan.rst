@@ -666,27 +666,33 @@ change. The crossbar gives each partition first to the bank that owns it in
 the current slot, so a flit sent off the schedule (a hit taken from L1 just as
 its bank becomes busy) is the one that waits.
 
-The schedule costs a wait at the bank instead. A channel's slot at a bank
-comes round every eight cycles, so a line waits up to seven cycles for it. A
-channel that reads consecutive lines asks banks 0, 1, 2 and 3 two cycles
-apart, which is the order in which its slots come round, so all its lines
-wait about the same time and the tracker settles to a pace that matches the
-slots. The slot loop, from issue to the return of the freed slot, is 12 cycles
-without the spine registers and about 15 with them. Against the tracker's 20
-tx slots (R7) this leaves 5 to 8 cycles for the wait at the bank, which is
-enough when the link clocks hold their phase to ``fab_clk``. When a link's
-phase drifts, each cycle that it slips moves that channel's requests one cycle
-later against the slots, and a line that then just misses its slot waits the
-full seven cycles. With links at 1001 ps this costs about 0.3% of the link
-cycles.
+The schedule costs a wait at the bank instead. A channel that reads
+consecutive lines asks banks 0, 1, 2 and 3 two cycles apart, which is the
+order in which its slots come round, so the tracker settles to a pace that
+matches the slots and its lines wait one or two cycles at the bank. The slot
+loop, from issue to the return of the freed slot, is 12 cycles without the
+spine registers and about 15 with them, and with that wait it uses all but
+about one cycle of the tracker's 20 tx slots (R7): in the workload the
+tracker has exactly the two slots that a READ needs in almost every issue.
+When a link's phase drifts, each cycle that it slips puts its channel one
+cycle behind its slots. The channel cannot take a later slot without taking
+another channel's bank, so its next four lines wait a full round of eight
+cycles, and about three flits are lost. With links at 1001 ps this is 0.3%
+of the link cycles. Closing that gap needs about eight more tx slots or a
+loop about six cycles shorter, and the partition has no area for the slots.
+
+A bank whose queue holds two or more entries, all for one channel, serves
+them at once, off the schedule, so that a host streaming from one bank keeps
+its pace while the other banks are busy.
 
 The throughput workload lets each channel read consecutive lines, each channel
 starting at a different bank, with hosts that send a READ in every cycle in
 which they hold a wide credit. 128 GB/s must hold for it at every relative
 phase of the link clocks to ``fab_clk``. The testbench prints ``read_gbps``
-for this workload, measured at the tx pins as the worst over several phase
-sets and a run with drifting links, and the target is 128 GB/s. It also prints
-the figure for random lines, which is recorded beside it without a target.
+for this workload from the data flits per link cycle at the tx pins, the
+worst of eight phase sets and a run with every link at 1001 ps, and the
+target is 128 GB/s, which is data in every link cycle. It also prints the
+figure for random lines, which is recorded beside it without a target.
 
 Test
 ----
