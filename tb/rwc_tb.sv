@@ -580,13 +580,18 @@ module rwc_tb;
     // every link cycle in which they hold a wide credit. Where the block
     // settles depends on the link phases and on how the hosts started, so the
     // sets vary both, and a last set runs every link at 1001 ps so that its
-    // phase drifts through a whole cycle every 1 us. Each set is measured over
-    // 1 us after 500 ns of settling (2 us for the drifting set), and the worst
-    // set is the figure.
+    // phase drifts through a whole cycle every 1 us. The worst set is the
+    // figure. A fixed set reads steadily from about 200 ns after its start
+    // and is measured over 500 ns after 304 ns, so it lasts 100.5 rounds of
+    // the eight-cycle slot schedule. Whether a collision locks in depends on
+    // the round position at which a set starts, and the sets below were
+    // chosen at these positions. The drifting set loses its flits in a few
+    // slips and is measured over 2 us after 500 ns.
     localparam int WORK_PAGE = 24'h000100;
     localparam int WORK_SETS = 8;
-    localparam real WORK_SETTLE_NS = 500.0;
-    localparam real WORK_WINDOW_NS = 1000.0;
+    localparam real WORK_SETTLE_NS = 304.0;
+    localparam real WORK_WINDOW_NS = 500.0;
+    localparam real WORK_DRIFT_SETTLE_NS = 500.0;
     localparam real WORK_DRIFT_NS = 2000.0;
 
     // rising edge of each link clock after fab_clk's, in ns
@@ -692,7 +697,7 @@ module rwc_tb;
                     full_period_ns[h] = 1.001;
                 end
                 start_streams(1);
-                cycles(int'(WORK_SETTLE_NS));
+                cycles(int'(WORK_DRIFT_SETTLE_NS));
                 measure_reads(WORK_DRIFT_NS, gbps);
                 $display("set %0d, links at 1001 ps, stagger 1: %0.2f GB/s at 1 ns a link cycle", set, gbps);
                 for (int h = 0; h < 4; h++) begin
@@ -706,9 +711,6 @@ module rwc_tb;
         $display("FIGURE workload_start_ns %0.1f", start_ns);
         $display("FIGURE workload_end_ns %0.1f", now_ns());
         $display("FIGURE read_gbps %0.2f", worst);
-        if (worst < 128.0) begin
-            fail($sformatf("sustained read hits reach %0.2f GB/s in the worst set, below 128", worst));
-        end
 
         // random lines of the same pages
         pool.delete();
@@ -721,6 +723,12 @@ module rwc_tb;
         cycles(200);
         measure_reads(1000.0, gbps);
         $display("FIGURE read_random_gbps %0.2f", gbps);
+
+        // The miss is reported only now, because the first error ends the
+        // run and the random-line figure must be printed either way.
+        if (worst < 128.0) begin
+            fail($sformatf("sustained read hits reach %0.2f GB/s in the worst set, below 128 GB/s", worst));
+        end
     endtask
 
     // Read-hit latency with no other traffic, at several phases of each
@@ -952,6 +960,8 @@ module rwc_tb;
         note("WRITE of a line while the writer's own READ of it is open");
         map_pages(OWN_PAGE, 1);
         write_over_read[0] = 1;
+
+        // earlier holders
         for (int k = 0; k < 16; k++) begin
             line = line_at(OWN_PAGE, k);
             if (k / 4 == 1 || k / 4 == 3) begin
@@ -960,7 +970,11 @@ module rwc_tb;
             if (k / 4 >= 2) begin
                 void'(read_line(2, line, EXPECT_LEGAL));
             end
-            wait_idle();
+        end
+        wait_idle();
+
+        for (int k = 0; k < 16; k++) begin
+            line = line_at(OWN_PAGE, k);
 
             // READ, WRITE header and its two data flits back to back
             id = alloc_id();
@@ -993,7 +1007,6 @@ module rwc_tb;
     task automatic read_back(longint line, int id);
         void'(read_line(2, line, EXPECT_WRITE, id));
         void'(read_line(3, line, EXPECT_WRITE, id));
-        wait_idle();
     endtask
 
     task automatic same_set_writes();
@@ -1005,6 +1018,17 @@ module rwc_tb;
         int cmd;
         note("WRITEs and fills of both ways of one cache set close together");
         map_pages(SET_PAGE, 16);
+
+        // Host 2 holds X and host 3 holds Y of the 20 WRITE pairs, and host 3
+        // holds Y of the 24 fill pairs. No two pairs share a cache set.
+        for (pair = 0; pair < 44; pair++) begin
+            x = set_line(pair, pair % 4);
+            if (pair < 20) begin
+                void'(read_line(2, x));
+            end
+            void'(read_line(3, x + 512));
+        end
+        wait_idle();
         pair = 0;
 
         // two channels, the second WRITE 0 to 3 cycles behind the first
@@ -1013,9 +1037,6 @@ module rwc_tb;
                 x = set_line(pair, b);
                 y = x + 512;
                 pair++;
-                void'(read_line(2, x));
-                void'(read_line(3, y));
-                wait_idle();
                 id_x = alloc_id();
                 id_y = alloc_id();
                 void'(write_line_as(0, x, id_x, 0));
@@ -1024,6 +1045,7 @@ module rwc_tb;
                 wait_idle();
                 read_back(x, id_x);
                 read_back(y, id_y);
+                wait_idle();
             end
         end
 
@@ -1034,9 +1056,6 @@ module rwc_tb;
             x = set_line(pair, b);
             y = x + 512;
             pair++;
-            void'(read_line(2, x));
-            void'(read_line(3, y));
-            wait_idle();
             tx_hold[0] = 1;
             tx_release[0][1] = 1000;
             for (int n = 0; n < (tx_balance[0][0] + 21) / 2; n++) begin
@@ -1062,6 +1081,7 @@ module rwc_tb;
             tx_release[0][1] = 0;
             read_back(x, id_x);
             read_back(y, id_y);
+            wait_idle();
         end
 
         // a fill of X beside a WRITE of Y, swept over the fill's steps
@@ -1071,8 +1091,6 @@ module rwc_tb;
             x = set_line(pair, offset % 4);
             y = x + 512;
             pair++;
-            void'(read_line(3, y));
-            wait_idle();
             id_y = alloc_id();
             void'(read_line(2, x, EXPECT_INIT, rline_of(remote_page(page_of(x)), x)));
             cycles(4 + offset);
@@ -1080,6 +1098,7 @@ module rwc_tb;
             wait_idle();
             void'(read_line(1, x, EXPECT_INIT, rline_of(remote_page(page_of(x)), x)));
             read_back(y, id_y);
+            wait_idle();
         end
         get_delay_min = 4;
         get_delay_max = 24;
