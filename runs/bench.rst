@@ -132,6 +132,47 @@ simulate 113.8 us against 116.0 us before.
      - None. The link side marks a flit as data only when it is one of the two
        flits after a WRITE header, and the tracker takes that header first. A
        temporary monitor saw no data flit without its WRITE in the nine runs.
+   * - rewrite, partition 1, snoop queue line
+     - The line of a leaving snoop also takes address bit 35 of the last line
+       held in slot 0, whichever slot the snoop leaves from.
+     - races run, the held-credit sweep with the hit lines at the top of the
+       window.
+   * - rewrite, partition 3, ``u_link_reset`` hold
+     - Repeats partition 2.
+     - None, as for partition 2.
+   * - rewrite, partition 16, snoop slot 3
+     - A snoop that lands in slot 3 ignores its line's data in tracker entry
+       12 and waits instead for whatever data entry 12 has in the tx wide
+       FIFO.
+     - races run, sweep depth 11 of host 0, whose swept line has its data in
+       entry 12 and its snoop in slot 3.
+   * - rewrite, top 8, bank 0 snoop-response arbiter
+     - Repeats top 9.
+     - None, as for top 9.
+   * - rewrite, top 9, bank 2 early acknowledgements
+     - Repeats top 10 (channel 0, entry 2).
+     - None, as for top 10.
+   * - rewrite, top 13, bank 2 way 1 SEC-DED
+     - A single error in data bit 15 of a snoop-filter entry is not
+       corrected. Top 14 hit the same comparator.
+     - None, as for top 14.
+   * - rewrite, top 96, ``u_channel1`` write data
+     - Repeats top 96.
+     - None, as for top 96.
+   * - rewrite, top 101, ``u_channel0`` ``cur_valid``
+     - Repeats top 101.
+     - None, as for top 101.
+   * - rewrite, top 105, ``u_channel2`` same-line record
+     - A snoop forgets one cycle after it arrives that slot 0 holds an older
+       snoop of its line. If slot 0 has just left and is refilled in that
+       cycle, the snoop instead waits one cycle for the new, younger snoop.
+     - None. A later snoop of a line is held by every entry that still has
+       data of that line in the tx wide FIFO, so it can never go before an
+       older snoop of the line, and the record only repeats that order. What
+       is left is a delay of one cycle that can let a snoop of another line
+       go first, and the Interface document orders a snoop only against data
+       of its own line (Where requests meet). A temporary monitor saw no two
+       snoops of one line in any snoop queue in the nine runs.
 
 The monitors were bound into the RTL for one set of runs only and are not
 part of the bench, which must not reach inside the design.
@@ -153,3 +194,41 @@ All nine runs pass at both levels. The top's runs took 25.5 s of processor
 time and the partition's 36.5 s, on a shared machine. Coverage is 99.88% of
 lines and 99.57% of branches at the top, and 100% of both at the partition.
 The bench has not yet been run on the netlists (gatesim) with these changes.
+
+After the snoop queue rewrite
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rewritten snoop queue fills the lowest free slot, and a snoop that is not
+held leaves at once. The held-credit sweep of the races run therefore put
+nearly every swept snoop in slot 0, and no longer walked through the slots as
+it did with the old ring. Both levels were checked again with the default
+draw (rows marked "rewrite" in the table above). Because every run must pass
+with no mutant on, this was done on a copy of the bench whose workload figure
+leaves out the set with links at 1001 ps, the known miss of the design. The
+partition caught 27 of 30 mutants and 20 of 20 in control logic, the top 27 of
+30 and 17 of 20. Six of the nine survivors repeat earlier ones, one of them
+as a different fault on the same comparator, and the answers given above
+still hold for them.
+
+The sweep now queues ``depth % 4`` snoops of hit lines whose data still waits
+ahead of the swept line's snoop, so the swept snoop lands in every slot with
+its data in every tracker entry. The hit lines were moved to the top of the
+window (address bit 35 set) while the swept lines stay at the bottom, so a
+snoop that picks up another slot's address bit reaches the host with the
+wrong address. The two partition survivors fail in the races run::
+
+    partition 1:  ERROR at 8495.470 ns: host 1: request tag 06 (op 2, line
+                  00008213) unanswered after 6062 ns
+    partition 16: ERROR at 6006.500 ns: host 0 withholds credits, 12 requests
+                  ahead: the host got the SNOOP of line 0000821c while its
+                  data waits for a credit
+
+These runs were repeated from their command files with the new bench and the
+mutant on. The mutants check itself has not been run again.
+
+On the committed RTL (``signoff run --only bench``) 20 of 21 items pass, and
+the one failure is the workload run's known miss (127.62 GB/s). The nine runs
+took 41.4 s of processor time, 13.2 s of it in the races run. The extra
+snoops cost the races run about 0.9 s, measured as 8.5 s against 9.4 s with
+the same hand-built bench before and after the change.
+

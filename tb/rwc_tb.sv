@@ -1690,16 +1690,20 @@ module rwc_tb;
     // under test through every entry. A snoop behind an ERR_CMP must not
     // wait, because a narrow message never waits behind a wide one, and a
     // snoop behind data must wait for the data. Odd depths put a second
-    // unmapped line in place of one hit, so that the snoops walk through
-    // every slot of the partition's snoop queue.
+    // unmapped line in place of one hit.
     localparam int DEPTH_PAGE = RACE_PAGE + 8;
+
+    // The hit lines sit at the top of the window (address bit 35 set) and
+    // the swept lines at the bottom, so a snoop that picks up an address bit
+    // from another slot's line reaches the host with the wrong address.
+    localparam int TOP_PAGE = 24'h800000;
 
     // A snoop waits only for wide data that was queued before it. Host h
     // still withholds its wide credits. Four reads of new lines (entries 0
     // to 3) and their snoops fill the four snoop slots, then six hits take
     // entries 4 to 9 and the last 12 tx slots. Once the four lines' data has
     // left, every snoop must go, although the hits' data still waits.
-    task automatic snoop_before_later_data(int h, int page);
+    task automatic snoop_before_later_data(int h, int page, int probe_page);
         longint lines [4];
         string label;
         label = $sformatf("host %0d withholds credits, hits queued after its snoops", h);
@@ -1725,7 +1729,7 @@ module rwc_tb;
         end
 
         for (int n = 0; n < 6; n++) begin
-            void'(read_line(h, line_at(page, n % 4), EXPECT_LEGAL));
+            void'(read_line(h, line_at(probe_page, n % 4), EXPECT_LEGAL));
         end
         while (host_queue[h].size() != 0) begin
             @(posedge fab_clk);
@@ -1764,13 +1768,16 @@ module rwc_tb;
         int due;
         int cmd;
         int page;
+        int held;
+        longint held_line [$];
         real start;
         string label;
         note($sformatf("snoops and completions behind withheld wide credits of host %0d, at every tracker depth", h));
         page = DEPTH_PAGE + 2 * h;
         map_pages(page, 1);
+        map_pages(TOP_PAGE | page, 1);
         for (int b = 0; b < 4; b++) begin
-            probe[b] = line_at(page, b);
+            probe[b] = line_at(TOP_PAGE | page, b);
             void'(read_line(h, probe[b], EXPECT_LEGAL));
         end
         for (int n = 0; n < 16; n++) begin
@@ -1840,12 +1847,32 @@ module rwc_tb;
                 end
             end
 
+            // Snoops of hit lines whose data still waits take the lowest
+            // slots first, so the swept line's snoop lands in slot depth % 4.
+            held = depth < 0 ? 0 : depth % 4;
+            if (held > hits - released / 2) begin
+                held = hits - released / 2;
+            end
+            held_line.delete();
+            for (int k = 0; k < held; k++) begin
+                held_line.push_back(probe[(released / 2 + k) % 4]);
+                snoop_ns[h].delete(held_line[k]);
+                void'(write_line_as((h + 1) % 4, held_line[k], alloc_id(), 0));
+            end
+            cycles(60);
+
             // the snoop of a line whose data waits is held behind it
             void'(write_line_as((h + 1) % 4, line, alloc_id(), 0));
             cycles(100);
             if (snoop_ns[h].exists(line)) begin
                 fail($sformatf("%s: the host got the SNOOP of line %08h while its data waits for a credit", label,
                                line));
+            end
+            foreach (held_line[k]) begin
+                if (snoop_ns[h].exists(held_line[k])) begin
+                    fail($sformatf("%s: the host got the SNOOP of line %08h while its data waits for a credit",
+                                   label, held_line[k]));
+                end
             end
             tx_release[h][0] = due - released;
             wait_idle();
@@ -1855,7 +1882,7 @@ module rwc_tb;
                                tx_balance[h][0], tx_release[h][0]));
             end
         end
-        snoop_before_later_data(h, page);
+        snoop_before_later_data(h, page, TOP_PAGE | page);
         tx_hold[h] = 0;
         tx_release[h][1] = 0;
         wait_idle();
