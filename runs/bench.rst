@@ -211,8 +211,10 @@ as a different fault on the same comparator, and the answers given above
 still hold for them.
 
 The sweep now queues ``depth % 4`` snoops of hit lines whose data still waits
-ahead of the swept line's snoop, so the swept snoop lands in every slot with
-its data in every tracker entry. The hit lines were moved to the top of the
+ahead of the swept line's snoop, so the swept snoop lands in slot ``depth %
+4`` while its data moves through the tracker entries. At the shallow depths
+fewer hits wait and the snoop lands lower. Slot 3 is reached with the data in
+entries 8 and 12, as well as in entry 3 by the sweep's last step. The hit lines were moved to the top of the
 window (address bit 35 set) while the swept lines stay at the bottom, so a
 snoop that picks up another slot's address bit reaches the host with the
 wrong address. The two partition survivors fail in the races run::
