@@ -51,7 +51,7 @@ if {$swap_cells eq "any"} {
     if {$repair_hold} { read_other_slacks any }
 } elseif {$swap_cells eq "hold"} {
     interp alias {} swap_candidates {} hold_cells_on_failing_paths
-    proc swap_flavour {name} { return [faster_flavour [[[ord::get_db_block] findInst $name] getMaster] getName]] }
+    proc swap_flavour {name} { return [faster_flavour [[[[ord::get_db_block] findInst $name] getMaster] getName]] }
     interp alias {} swap_slack {} hold_cell_slack
     proc swap_here {name} { return [get_property [get_pins $name/Y] slack_min] }
     interp alias {} swap_delay {} hold_cell_delay
