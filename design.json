@@ -121,6 +121,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
+      "+test=drift",
       "+test=latency",
       "+test=directed",
       "+test=races",

@@ -92,6 +92,7 @@
     "instance": "dut.u_channel0",
     "plusargs": [
       "+test=workload",
+      "+test=drift",
       "+test=latency",
       "+test=directed",
       "+test=races",

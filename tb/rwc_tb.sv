@@ -76,7 +76,7 @@ module rwc_tb;
 
     // Link clocks: 1.0 ns and 2.0 ns, each channel at its own phase. A
     // stretch lengthens one low phase, which moves the phase against fab_clk.
-    // A stop holds both clocks of a channel low. The workload also runs the
+    // A stop holds both clocks of a channel low. The drift run also runs the
     // full-rate clocks slightly slow, so that their phase drifts.
     for (genvar i = 0; i < 4; i++) begin : g_link_clock
         initial begin
@@ -579,20 +579,15 @@ module rwc_tb;
     // h at line h and a few fab cycles after host h-1, and then send a READ in
     // every link cycle in which they hold a wide credit. Where the block
     // settles depends on the link phases and on how the hosts started, so the
-    // sets vary both, and a last set runs every link at 1001 ps so that its
-    // phase drifts through a whole cycle every 1 us. The worst set is the
-    // figure. A fixed set reads steadily from about 200 ns after its start
-    // and is measured over 500 ns after 304 ns, so it lasts 100.5 rounds of
-    // the eight-cycle slot schedule. Whether a collision locks in depends on
-    // the round position at which a set starts, and the sets below were
-    // chosen at these positions. The drifting set loses its flits in a few
-    // slips and is measured over 2 us after 500 ns.
+    // sets vary both. The worst set is the figure. A set reads steadily from
+    // about 200 ns after its start and is measured over 500 ns after 304 ns,
+    // so it lasts 100.5 rounds of the eight-cycle slot schedule. Whether a
+    // collision locks in depends on the round position at which a set starts,
+    // and the sets below were chosen at these positions.
     localparam int WORK_PAGE = 24'h000100;
     localparam int WORK_SETS = 8;
     localparam real WORK_SETTLE_NS = 304.0;
     localparam real WORK_WINDOW_NS = 500.0;
-    localparam real WORK_DRIFT_SETTLE_NS = 500.0;
-    localparam real WORK_DRIFT_NS = 2000.0;
 
     // rising edge of each link clock after fab_clk's, in ns
     real work_phase_ns [WORK_SETS][4] = '{
@@ -657,10 +652,8 @@ module rwc_tb;
         gbps = real'($rtoi(gbps * 100.0 + 0.5)) / 100.0;
     endtask
 
-    task automatic run_workload();
-        real start_ns;
-        real gbps;
-        real worst;
+    // warm-up reads
+    task automatic warm_work_lines();
         map_pages(WORK_PAGE, 4);
         set_probe_lines(WORK_PAGE);
         for (int h = 0; h < 4; h++) begin
@@ -677,33 +670,25 @@ module rwc_tb;
         for (int h = 0; h < 4; h++) begin
             gen_limit[h] = -1;
         end
+    endtask
+
+    task automatic run_workload();
+        real start_ns;
+        real gbps;
+        real worst;
+        warm_work_lines();
         worst = 1.0e9;
         start_ns = now_ns();
-        for (int set = 0; set <= WORK_SETS; set++) begin
-            if (set < WORK_SETS) begin
-                stop_generators();
-                wait_idle();
-                move_link_phases(work_phase_ns[set]);
-                start_streams(work_stagger[set]);
-                cycles(int'(WORK_SETTLE_NS));
-                measure_reads(WORK_WINDOW_NS, gbps);
-                $display("set %0d, phases %0.0f/%0.0f/%0.0f/%0.0f ps, stagger %0d: %0.2f GB/s", set,
-                         1000.0 * work_phase_ns[set][0], 1000.0 * work_phase_ns[set][1],
-                         1000.0 * work_phase_ns[set][2], 1000.0 * work_phase_ns[set][3], work_stagger[set], gbps);
-            end else begin
-                stop_generators();
-                wait_idle();
-                for (int h = 0; h < 4; h++) begin
-                    full_period_ns[h] = 1.001;
-                end
-                start_streams(1);
-                cycles(int'(WORK_DRIFT_SETTLE_NS));
-                measure_reads(WORK_DRIFT_NS, gbps);
-                $display("set %0d, links at 1001 ps, stagger 1: %0.2f GB/s at 1 ns a link cycle", set, gbps);
-                for (int h = 0; h < 4; h++) begin
-                    full_period_ns[h] = 1.0;
-                end
-            end
+        for (int set = 0; set < WORK_SETS; set++) begin
+            stop_generators();
+            wait_idle();
+            move_link_phases(work_phase_ns[set]);
+            start_streams(work_stagger[set]);
+            cycles(int'(WORK_SETTLE_NS));
+            measure_reads(WORK_WINDOW_NS, gbps);
+            $display("set %0d, phases %0.0f/%0.0f/%0.0f/%0.0f ps, stagger %0d: %0.2f GB/s", set,
+                     1000.0 * work_phase_ns[set][0], 1000.0 * work_phase_ns[set][1],
+                     1000.0 * work_phase_ns[set][2], 1000.0 * work_phase_ns[set][3], work_stagger[set], gbps);
             if (gbps < worst) begin
                 worst = gbps;
             end
@@ -728,6 +713,37 @@ module rwc_tb;
         // run and the random-line figure must be printed either way.
         if (worst < 128.0) begin
             fail($sformatf("sustained read hits reach %0.2f GB/s in the worst set, below 128 GB/s", worst));
+        end
+    endtask
+
+    // Sustained hits with every link at 1001 ps, so that each phase drifts
+    // through a whole fab cycle every 1 us. The same warm lines are read as
+    // in the workload. A drifting link loses its flits in a few slips, so the
+    // window is 2 us after 500 ns of settling. This run is kept apart from
+    // the workload, whose activity sets the power and IR-drop figures.
+    localparam real DRIFT_PERIOD_NS = 1.001;
+    localparam real DRIFT_SETTLE_NS = 500.0;
+    localparam real DRIFT_WINDOW_NS = 2000.0;
+
+    task automatic run_drift();
+        real gbps;
+        warm_work_lines();
+        stop_generators();
+        wait_idle();
+        for (int h = 0; h < 4; h++) begin
+            full_period_ns[h] = DRIFT_PERIOD_NS;
+        end
+        start_streams(1);
+        cycles(int'(DRIFT_SETTLE_NS));
+        measure_reads(DRIFT_WINDOW_NS, gbps);
+        $display("links at 1001 ps, stagger 1: %0.2f GB/s at 1 ns a link cycle", gbps);
+        for (int h = 0; h < 4; h++) begin
+            full_period_ns[h] = 1.0;
+        end
+        $display("FIGURE read_drift_gbps %0.2f", gbps);
+        if (gbps < 128.0) begin
+            fail($sformatf("sustained read hits at 1001 ps reach %0.2f GB/s at 1 ns a link cycle, below 128 GB/s",
+                           gbps));
         end
     endtask
 
@@ -2467,6 +2483,7 @@ module rwc_tb;
         end
         case (test_name)
             "workload": watchdog_ns = 24000.0;
+            "drift": watchdog_ns = 10000.0;
             "latency": watchdog_ns = 8000.0;
             "directed": watchdog_ns = 60000.0;
             "races": watchdog_ns = 50000.0;
@@ -2489,6 +2506,7 @@ module rwc_tb;
         end
         case (test_name)
             "workload": run_workload();
+            "drift": run_drift();
             "latency": run_latency();
             "directed": run_directed();
             "races": run_races();
