@@ -279,5 +279,15 @@ produce the figure.
      - 0 (router; the kit's deck not run)
      - 89,753 with macros (55%)
      - top_route_r24.rst
+   * - 25
+     - rwc_channel
+     - current RTL (snoop queue mended) from synthesis to GDS and views: ECO rounds, their full route (1 h 06 min on 14 threads), setup swaps of 8 hold cells
+     - +1.5
+     - 0
+     - +6.2 (FF)
+     - 0
+     - 0 (router)
+     - 6,925 (66%)
+     - channel_route_r25.rst
 
 Bench runs on the RTL are recorded in bench.rst.
