@@ -140,7 +140,8 @@ needed only for `make model`.
 levels, the partition through placement with its checks, `signoff run --early`
 on the placed partition and on the top's netlist, the floorplan check on the
 placed partition and on bad inputs, and the four-state and rate-switch
-simulations with their failing inputs. CI aims at 20 minutes.
+simulations with their failing inputs. On a fresh clone it took 9 min 47 s
+with four jobs on this machine (commit 9b93925).
 
 Each stage saves its database under `build/LEVEL/`, and a stage reruns only
 when the content of one of its inputs changed. `build/` is a link to a folder
