@@ -289,5 +289,15 @@ produce the figure.
      - 0 (router)
      - 6,925 (66%)
      - channel_route_r25.rst
+   * - 26
+     - rwc_top
+     - current RTL (writer's snoop, read-data slot schedule) on run 25's views, through detailed placement at landing; mode half reads -34.5 ps, and mode full's -295.9 ps (TNS -246,742 ps) is not yet diagnosed
+     - -295.9
+     - -246,742
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
 
 Bench runs on the RTL are recorded in bench.rst.
