@@ -10,6 +10,14 @@ set_clock_uncertainty -setup 30 [get_clocks fab_clk]
 set_clock_uncertainty -setup 60 [get_clocks lnk_half*]
 set_clock_uncertainty -hold 10 [all_clocks]
 
+# The link clocks reach no register at this level: each runs from its port
+# through one buffer to its partition's pin. They are timed propagated at
+# every stage. As ideal clocks the timer would put the partition's registers
+# at the edge and its pin one partition clock tree earlier (the view's clock
+# tree path, about 350 ps at SS), so every link input would read that much
+# short: -295.9 ps at placement in run 26, +82.8 ps propagated.
+set_propagated_clock [get_clocks lnk_half*]
+
 # Mode
 # In operation test_mode selects the functional clocks at every test mux, and
 # scan_en keeps every scan flop on its functional input
