@@ -120,7 +120,37 @@ CHECK_STAGE=final`` passed (8 chains, 1,618 shift cycles in 160 s), and
 wrote the netlist, the SPEF (77 MB) and the three modes' SDC in about 12
 minutes.
 
-Not run on run 25: the whole sign-off run (lock, design, bench, gatesim,
-equiv, rtl, structure, crossings, the constraint audits, drc, lvs, levels,
-goals, faults, record), and the top,
-which is to be built on these views.
+Whole sign-off run
+------------------
+
+``signoff run signoff/rwc_channel.toml -j 6`` on the same final database
+(commit d7f327d), 33 minutes::
+
+    PASS  lock, placement, size, structure, design, grid, crossings
+    PASS  lvs          7 of 7 items passed (the GDS traced to the cells' pins)
+    PASS  equiv        5 of 5 items passed
+    PASS  parasitics, electrical, slack, corners, routing
+    PASS  drc          3 of 3 items passed (36 of the die's 120 windows)
+    PASS  power, rtl, ir
+    PASS  clocks       21 of 21 items passed
+    PASS  constrained  26 of 26 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  sdc          32 of 32 items passed
+    OPEN  mutants, bench, coverage   (the drift run, signoff/pending)
+    FAIL  gatesim      18 of 20 items passed
+            fail synth/test=drift, final/test=drift: 127.62 GB/s at 1 ns a
+            link cycle, below 128 GB/s, from every start state
+    FAIL  record       20 of 23 items passed
+            bench_workload_end_ns 9117.5 (recorded 3837.5),
+            bench_workload_start_ns 2211.5 (1837.5), power_mw 8.8486 (8.1063)
+    SIGNOFF FAIL rwc_channel (not signed off): 22 passed
+
+The gate-level runs miss where the RTL misses, in the drift run alone, and
+signoff/pending lists them beside the bench's row. The recorded figures
+came from run 17 and the workload run as it was before the read-data
+schedule: the new workload runs eight phase sets, hence its later end, and
+the power figure is run 25's. ``signoff run signoff/rwc_channel.toml
+--only bench,power --record`` renewed those figures in runs/signoff.csv
+(bench_read_random_gbps 97.44 to 97.41 with them).
+
+The run marks levels, goals and faults not applicable to the partition.
