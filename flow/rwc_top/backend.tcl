@@ -18,8 +18,11 @@ set clock_wire_rc {-layers {M6 M7}}
 set partition_tree_offset {slow {22 13} fast {13 8}}
 set cts_root_buffer BUFx16f_ASAP7_75t_L
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set cts_cluster_size 30
-set cts_cluster_diameter 60
+# Leaves of 30 sinks over 60 um read up to 155.9 ps of clock slew at TT on
+# the routed top of run 21, against 60 (144 pins, bank 2's l2_slot among
+# them); the partition's leaves of 24 sinks over 30 um read 51.2 ps
+set cts_cluster_size 24
+set cts_cluster_diameter 30
 set cts_gate_cell ICGx4_ASAP7_75t_L
 set cts_port_buffer BUFx12f_ASAP7_75t_L
 
@@ -28,7 +31,11 @@ set cts_port_buffer BUFx12f_ASAP7_75t_L
 # at global route (+9.9 ps there, -22.6 ps at SS after routing) and 13 to 26 ps
 # worse in hold (+5.2 ps there; -8.4 ps at SS and -20.9 ps at FF), since the
 # estimate takes every clock net at the trunk's M6 and M7, and the leaves are
-# routed lower. The margins cover those losses.
+# routed lower. The margins cover those losses. (Run 24 still lost 55 ps of
+# hold at FF from global route to the routed top, between leaves that came
+# out 110 ps apart. A margin of 60 to cover it left 32,980 endpoints short of
+# it after the tree, 17.1 ns in all, and was stopped ahead of its hold
+# repair: the post-route ECO mends those misses beside their pins.)
 set setup_margin 30
 set hold_margin 25
 set mode_hold_margin 15
