@@ -291,13 +291,23 @@ produce the figure.
      - channel_route_r25.rst
    * - 26
      - rwc_top
-     - current RTL (writer's snoop, read-data slot schedule) on run 25's views, through detailed placement at landing; mode half reads -34.5 ps, and mode full's -295.9 ps (TNS -246,742 ps) is not yet diagnosed
+     - current RTL (writer's snoop, read-data slot schedule) on run 25's views, through detailed placement; mode full's -295.9 ps came from the link clocks timed as ideal clocks at the top (mode half -34.5 ps)
      - -295.9
      - -246,742
      - \-
      - \-
      - \-
      - \-
-     - \-
+     - top_route_r27.rst
+   * - 27
+     - rwc_top
+     - run 26 placed again with the link clocks propagated (-45.2 ps), one route (1 h 39 min on 10 threads), setup swaps, GDS and views, without the post-route ECO; sign-off with --only: setup -44.7 ps at SS, hold -28.4 ps at FF, 175 pins over slew, LVS pass; flat timing: fab_clk 700.4 ps, link clocks 441.0 ps from the top's pins
+     - -44.7
+     - -97.0
+     - -28.4 (FF)
+     - 0
+     - 0 (router; the kit's deck not run)
+     - 89,811 with macros (55%)
+     - top_route_r27.rst
 
 Bench runs on the RTL are recorded in bench.rst.
