@@ -172,7 +172,7 @@ its timing reports (timing/MODE/CORNER)::
     setup, full, SS:   -44.7 ps, u_channel0 (wd_beat[0], 556 ps after its
                        fab_clk pin) into u_miss_engine/u_put/g_beat[0]'s clock
                        gate enable, through two wire buffers and three gates;
-                       the gate is clocked at 1,420.8 ps from an early tap;
+                       the gate is clocked 420.8 ps after the capturing edge;
                        3 endpoints, -97.0 ps in all (beats 3 and 1: -33.6, -18.7)
     hold, full, FF:    -28.4 ps, u_bank1/wr_line[9] into
                        u_bank1/u_snoop/victim_lines[63]; further bank 0 and the

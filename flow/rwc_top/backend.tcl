@@ -20,7 +20,10 @@ set cts_root_buffer BUFx16f_ASAP7_75t_L
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 # Leaves of 30 sinks over 60 um read up to 155.9 ps of clock slew at TT on
 # the routed top of run 21, against 60 (144 pins, bank 2's l2_slot among
-# them); the partition's leaves of 24 sinks over 30 um read 51.2 ps
+# them); the partition's leaves of 24 sinks over 30 um read 51.2 ps. On the
+# top of run 27 they left it as it was (133.1 ps at TT at global route): the
+# misses come from leaf buffers far from their registers, which the clock
+# trunk's gather_leaves step now moves.
 set cts_cluster_size 24
 set cts_cluster_diameter 30
 set cts_gate_cell ICGx4_ASAP7_75t_L

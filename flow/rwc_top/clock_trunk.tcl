@@ -600,7 +600,116 @@ proc trim_trunk_taps {} {
             incr leaves
         }
     }
+    gather_leaves
     estimate_parasitics -placement
     puts [format "fab_clk trunk: trim put in %d pads at %d leaves and took out %d, against %.1f ps" \
         [expr {$pad_count - $first}] $leaves $removed $target]
+}
+
+# Leaf buffers beside their registers
+# The tree builder leaves some leaf buffers of the gated trees 30 to 80 um
+# from the registers that they drive (bank 2's l2_clk: 12 registers 75 um
+# from their buffer), and that wire, routed low, gave up to 133 ps of clock
+# slew at TT at global route (run 27, 147 of 20,550 registers over the 60 ps
+# limit). Each leaf buffer whose registers lie beyond leaf_reach of it moves
+# to the centre of their box; a leaf whose registers still lie beyond reach
+# of that centre is split in two across its longer side, a copy of its
+# buffer taking the far half, until every part is within reach. The
+# tree builder's dummy loads on such a net follow its buffer. On run 27's
+# placement this moved 180 leaf buffers and added 89 copies, and the global
+# routes of the clock-first stage then read 55.3 ps at worst at TT, none over
+# 60; the latest register at SS came 12.8 ps later (654.9 ps), since each
+# moved buffer's input wire is longer by what its output wire lost.
+set leaf_reach 20
+set leaf_splits 0
+
+proc sink_box {sinks} {
+    set xs [lsort -real [lmap iterm $sinks { lindex [centre $iterm] 0 }]]
+    set ys [lsort -real [lmap iterm $sinks { lindex [centre $iterm] 1 }]]
+    return [list [lindex $xs 0] [lindex $ys 0] [lindex $xs end] [lindex $ys end]]
+}
+
+proc sink_reach {sinks x y} {
+    return [tcl::mathfunc::max {*}[lmap iterm $sinks {
+        lassign [centre $iterm] sx sy
+        expr {abs($sx - $x) + abs($sy - $y)}
+    }]]
+}
+
+proc place_at {inst x y} {
+    set master [$inst getMaster]
+    $inst setLocation [expr {[ord::microns_to_dbu $x] - [$master getWidth] / 2}] \
+                      [expr {[ord::microns_to_dbu $y] - [$master getHeight] / 2}]
+}
+
+# Moves or splits one leaf; returns the number of buffers added
+proc gather_leaf {driver sinks} {
+    global leaf_reach leaf_splits
+    lassign [sink_box $sinks] x0 y0 x1 y1
+    set x [expr {($x0 + $x1) / 2}]
+    set y [expr {($y0 + $y1) / 2}]
+    place_at $driver $x $y
+    if {[llength $sinks] < 2 || [sink_reach $sinks $x $y] <= $leaf_reach} { return 0 }
+    set axis [expr {$x1 - $x0 >= $y1 - $y0 ? 0 : 1}]
+    set sorted [lsort -command [list apply {{axis a b} {
+        expr {[lindex [centre $a] $axis] < [lindex [centre $b] $axis] ? -1 : 1}
+    }} $axis] $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    set near [lrange $sorted 0 [expr {$half - 1}]]
+    set far [lrange $sorted $half end]
+    set name fab_leaf_split_[incr leaf_splits]
+    lassign [sink_box $far] fx0 fy0 fx1 fy1
+    set net [clock_buffer $name [$driver getMaster] [[$driver findITerm A] getNet] \
+        [expr {($fx0 + $fx1) / 2}] [expr {($fy0 + $fy1) / 2}]]
+    foreach iterm $far {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    set copy ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set copy [$iterm getInst] }
+    }
+    return [expr {1 + [gather_leaf $driver $near] + [gather_leaf $copy $far]}]
+}
+
+# The tree builder's dummy loads: clock cells whose output drives nothing
+proc is_dummy_load {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { return 0 }
+    }
+    return [expr {[[$inst getMaster] findMTerm CLK] eq "NULL"}]
+}
+
+proc gather_leaves {} {
+    global block leaf_reach
+    set moved 0
+    set added 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver ""
+        set sinks {}
+        set dummies {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal]} { set driver $inst; continue }
+            set master [$inst getMaster]
+            if {[is_dummy_load $inst]} {
+                lappend dummies $inst
+                continue
+            }
+            if {[$master findMTerm CLK] ne "NULL" && [$master findMTerm GCLK] eq "NULL" && ![$master isBlock]} {
+                lappend sinks $iterm
+            } else {
+                set sinks {}
+                break
+            }
+        }
+        if {$driver eq "" || ![llength $sinks] || ![string match BUF* [[$driver getMaster] getName]]} continue
+        if {[sink_reach $sinks {*}[centre [$driver findITerm Y]]] <= $leaf_reach} continue
+        incr added [gather_leaf $driver $sinks]
+        lassign [centre [$driver findITerm Y]] x y
+        foreach inst $dummies { place_at $inst $x $y }
+        incr moved
+    }
+    puts "fab_clk trunk: $moved leaf buffers moved to their registers, $added copies for split leaves"
 }
