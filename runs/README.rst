@@ -301,9 +301,9 @@ produce the figure.
      - top_route_r27.rst
    * - 27
      - rwc_top
-     - run 26 placed again with the link clocks propagated (-45.2 ps), one route (1 h 39 min on 10 threads), setup swaps, GDS and views, without the post-route ECO; sign-off with --only: setup -44.7 ps at SS, hold -28.4 ps at FF, 175 pins over slew, LVS pass; flat timing: fab_clk 700.4 ps, link clocks 441.0 ps from the top's pins
+     - run 26 placed again with the link clocks propagated (-45.2 ps), one route (1 h 39 min on 10 threads), setup swaps, GDS and views, without the post-route ECO; sign-off with --only: setup -44.7 ps at SS, hold -28.4 ps at FF, 174 pins over slew, LVS pass; flat timing: fab_clk 700.4 ps, link clocks 441.0 ps from the top's pins
      - -44.7
-     - -97.0
+     - -97.1
      - -28.4 (FF)
      - 0
      - 0 (router; the kit's deck not run)

@@ -39,14 +39,11 @@ the link clocks reach no register at the top: each runs from its port
 through one buffer to its partition's pin. Timed propagated on the same
 placed database the same path read +82.8 ps, and the worst link paths were
 four rx_credit[0] outputs at -11.6 ps. With the link clocks propagated in
-the SDC the top was placed again:
+the SDC the top was placed again::
 
-    =========================  ==================  ==================
-    stage                      run 26              run 27
-    =========================  ==================  ==================
-    placed, mode full (SS)     -295.9 (TNS -246,742)  -45.2 (TNS -1,150)
-    placed, mode half (SS)     -34.5               -45.2 (TNS -985)
-    =========================  ==================  ==================
+    stage                      run 26                  run 27
+    placed, mode full (SS)     -295.9 (TNS -246,742)   -45.2 (TNS -1,150)
+    placed, mode half (SS)     -34.5                   -45.2 (TNS -985)
 
 Every miss left at placement is a fab_clk path inside the top
 (``u_cfg_decode/state[3]`` into ``u_bank3/l0_line[2]``, bank 0's response
@@ -162,27 +159,36 @@ Sign-off with --only, scan shift and views
 
 ``signoff run signoff/rwc_top.toml --only
 parasitics,slack,electrical,corners,routing,placement,grid,power,ir,lvs -j 6``
-on the final database, with the partition of run 25. From its lines and
-its timing reports (timing/MODE/CORNER)::
+on the final database, with the partition of run 25, 1 h 30 min to its
+timing checks::
 
     PASS  grid         7 of 7 items passed
     PASS  placement    4 of 4 items passed
     PASS  lvs          7 of 7 items passed (the GDS traced to the cells' pins;
                        rwc_channel traced to its pins, not inside)
-    setup, full, SS:   -44.7 ps, u_channel0 (wd_beat[0], 556 ps after its
-                       fab_clk pin) into u_miss_engine/u_put/g_beat[0]'s clock
-                       gate enable, through two wire buffers and three gates;
-                       the gate is clocked 420.8 ps after the capturing edge;
-                       3 endpoints, -97.0 ps in all (beats 3 and 1: -33.6, -18.7)
-    hold, full, FF:    -28.4 ps, u_bank1/wr_line[9] into
-                       u_bank1/u_snoop/victim_lines[63]; further bank 0 and the
-                       request crossbar's queues
-    slew, full, SS:    175 pins over 320 ps (scan inputs, worst
-                       u_rd_xbar/rsp_data[874] SI 2.619 ns; port input buffers
-                       input31965 to input31995 up to 0.93 ns); 8 at FF
-    capacitance:       no pin over
+    PASS  parasitics   3 of 3 items passed
+    PASS  corners      14 of 14 items passed
+    OPEN  slack        47 of 54 items passed
+      setup/full/SS: -0.044701 ns, u_channel0/wd_beat[0] to
+        u_miss_engine/u_put/g_beat[0].u_gate/u_icg/ENA; 3 of 46484 endpoints
+        miss, by 0.09708 ns in all (the same in half)
+      hold/full/FF: -0.028439 ns, u_bank1/wr_line[9] to
+        u_bank1/u_snoop/victim_lines[63]; 564 of 46475 endpoints miss, by
+        4.577 ns in all (the same in half and shift)
+      hold/shift/SS: -0.023304 ns, scan_in[32] to
+        u_bank0/u_resp/g_queue[4].payload_q[27] SI; 1 endpoint (TT -0.019192)
+    OPEN  electrical   7 of 19 items passed
+      slew/full/SS: 174 pins over; worst u_rd_xbar/rsp_data[874] SI 2.619 ns
+      slew at TT 17 pins, at FF 7 pins (every mode)
+      capacitance/shift/SS: 9 pins over; worst input31974/Y 123 fF (92.16)
     ERROR power, ir    the partition's sign-off report was not where the
                        top's configuration reads it (build/signoff/rwc_channel)
+
+On the setup path the partition's wd_beat[0] leaves 556 ps after its
+fab_clk pin, crosses two wire buffers and three gates of the put engine,
+and reaches the enable of a clock gate that is clocked 420.8 ps after the
+capturing edge, from an early tap. The hold misses lie inside the banks and
+the request crossbar, as in run 24, from skew inside the top.
 
 The post-route ECO (``5_8_post_eco``) mends exactly the hold and slew
 classes above beside their pins; it and its second route did not fit.

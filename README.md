@@ -44,8 +44,10 @@ The top was laid out on this RTL in run 27 (runs/top_route_r27.rst), on the
 partition's views of run 25, through one detailed route and setup swaps,
 without the post-route ECO and its second route. A sign-off run of it with
 `--only` misses setup by 44.7 ps at SS (a partition output into a clock
-gate's enable in the put engine), hold by 28.4 ps at FF (inside the banks),
-and slew on 175 pins at SS; LVS, grid and placement pass. Flat timing of the
+gate's enable in the put engine), hold by 28.4 ps at FF on 564 endpoints
+(inside the banks) and by 23.3 ps at SS in shift on one scan input, and
+slew on 174 pins at SS; LVS, grid, placement, parasitics, corners and power
+pass. Flat timing of the
 two routed levels reads fab_clk at 588.7 to 700.4 ps at SS, and the link
 clocks at 441.0 ps from the top's link pins, against 600 and 420. No whole
 sign-off run of the top has finished.
@@ -79,8 +81,8 @@ typical-only SRAM models or on the partition's timing views is an estimate.
 | scan shift, partition, run 25 | every chain | 8 of 8 chains, 1,483 to 1,538 flops | `make scan-shift-rwc_channel CHECK_STAGE=final`, run 25 |
 | rate-mux output phases, run 25 | at least 500 ps | 500 ps shortest over 8 switches (3,582 edges); 433 READs and 866 data flits counted across them | `make rate-switch` on the routed netlist of run 25 |
 | partition sign-off, run 25 | SIGNOFF PASS | 22 checks pass (DRC, LVS, equiv, the constraint audits, slack, clocks, IR drop among them); bench, mutants and coverage open, gatesim failed and record failed on figures recorded before the read-data schedule; gatesim is now listed for the drift run and the record renewed | whole partition sign-off run of run 25, runs/channel_route_r25.rst |
-| top setup and hold, routed, run 27 | slack at least 0 | setup -44.7 ps at SS in full (u_channel0's wd_beat[0] into the put engine's clock gate of beat 0, 3 endpoints); hold -28.4 ps at FF (u_bank1/wr_line[9] into u_bank1/u_snoop/victim_lines[63]) (miss) | sign-off run of run 27 with `--only`, runs/top_route_r27.rst |
-| top slew and capacitance, routed, run 27 | slew at most 320 ps, the kit's capacitance limits | 175 pins over slew at SS (scan inputs up to 2.619 ns, input buffers of ports up to 0.93 ns), 8 at FF; capacitance met (miss) | the same sign-off run |
+| top setup and hold, routed, run 27 | slack at least 0 | setup -44.7 ps at SS in full and half (u_channel0's wd_beat[0] into the put engine's clock gate of beat 0, 3 endpoints); hold -28.4 ps at FF in every mode (u_bank1/wr_line[9] into u_bank1/u_snoop/victim_lines[63], 564 endpoints, -4.58 ns in all), -23.3 ps at SS in shift (scan_in[32], 1 endpoint) (miss) | sign-off run of run 27 with `--only`, runs/top_route_r27.rst |
+| top slew and capacitance, routed, run 27 | slew at most 320 ps, the kit's capacitance limits | 174 pins over slew at SS (scan inputs up to 2.619 ns, input buffers of ports up to 0.93 ns), 17 at TT, 7 at FF; 9 scan_in input buffers over capacitance in mode shift (up to 123 fF against 92.16) (miss) | the same sign-off run |
 | fab_clk insertion, run 27 | at most 600 ps, skew at most 100 ps | 588.7 to 700.4 ps at SS, skew 111.8 ps at SS and 104.2 ps at FF (miss) | `make flat-timing CHECK_STAGE=final`, runs/top_flat_timing_r27.txt |
 | top clock tree, run 21 and run 27 | clock slew at most 60 ps at TT; fab_clk port skew at most 50 ps | run 21: port skew 49.4 ps at SS; clock slew 155.89 ps, 144 of 20,497 pins over (miss). Run 27's global routes at TT: 133.1 ps, 147 of 20,550 over; with leaf buffers moved to their registers (flow change after run 27) 55.3 ps, none over | sign-off run of run 21 with `--only clocks`; the flow's sessions at global route, runs/top_route_r27.rst |
 | flat timing, both levels routed, run 27 | slack at least 0 | setup -49.0 ps at SS in full and half; hold -28.4 ps at FF in every mode, -5.1 ps at SS in shift (miss) | `make flat-timing CHECK_STAGE=final`, runs/top_flat_timing_r27.txt |
@@ -174,7 +176,7 @@ where `signoff/pending` lists it with the measured figure.
 
 - the top of run 27 is routed once, without the post-route ECO that mends
   its last hold and slew misses beside their pins: setup -44.7 ps at SS,
-  hold -28.4 ps at FF, 175 pins over the slew limit; the ECO and its second
+  hold -28.4 ps at FF, 174 pins over the slew limit; the ECO and its second
   route (about 3 h) are the next step, with the leaf buffers of the clock
   tree moved to their registers (a flow change made after run 27);
 - with the link clocks drifting against fab_clk the read path loses about
