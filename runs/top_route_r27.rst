@@ -184,6 +184,16 @@ timing checks::
     ERROR power, ir    the partition's sign-off report was not where the
                        top's configuration reads it (build/signoff/rwc_channel)
 
+With that folder linked to the partition's whole run of run 25, ``--only
+power,ir -j 4``::
+
+    PASS  power        12 of 12 items passed (each rwc_channel with its 8.849 mW)
+    PASS  ir           2 of 2 items passed
+    figures: power_mw=218.43, ir_drop_pct 1.44 (10.05 mV)
+
+With the partition's 0.328% the two levels drop 1.76% against 3%, added by
+hand. The routing check of the first run had not reported at landing.
+
 On the setup path the partition's wd_beat[0] leaves 556 ps after its
 fab_clk pin, crosses two wire buffers and three gates of the put engine,
 and reaches the enable of a clock gate that is clocked 420.8 ps after the

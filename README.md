@@ -46,8 +46,8 @@ without the post-route ECO and its second route. A sign-off run of it with
 `--only` misses setup by 44.7 ps at SS (a partition output into a clock
 gate's enable in the put engine), hold by 28.4 ps at FF on 564 endpoints
 (inside the banks) and by 23.3 ps at SS in shift on one scan input, and
-slew on 174 pins at SS; LVS, grid, placement, parasitics, corners and power
-pass. Flat timing of the
+slew on 174 pins at SS; LVS, grid, placement, parasitics, corners, power
+(218.43 mW) and IR drop (1.44%) pass. Flat timing of the
 two routed levels reads fab_clk at 588.7 to 700.4 ps at SS, and the link
 clocks at 441.0 ps from the top's link pins, against 600 and 420. No whole
 sign-off run of the top has finished.
@@ -87,7 +87,7 @@ typical-only SRAM models or on the partition's timing views is an estimate.
 | top clock tree, run 21 and run 27 | clock slew at most 60 ps at TT; fab_clk port skew at most 50 ps | run 21: port skew 49.4 ps at SS; clock slew 155.89 ps, 144 of 20,497 pins over (miss). Run 27's global routes at TT: 133.1 ps, 147 of 20,550 over; with leaf buffers moved to their registers (flow change after run 27) 55.3 ps, none over | sign-off run of run 21 with `--only clocks`; the flow's sessions at global route, runs/top_route_r27.rst |
 | flat timing, both levels routed, run 27 | slack at least 0 | setup -49.0 ps at SS in full and half; hold -28.4 ps at FF in every mode, -5.1 ps at SS in shift (miss) | `make flat-timing CHECK_STAGE=final`, runs/top_flat_timing_r27.txt |
 | link clock insertion, run 27 | at most 420 ps from the top's link pins, skew 80 ps | 415.1 to 441.0 ps at SS, skew 25.9 ps; 244.8 to 264.5 ps at FF (miss at SS) | the same flat timing |
-| IR drop, top and partition, run 21 | at most 3% with the partition's | 1.74% at the top, 2.16% with the partition's 0.416% | sign-off run of run 21 with `--only` |
+| IR drop and power, top and partition, run 27 | at most 3% with the partition's | 1.44% at the top (10.05 mV), 1.76% with run 25's 0.328% added by hand; 218.43 mW on the workload with the partitions' | sign-off run of run 27 with `--only power,ir` |
 | DRC and LVS, top | clean | run 27: LVS passes (the GDS traced to the cells' pins); DRC not run on it. Run 18: no DRC marker beyond the stock deck's | sign-off run of run 27 with `--only`; whole top sign-off run of run 18, runs/top_signoff.rst |
 | scan shift, top, run 20 | every chain | 40 of 40 chains, 1,483 to 2,563 flops | `make scan-shift-rwc_top CHECK_STAGE=final` |
 
