@@ -168,6 +168,7 @@ timing checks::
                        rwc_channel traced to its pins, not inside)
     PASS  parasitics   3 of 3 items passed
     PASS  corners      14 of 14 items passed
+    PASS  routing      6 of 6 items passed
     OPEN  slack        47 of 54 items passed
       setup/full/SS: -0.044701 ns, u_channel0/wd_beat[0] to
         u_miss_engine/u_put/g_beat[0].u_gate/u_icg/ENA; 3 of 46484 endpoints
@@ -192,7 +193,8 @@ power,ir -j 4``::
     figures: power_mw=218.43, ir_drop_pct 1.44 (10.05 mV)
 
 With the partition's 0.328% the two levels drop 1.76% against 3%, added by
-hand. The routing check of the first run had not reported at landing.
+hand. The first run's routing check passed last (6 of 6 items, 1 h 44 min
+into the run); that run took 1 h 44 min in all.
 
 On the setup path the partition's wd_beat[0] leaves 556 ps after its
 fab_clk pin, crosses two wire buffers and three gates of the put engine,

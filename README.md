@@ -46,8 +46,8 @@ without the post-route ECO and its second route. A sign-off run of it with
 `--only` misses setup by 44.7 ps at SS (a partition output into a clock
 gate's enable in the put engine), hold by 28.4 ps at FF on 564 endpoints
 (inside the banks) and by 23.3 ps at SS in shift on one scan input, and
-slew on 174 pins at SS; LVS, grid, placement, parasitics, corners, power
-(218.43 mW) and IR drop (1.44%) pass. Flat timing of the
+slew on 174 pins at SS; LVS, grid, placement, parasitics, corners, routing,
+power (218.43 mW) and IR drop (1.44%) pass. Flat timing of the
 two routed levels reads fab_clk at 588.7 to 700.4 ps at SS, and the link
 clocks at 441.0 ps from the top's link pins, against 600 and 420. No whole
 sign-off run of the top has finished.
