@@ -212,3 +212,26 @@ shift cycles in 1,886 s, SCAN_SHIFT PASS.
 ``make views-rwc_top`` wrote the top's LEF, its Liberty at SS, FF and TT (one
 corner a session), its netlist, SPEF (281 MB) and the SDC of the three modes
 from the final database in about 17 minutes.
+
+The routed trunk, buffer by buffer
+----------------------------------
+
+The final database of run 27 with the sign-off SPEF at SS, mode full, in
+one session (arrival at each trunk buffer's input and output, ps)::
+
+    fab_trunk_0      in  52.0  out  73.4   input slew  32.6
+    fab_trunk_1      in  85.5  out 107.3               40.9
+    fab_trunk_2      in 128.4  out 152.6               67.5
+    fab_trunk_3      in 193.3  out 221.6              127.3
+    fab_trunk_w_0    in 264.6  out 293.3              135.3
+    fab_trunk_w_1    in 309.1  out 332.8               56.2
+    fab_trunk_ww_0   in 350.4  out 374.5               59.8
+    fab_trunk_ww_pin in 395.9  out 418.1               71.3
+    u_channel0..3/fab_clk   409.4 to 418.4 (the tree stage aimed them at 348.9)
+
+Two nets carry most of the gap: ``fab_trunk_2`` to ``fab_trunk_3`` (40.7 ps
+of wire, 127 ps of slew at the far end) and ``fab_trunk_3`` to the west and
+east branches (43.0 ps, 135 ps of slew), each driven by one BUFx12f over a
+long span. Every other trunk net takes 12 to 21 ps. More repeaters on those
+two spans, or the trunk's aim taken from routed figures, is the next step
+for fab_clk's insertion.
