@@ -57,7 +57,7 @@ SWAP_CELLS_rwc_top := any
 # of its first pass (runs/top_sixth_route.rst).
 ROUTE_THREADS_rwc_channel := 8
 ROUTE_THREADS_rwc_top := 10
-POST_ROUTE_THREADS_rwc_top := 8
+POST_ROUTE_THREADS_rwc_top := 10
 # The partition's route after its ECO rounds runs when the machine has
 # nothing else to do, on 14 threads
 ECO_ROUTE_THREADS_rwc_channel := 14
@@ -206,8 +206,9 @@ $(BUILD)/$(1)/5_7_setup_swap.odb: $(BUILD)/$(1)/$(if $(filter 1,$(ECO_$(1))),5_6
 # route of the level again on the kept guides, as after the rounds: with the
 # other wires kept, the router ripped up the whole die in its first pass all
 # the same and stopped on a pin that the stage had not touched (DRT-1231,
-# run 21). It runs on POST_ROUTE_THREADS, so that a sign-off run fits beside
-# it in memory.
+# run 21). It runs on POST_ROUTE_THREADS: at the top the same 10 threads as
+# its first route (35 GB at the peak in run 27), which leaves no room for a
+# sign-off run beside it.
 $(BUILD)/$(1)/5_8_post_eco.odb: $(BUILD)/$(1)/5_7_setup_swap.odb $$($(1)_settings) $$($(1)_backend) $$(call hashes,flow/post_eco.tcl flow/eco_cells.tcl flow/mode_session.tcl flow/extract.tcl flow/extract_spef.tcl flow/shift_gates.tcl constraints/$(1)_full.sdc)
 	$$(call openroad,$(1),flow/post_eco.tcl,5_8_post_eco,INPUT_DB=$$< MODE=full OUTPUT_DB=5_8_post_eco.odb CORNERS="slow fast" HELD_PORTS="$(POST_ECO_HELD_$(1))")
 

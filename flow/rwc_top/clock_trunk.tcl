@@ -3,23 +3,35 @@
 set db [ord::get_db]
 set block [ord::get_db_block]
 
-# Link port buffers
-# The stage sizes port buffers by exact port name, and at the top the link
-# ports are bused (lnk_full[0] ..), so their buffers are sized here.
+# Link ports
+# Each link port is 6 um from the one partition pin that it clocks (2.8 fF).
+# Placement buffered it, and the buffer sat in front of the partition's own
+# 400 ps through its rate mux and tree: in flat timing of run 27 the link
+# clocks reached the registers 441.0 ps after the top's pins at SS, against
+# 420. The buffers go, and each port drives its pin.
 set link_ports 0
 set link_buffers 0
 foreach term [$block getBTerms] {
     if {![regexp {^lnk_(full|half)\[[0-9]+\]$} [$term getName]]} continue
     incr link_ports
-    foreach load [[$term getNet] getITerms] {
+    set net [$term getNet]
+    foreach load [$net getITerms] {
         set inst [$load getInst]
-        if {[$load isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
-            $inst swapMaster [$db findMaster $cts_port_buffer]
-            incr link_buffers
+        if {![$load isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+        set output [[$inst findITerm Y] getNet]
+        set sinks [lmap iterm [$output getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+        odb::dbInst_destroy $inst
+        foreach sink $sinks {
+            $sink disconnect
+            $sink connect $net
         }
+        odb::dbNet_destroy $output
+        incr link_buffers
     }
+    set sinks [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? [[$iterm getInst] getName] : [continue]} }]
+    if {[llength $sinks] != 1} { error "[$term getName]: [llength $sinks] loads after its buffers went: $sinks" }
 }
-puts "link clocks: $link_buffers buffers on $link_ports ports sized to $cts_port_buffer"
+puts "link clocks: $link_buffers port buffers removed on $link_ports ports"
 
 # The H-tree is the common path of every fab_clk register, so its buffers can
 # be SLVT without skew between the levels. Paths from a hub to its taps and
@@ -31,6 +43,15 @@ set pad_cell [$db findMaster BUFx4_ASAP7_75t_L]
 # buffer, the rest wire). At 170 um each split took one buffer fewer, but a
 # step cost 65 ps, and the partitions' pins came at 368 ps against 348.
 set trunk_step 140.0
+# Runs along x are routed on M6, which extraction makes about three times as
+# resistive as M7 for the same length, while the estimate gives both layers
+# 12 ohm/um. On run 27's routed trunk a 121 um step on M7 read 12.1 ps of
+# wire, and 120 um steps on M6 40.7 and 43.0 ps, with 127 and 135 ps of slew
+# at the next buffer; the partitions' pins came at 409 to 418 ps where the
+# estimate put them at 349. The main runs of the trunks therefore count a um
+# along x as trunk_step / trunk_step_x um, which puts their buffers at most
+# 80 um apart along x (the square root of three shorter).
+set trunk_step_x 80.0
 
 # Root mux, reached from the port through its buffer
 set net [[$block findBTerm fab_clk] getNet]
@@ -101,12 +122,14 @@ proc clock_buffer {name master net x y} {
 }
 
 # Buffers at equal spacing of at most trunk_step along a path of corners, the
-# first at its start; returns the net that arrives at its end
-proc trunk_path {name master net corners} {
+# first at its start; returns the net that arrives at its end. With step_x, a
+# um along x counts as trunk_step / step_x um.
+proc trunk_path {name master net corners {step_x ""}} {
     global trunk_step
+    set weight [expr {$step_x eq "" ? 1.0 : $trunk_step / $step_x}]
     set length 0.0
     foreach from [lrange $corners 0 end-1] to [lrange $corners 1 end] {
-        set length [expr {$length + abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+        set length [expr {$length + $weight * abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
     }
     set count [expr {max(1, int(ceil($length / $trunk_step - 1e-6)))}]
     for {set index 0} {$index < $count} {incr index} {
@@ -114,7 +137,7 @@ proc trunk_path {name master net corners} {
         foreach from [lrange $corners 0 end-1] to [lrange $corners 1 end] {
             lassign $from x0 y0
             lassign $to x1 y1
-            set span [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+            set span [expr {$weight * abs($x1 - $x0) + abs($y1 - $y0)}]
             if {$distance <= $span || $to eq [lindex $corners end]} break
             set distance [expr {$distance - $span}]
         }
@@ -167,7 +190,7 @@ proc branch_point {pins} {
 # net on the signal layers and reached the pin with a 94 ps edge at SS.
 # Each leaf is recorded in the dict named store with its net and x.
 proc trunk_branch {name net x pins y store} {
-    global trunk_cell
+    global trunk_cell trunk_step_x
     upvar #0 $store leaves
     if {[llength $pins] == 1} {
         lassign [lindex $pins 0] pin_x iterm
@@ -181,14 +204,14 @@ proc trunk_branch {name net x pins y store} {
     set half [expr {[llength $pins] / 2}]
     foreach side {w e} part [list [lrange $pins 0 $half-1] [lrange $pins $half end]] {
         set child_x [branch_point $part]
-        set child_net [trunk_path $name$side $trunk_cell $net [list [list $x $y] [list $child_x $y]]]
+        set child_net [trunk_path $name$side $trunk_cell $net [list [list $x $y] [list $child_x $y]] $trunk_step_x]
         trunk_branch $name$side $child_net $child_x $part $y $store
     }
 }
 
 lassign [centre [$root_mux findITerm Y]] mux_x mux_y
 set root_x [branch_point $pins]
-set net [trunk_path fab_trunk $trunk_cell $root_net [list [list $mux_x $mux_y] [list $mux_x $trunk_y] [list $root_x $trunk_y]]]
+set net [trunk_path fab_trunk $trunk_cell $root_net [list [list $mux_x $mux_y] [list $mux_x $trunk_y] [list $root_x $trunk_y]] $trunk_step_x]
 set leaves {}
 trunk_branch fab_trunk_ $net $root_x $pins $trunk_y leaves
 
@@ -257,7 +280,7 @@ set scan_root [odb::dbNet_create $block scan_trunk_root]
 $scan_root setSigType CLOCK
 [$mux_copy findITerm Y] connect $scan_root
 set scan_y [expr {$trunk_y - 1.08}]
-set net [trunk_path scan_trunk $trunk_cell $scan_root [list [list $mux_x $mux_y] [list $mux_x $scan_y] [list $root_x $scan_y]]]
+set net [trunk_path scan_trunk $trunk_cell $scan_root [list [list $mux_x $mux_y] [list $mux_x $scan_y] [list $root_x $scan_y]] $trunk_step_x]
 set scan_leaves {}
 trunk_branch scan_trunk_ $net $root_x [lsort -real -index 0 $scan_pins] $scan_y scan_leaves
 puts "scan_clk trunk: [llength $scan_pins] partition pins, $removed_buffers placement buffers removed"
@@ -282,7 +305,7 @@ foreach iterm [concat $registers $gates] {
 set south_leaves {}
 if {[llength $south_ys]} {
     set south_y [mean $south_ys]
-    set net [trunk_path fab_south $trunk_cell $root_net [list [list $mux_x $mux_y] [list $mux_x $south_y] [list $root_x $south_y]]]
+    set net [trunk_path fab_south $trunk_cell $root_net [list [list $mux_x $mux_y] [list $mux_x $south_y] [list $root_x $south_y]] $trunk_step_x]
     trunk_branch fab_south_ $net $root_x [lmap pin $pins { list [lindex $pin 0] "" }] $south_y south_leaves
 }
 
