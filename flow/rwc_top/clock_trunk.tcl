@@ -3,35 +3,29 @@
 set db [ord::get_db]
 set block [ord::get_db_block]
 
-# Link ports
-# Each link port is 6 um from the one partition pin that it clocks (2.8 fF).
-# Placement buffered it, and the buffer sat in front of the partition's own
-# 400 ps through its rate mux and tree: in flat timing of run 27 the link
-# clocks reached the registers 441.0 ps after the top's pins at SS, against
-# 420. The buffers go, and each port drives its pin.
+# Link port buffers
+# The stage sizes port buffers by exact port name, and at the top the link
+# ports are bused (lnk_full[0] ..), so their buffers are sized here. Each
+# port drives one partition pin 6 um away through its buffer, which sign-off
+# wants at every port that switches; the buffer lies ahead of the
+# partition's own 400 ps through its rate mux and tree (flat timing of run
+# 27: 441.0 ps from the top's pins at SS, against 420), so it takes SLVT like
+# the fab_clk port's buffer below.
 set link_ports 0
 set link_buffers 0
+set link_buffer [regsub {_75t_[LR]$} $cts_port_buffer _75t_SL]
 foreach term [$block getBTerms] {
     if {![regexp {^lnk_(full|half)\[[0-9]+\]$} [$term getName]]} continue
     incr link_ports
-    set net [$term getNet]
-    foreach load [$net getITerms] {
+    foreach load [[$term getNet] getITerms] {
         set inst [$load getInst]
-        if {![$load isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
-        set output [[$inst findITerm Y] getNet]
-        set sinks [lmap iterm [$output getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
-        odb::dbInst_destroy $inst
-        foreach sink $sinks {
-            $sink disconnect
-            $sink connect $net
+        if {[$load isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+            $inst swapMaster [$db findMaster $link_buffer]
+            incr link_buffers
         }
-        odb::dbNet_destroy $output
-        incr link_buffers
     }
-    set sinks [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? [[$iterm getInst] getName] : [continue]} }]
-    if {[llength $sinks] != 1} { error "[$term getName]: [llength $sinks] loads after its buffers went: $sinks" }
 }
-puts "link clocks: $link_buffers port buffers removed on $link_ports ports"
+puts "link clocks: $link_buffers buffers on $link_ports ports sized to $link_buffer"
 
 # The H-tree is the common path of every fab_clk register, so its buffers can
 # be SLVT without skew between the levels. Paths from a hub to its taps and
