@@ -309,5 +309,15 @@ produce the figure.
      - 0 (router; the kit's deck not run)
      - 89,811 with macros (55%)
      - top_route_r27.rst
+   * - 28
+     - rwc_top
+     - run 27's placement with leaf buffers moved to their registers, trunk buffers at most 80 um apart along x and SLVT link port buffers; route (1 h 47 min on 10 threads), 47 setup swaps, post-route ECO (1,164 cells), second route under way; figures from the flow's extracted sessions, not yet from sign-off
+     - +2.39
+     - 0
+     - +4.33 (SS and FF)
+     - 0
+     - 0 (router, first route)
+     - 89,850 with macros (55%) at global route
+     - top_route_r28.rst
 
 Bench runs on the RTL are recorded in bench.rst.

@@ -133,3 +133,25 @@ and those rows are taken out. The clocks, routing, IR, levels, goals,
 faults and record checks have still not reported on a routed top: a run of
 run 19 with ``--only`` showed that clocks, too, waits behind the audits
 (runs/top_eco_guard.rst).
+
+The constraint audits on the current RTL (run 27, ``--only``)
+-------------------------------------------------------------
+
+``signoff run signoff/rwc_top.toml --only sdc,constrained,exceptions`` on
+the final database of run 27 (the current RTL and SDC, runs/top_route_r27.rst)
+with the partition of run 25, beside run 28's tree stage, route and
+post-route ECO (its processes given the out-of-memory killer's first
+choice). The nine timing sessions took 00:59 to 02:01, then the audits at
+SS one mode after another: full 02:01 to 03:09, half 03:09 to 04:16, shift
+from 04:16 (4 h 20 min in all)::
+
+    PASS  exceptions   3 of 3 items passed, 15584 s
+    PASS  sdc          38 of 38 items passed, 15596 s
+    PASS  constrained  26 of 26 items passed, 15601 s
+            note: timed by set_max_delay alone, with no port budget: ch0_rate_half, ch1_rate_half, ch2_rate_half, ch3_rate_half, fab_rst_n and 12 more
+    figures: timed_endpoints=1.4148e+05 exceptions=29 excepted_endpoints=195 max_delays_ns=2.5
+
+The SDC of run 27 and run 28 is the same (the link clocks propagated in
+every mode, commit 3645d88); run 28's netlist differs from run 27's in its
+clock tree, its hold and slew cells and the flavour of the link ports'
+buffers.

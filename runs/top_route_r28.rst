@@ -1,0 +1,84 @@
+Top, run 28: leaf buffers at their registers, a shorter trunk step along x, and the post-route ECO
+====================================================================================================
+
+Run 28 builds the top again from run 27's placement (the current RTL, on the
+partition of run 25 and its views), from the clock tree stage to GDS. The
+flow is run 27's with three changes to the top's clock trunk
+(flow/rwc_top/clock_trunk.tcl), each for a cause read on run 27
+(runs/top_route_r27.rst):
+
+- leaf buffers of the banks' gated trees are moved to the centre of their
+  registers, and wide leaves are split (``gather_leaves``, commit 7dd5b41):
+  run 27 missed the clock slew limit at TT on 147 registers, from leaf
+  buffers 30 to 80 um from them;
+- along x the main runs of the fab_clk, scan_clk and south trunks place
+  their buffers at most 80 um apart, where they were 140 um (commit
+  97e3a82): runs along x are routed on M6, which extraction makes about
+  three times as resistive as M7, and two 120 um steps on M6 carried most of
+  the 60 ps by which the routed trunk reached the partitions' pins late;
+- the link ports' buffers are SLVT, as the fab_clk port's is (commit
+  31b7542). A first start of the run took them out, since each port drives
+  one partition pin 6 um away; sign-off wants a buffer at every port that
+  switches, so that start was stopped at the start of its detailed route and
+  the run was made again from the tree stage.
+
+The chain runs the post-route ECO (``5_8_post_eco``) and its second route
+(``5_9_post_route``), on 10 threads as the first route, for the first time
+on the current RTL.
+
+Clock tree to global route
+--------------------------
+
+The stages' own sessions (mode full unless named; ps)::
+
+    stage                     setup (SS)   hold (FF)   area
+    4_2_repair (after hold)   +10.34       +8.74       89,744 um2 (55%), 1,852 hold buffers
+    4_3_hold_half             +1.74        +14.82      89,744 um2
+    4_4_hold_shift            (shift)      +19.00      89,744 um2
+    5_1_groute                -6.32        +16.11      89,850 um2 (55%), 8 hold buffers
+
+Run 27 read -2.87 and +14.71 after the tree with 613 hold buffers, and +5.00
+and +15.14 at global route. The tree stage reports::
+
+    link clocks: 8 buffers on 8 ports sized to BUFx12f_ASAP7_75t_SL
+    fab_clk trunk: partition pins at 365.6 ps, the top's sinks aimed at 613.0 ps
+    fab_clk trunk: 180 leaf buffers moved to their registers, 89 copies for split leaves
+    fab_clk trunk: trim put in 812 pads at 534 leaves and took out 0, against 613.5 ps
+
+The estimate puts the partitions' pins 16.7 ps later than in run 27 (348.9
+ps), since it gives M6 the resistance of M7 and so counts only the two
+added buffers of each main run. On the clock-first stage's global routes the
+registers' clock pins read (the flow's session with ``estimate_parasitics
+-global_routing``)::
+
+    TT: worst slew 55.3 ps, 0 of 20,550 over 60 ps    (run 27: 133.1 ps, 147 over)
+    SS: worst slew 62.7 ps, 12 over 60 ps; latest register 678.0 ps
+
+Route, setup swaps and the post-route ECO
+-----------------------------------------
+
+The detailed route (``5_2_route``) took 1 h 47 min on 10 threads (peak
+35.3 GB, with the constraint audits of run 27 beside it), through 48,331,
+7,664, 5,186, 145, 4, 1, 1 and 0 violations; 1,945,802 um of wire (M6
+362,050 um, M7 30,956 um). Run 27's took 1 h 39 min alone.
+
+``5_7_setup_swap`` on it, extracted, mode full (ps)::
+
+    setup swap: before      worst slack max -23.86     worst slack min +4.33
+    setup swap: 47 swaps
+
+Run 27 read -49.33 and -28.44 there, before 251 swaps. The stage's own
+figure after its swaps (-1011.52 ps) is not what the paths read, as on run
+24 and run 27; the post-route ECO's first session on the same database,
+extracted anew, reads::
+
+    post eco full: before                           setup +2.39    hold +4.33   (TNS 0)
+    slew and capacitance: 839 buffers in 568 nets, then 146 in 182; 148 cells resized
+    post eco full: after the setup repair           setup +10.68   hold -2.34
+    12 hold buffers
+    post eco full: after the repairs, new nets without wires
+                                                    setup +10.68   hold +8.06
+    post eco full: 1164 cells added or changed, 1797 nets to route again
+
+The second route (``5_9_post_route``, every signal wire taken off and the
+level routed again on the kept guides, 10 threads) began at 04:19.

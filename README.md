@@ -49,8 +49,20 @@ gate's enable in the put engine), hold by 28.4 ps at FF on 564 endpoints
 slew on 174 pins at SS; LVS, grid, placement, parasitics, corners, routing,
 power (218.43 mW) and IR drop (1.44%) pass. Flat timing of the
 two routed levels reads fab_clk at 588.7 to 700.4 ps at SS, and the link
-clocks at 441.0 ps from the top's link pins, against 600 and 420. No whole
-sign-off run of the top has finished.
+clocks at 441.0 ps from the top's link pins, against 600 and 420. The
+top's constraint audits (sdc, constrained, exceptions) pass on run 27 in
+every mode (runs/top_signoff.rst). No whole sign-off run of the top has
+finished.
+
+Run 28 (runs/top_route_r28.rst) lays the top out again from run 27's
+placement with three changes to its clock trunk: leaf buffers moved to their
+registers (clock slew at TT on its global routes 55.3 ps, none over 60),
+trunk buffers closer along x, where the trunk runs on M6, and SLVT link
+port buffers. Routed, it reads setup +2.39 ps and hold +4.33 ps in the
+flow's extracted session of mode full (run 27: -49.33 and -28.44), and it
+went through the post-route ECO (1,164 cells for slew, capacitance and
+hold); its second route was under way at this commit, and it has no
+sign-off run yet.
 
 ![rwc_top routed (run 27, made by flow/picture.py): M4 to M7 and the outlines](runs/rwc_top_route_r27.png)
 
@@ -174,11 +186,10 @@ where `signoff/pending` lists it with the measured figure.
 
 `signoff/pending` lists every miss with its figure. The main ones:
 
-- the top of run 27 is routed once, without the post-route ECO that mends
-  its last hold and slew misses beside their pins: setup -44.7 ps at SS,
-  hold -28.4 ps at FF, 174 pins over the slew limit; the ECO and its second
-  route (about 3 h) are the next step, with the leaf buffers of the clock
-  tree moved to their registers (a flow change made after run 27);
+- the top of run 27, signed off with `--only`, misses setup by 44.7 ps at
+  SS and hold by 28.4 ps at FF, with 174 pins over the slew limit. Run 28
+  carries the post-route ECO that mends those classes and the leaf-buffer
+  change, and awaits its second route's end and its sign-off run;
 - with the link clocks drifting against fab_clk the read path loses about
   0.3% of the link cycles (127.62 GB/s at 1001 ps); closing it needs about
   eight more tx slots in the partition, which its area does not hold;
@@ -189,8 +200,8 @@ where `signoff/pending` lists it with the measured figure.
   later than the placement estimate that it is aimed by;
 - link clock insertion from the top's link pins: 415.1 to 441.0 ps at SS
   against 420;
-- clock slew at TT (run 21: 155.89 ps against 60; the leaf-buffer change
-  reads 55.3 ps at global route, and has not been routed);
+- clock slew at TT (run 21: 155.89 ps against 60; with the leaf-buffer
+  change run 28 reads 55.3 ps at global route, not yet signed off);
 - a whole sign-off run of the top lasts longer than a session allows after a
   route: each mode's constraint audit takes about 1.5 h, one mode after the
   other (runs/top_signoff.rst);
