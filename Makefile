@@ -215,7 +215,15 @@ $(BUILD)/$(1)/5_8_post_eco.odb: $(BUILD)/$(1)/5_7_setup_swap.odb $$($(1)_setting
 $(BUILD)/$(1)/5_9_post_route.odb: $(BUILD)/$(1)/5_8_post_eco.odb $$($(1)_settings) $$(call hashes,flow/droute.tcl)
 	$$(call openroad,$(1),flow/droute.tcl,5_9_post_route,INPUT_DB=$$< STRIP_WIRES=1 OUTPUT_DB=5_9_post_route.odb THREADS=$(POST_ROUTE_THREADS_$(1)))
 
-$(BUILD)/$(1)/final/$(1).odb: $(BUILD)/$(1)/$(if $(filter 1,$(POST_ECO_$(1))),5_9_post_route,5_7_setup_swap).odb $$($(1)_settings) $$(call hashes,flow/finish.tcl flow/extract.tcl)
+# The setup swaps again on the second route's wires, where the level asks for
+# the post-route ECO: on run 28 the post-route ECO left the top at setup
+# +10.68 ps in mode full with its new nets unwired, and the second route, which
+# lays every wire again, brought it to -25.81 ps at SS on three of the put
+# engine's registers (the flow's extracted session, runs/top_route_r28.rst)
+$(BUILD)/$(1)/5_10_setup_swap.odb: $(BUILD)/$(1)/5_9_post_route.odb $$($(1)_settings) $$($(1)_backend) $$(call hashes,flow/setup_swap.tcl flow/hold_cells.tcl flow/cell_swap.tcl flow/mode_session.tcl flow/extract.tcl flow/extract_spef.tcl flow/shift_gates.tcl flow/hold_slacks.tcl $(foreach mode,$(MODES),constraints/$(1)_$(mode).sdc))
+	$$(call openroad,$(1),flow/setup_swap.tcl,5_10_setup_swap,INPUT_DB=$$< MODE=full OUTPUT_DB=5_10_setup_swap.odb CORNERS="slow fast" SWAP_CELLS=$(SWAP_CELLS_$(1)))
+
+$(BUILD)/$(1)/final/$(1).odb: $(BUILD)/$(1)/$(if $(filter 1,$(POST_ECO_$(1))),5_10_setup_swap,5_7_setup_swap).odb $$($(1)_settings) $$(call hashes,flow/finish.tcl flow/extract.tcl)
 	$$(call openroad,$(1),flow/finish.tcl,6_finish,INPUT_DB=$$<)
 
 $(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/final/$(1).odb $(3) $$(call hashes,flow/gds.py)

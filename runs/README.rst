@@ -311,12 +311,12 @@ produce the figure.
      - top_route_r27.rst
    * - 28
      - rwc_top
-     - run 27's placement with leaf buffers moved to their registers, trunk buffers at most 80 um apart along x and SLVT link port buffers; route (1 h 47 min on 10 threads), 47 setup swaps, post-route ECO (1,164 cells), second route under way; figures from the flow's extracted sessions, not yet from sign-off
-     - +2.39
+     - run 27's placement with leaf buffers moved to their registers, trunk buffers at most 80 um apart along x and SLVT link port buffers; route (1 h 47 min on 10 threads), 47 setup swaps, post-route ECO (1,164 cells), second route (1 h 38 min), 28 setup swaps, GDS; figures from the flow's extracted sessions of the final database, not from sign-off: shift hold -35.32 ps on one scan input, 1 pin over slew
+     - +2.78
      - 0
-     - +4.33 (SS and FF)
+     - +4.00 (SS and FF)
      - 0
-     - 0 (router, first route)
+     - 0 (router, second route)
      - 89,850 with macros (55%) at global route
      - top_route_r28.rst
 

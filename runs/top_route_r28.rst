@@ -81,4 +81,51 @@ extracted anew, reads::
     post eco full: 1164 cells added or changed, 1797 nets to route again
 
 The second route (``5_9_post_route``, every signal wire taken off and the
-level routed again on the kept guides, 10 threads) began at 04:19.
+level routed again on the kept guides) took 1 h 38 min on 10 threads (peak
+35.9 GB), through 48,118, 7,538, 4,859, 167, 6 and 0 violations; 1,945,094
+um of wire (M6 350,713 um, M7 30,733 um). Run 20's, on 8 threads, took about
+3 h. The final database and its GDS followed (``6_finish``, ``gds``), and
+the picture (runs/rwc_top_route_r28.png, ``make
+build/rwc_top/reports/final_layout.png``).
+
+The routed top after the second route
+-------------------------------------
+
+A session of the flow's own, as the ECO stages open one (``open.tcl``,
+``mode_session.tcl`` and ``extract_routed`` of flow/extract.tcl, both
+corners loaded, the SPEF extracted from the database), on
+``5_9_post_route.odb``, one session a mode (ps)::
+
+    mode full:  setup -25.81 at SS (TNS -167.66), hold +4.00
+    mode half:  setup -25.81 at SS (TNS -167.66), hold +4.00
+    mode shift: setup +927.57, hold -35.32 at FF (-34.06 at SS)
+    slew: 1 pin over 320 ps in every mode (wire48717/A, 369.07 ps)
+
+    setup misses (mode full, SS): u_miss_engine/u_put/buffer[302] D -25.81,
+        buffer[46] D -24.20, buffer[174] D -13.47
+    hold miss (mode shift): u_bank0/u_resp/g_queue[4].payload_q[27] SI -35.32
+        (the scan input that run 27's sign-off read at -23.3 ps)
+
+In these sessions hold in modes full and half has no miss and one pin is
+left over the slew limit. The second route, which lays every wire again, took setup from +10.68 ps (the ECO's
+session, new nets unwired) to -25.81 ps; in run 27 the setup swaps after the
+first route did that work, and no stage followed the second. The post-route
+ECO repairs in mode full with the scan inputs held (``POST_ECO_HELD_rwc_top``),
+so the shift miss on a scan input is outside its reach.
+
+The flow now runs the setup swaps again after the second route
+(``5_10_setup_swap``, added after run 28's second route), and run 28's final
+database, GDS and picture were made again from it::
+
+    setup swap: before      worst slack max -25.81     worst slack min +4.00
+    setup swap: 28 swaps
+    setup swap: after       worst slack max +2.78      worst slack min +4.00
+
+The same sessions on the final database (ps)::
+
+    mode full:  setup +2.78 (TNS 0), hold +4.00
+    mode shift: setup +927.57, hold -35.32 at FF on the one scan input above
+    slew: 1 pin over 320 ps (wire48717/A, 369.07 ps)
+
+These are the flow's figures; run 28 has no sign-off run yet, and no flat
+timing or trunk walk, which read the sign-off SPEF.

@@ -58,13 +58,14 @@ Run 28 (runs/top_route_r28.rst) lays the top out again from run 27's
 placement with three changes to its clock trunk: leaf buffers moved to their
 registers (clock slew at TT on its global routes 55.3 ps, none over 60),
 trunk buffers closer along x, where the trunk runs on M6, and SLVT link
-port buffers. Routed, it reads setup +2.39 ps and hold +4.33 ps in the
-flow's extracted session of mode full (run 27: -49.33 and -28.44), and it
-went through the post-route ECO (1,164 cells for slew, capacitance and
-hold); its second route was under way at this commit, and it has no
-sign-off run yet.
+port buffers. It went through the post-route ECO (1,164 cells for slew,
+capacitance and hold), its second route and setup swaps after it, to GDS.
+The flow's extracted sessions of its final database read setup +2.78 ps and
+hold +4.00 ps in mode full (run 27 after its route: -49.33 and -28.44), one
+pin over the slew limit, and hold -35.32 ps in shift on one scan input. It
+has no sign-off run yet.
 
-![rwc_top routed (run 27, made by flow/picture.py): M4 to M7 and the outlines](runs/rwc_top_route_r27.png)
+![rwc_top routed (run 28, made by flow/picture.py): M4 to M7 and the outlines](runs/rwc_top_route_r28.png)
 
 `signoff/pending` lists every miss with its figure.
 
@@ -187,9 +188,10 @@ where `signoff/pending` lists it with the measured figure.
 `signoff/pending` lists every miss with its figure. The main ones:
 
 - the top of run 27, signed off with `--only`, misses setup by 44.7 ps at
-  SS and hold by 28.4 ps at FF, with 174 pins over the slew limit. Run 28
-  carries the post-route ECO that mends those classes and the leaf-buffer
-  change, and awaits its second route's end and its sign-off run;
+  SS and hold by 28.4 ps at FF, with 174 pins over the slew limit. Run 28,
+  with the post-route ECO and the leaf-buffer change, is built to GDS and
+  awaits its sign-off run; the flow's sessions leave one scan input 35.32
+  ps short of hold in shift and one pin over slew;
 - with the link clocks drifting against fab_clk the read path loses about
   0.3% of the link cycles (127.62 GB/s at 1001 ps); closing it needs about
   eight more tx slots in the partition, which its area does not hold;
