@@ -129,3 +129,9 @@ The same sessions on the final database (ps)::
 
 These are the flow's figures; run 28 has no sign-off run yet, and no flat
 timing or trunk walk, which read the sign-off SPEF.
+
+``make views-rwc_top`` then wrote the top's hand-off views from run 28's
+final database in about 20 minutes: its LEF, its Liberty at SS, FF and TT
+(one corner a session), its netlist, its SPEF (289 MB) and the SDC of the
+three modes. A CI run of ``.ci/run`` on a fresh clone of this commit's
+parent passed.
