@@ -212,7 +212,14 @@ $(BUILD)/$(1)/5_7_setup_swap.odb: $(BUILD)/$(1)/$(if $(filter 1,$(ECO_$(1))),5_6
 $(BUILD)/$(1)/5_8_post_eco.odb: $(BUILD)/$(1)/5_7_setup_swap.odb $$($(1)_settings) $$($(1)_backend) $$(call hashes,flow/post_eco.tcl flow/eco_cells.tcl flow/mode_session.tcl flow/extract.tcl flow/extract_spef.tcl flow/shift_gates.tcl constraints/$(1)_full.sdc)
 	$$(call openroad,$(1),flow/post_eco.tcl,5_8_post_eco,INPUT_DB=$$< MODE=full OUTPUT_DB=5_8_post_eco.odb CORNERS="slow fast" HELD_PORTS="$(POST_ECO_HELD_$(1))")
 
-$(BUILD)/$(1)/5_9_post_route.odb: $(BUILD)/$(1)/5_8_post_eco.odb $$($(1)_settings) $$(call hashes,flow/droute.tcl)
+# The same ECO in mode shift, for the scan inputs that mode full holds: run
+# 28's routed top missed hold by 35.3 ps at FF on one of them, a single
+# buffer from scan_in[32] into a scan input of bank 0's response queue whose
+# clock comes 84 ps after the inputs' reference register.
+$(BUILD)/$(1)/5_8_post_eco_shift.odb: $(BUILD)/$(1)/5_8_post_eco.odb $$($(1)_settings) $$($(1)_backend) $$(call hashes,flow/post_eco.tcl flow/eco_cells.tcl flow/mode_session.tcl flow/extract.tcl flow/extract_spef.tcl flow/shift_gates.tcl constraints/$(1)_shift.sdc)
+	$$(call openroad,$(1),flow/post_eco.tcl,5_8_post_eco_shift,INPUT_DB=$$< MODE=shift OUTPUT_DB=5_8_post_eco_shift.odb CORNERS="slow fast")
+
+$(BUILD)/$(1)/5_9_post_route.odb: $(BUILD)/$(1)/5_8_post_eco_shift.odb $$($(1)_settings) $$(call hashes,flow/droute.tcl)
 	$$(call openroad,$(1),flow/droute.tcl,5_9_post_route,INPUT_DB=$$< STRIP_WIRES=1 OUTPUT_DB=5_9_post_route.odb THREADS=$(POST_ROUTE_THREADS_$(1)))
 
 # The setup swaps again on the second route's wires, where the level asks for

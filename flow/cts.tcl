@@ -17,11 +17,11 @@ foreach inst [$block getInsts] {
     }
 }
 # The clock muxes' OR and AO22 cells sit on every register's path, so they
-# take the LVT variant of the same footprint
+# take the clock cells' flavour (cts_flavour) in the same footprint
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[regexp {u_(merge/u_or|test_mux/u_mux)$} [$inst getName]] && [string match *_ASAP7_75t_R $master]} {
-        $inst swapMaster [$db findMaster [string map {_75t_R _75t_L} $master]]
+        $inst swapMaster [$db findMaster [string map [list _75t_R _75t_$cts_flavour] $master]]
     }
 }
 foreach port {fab_clk lnk_full lnk_half scan_clk} {

@@ -50,15 +50,20 @@ report_tns
 # nets, and without the rounds sign-off found the top's scan_in buffers over
 # their capacitance limit in mode shift (run 24: 13 pins, up to 119.9 fF
 # against 92.16, runs/top_route_r24.rst).
-if {$eco_pin_slew_limit ne ""} {
+# Mode shift repairs hold alone: the pass of mode full has mended slew and
+# capacitance with the scan inputs lifted, and shift's setup has 900 ps.
+set all_repairs [expr {$mode ne "shift"}]
+if {$all_repairs && $eco_pin_slew_limit ne ""} {
     set_max_transition $eco_pin_slew_limit [current_design]
 }
-repair_design -slew_margin $post_eco_slew_margin -cap_margin 10
+if {$all_repairs} {
+    repair_design -slew_margin $post_eco_slew_margin -cap_margin 10
+}
 set lifted $eco_static_ports
 if {[info exists ::env(HELD_PORTS)]} {
     set lifted [dict merge $lifted $::env(HELD_PORTS)]
 }
-if {[dict size $lifted]} {
+if {$all_repairs && [dict size $lifted]} {
     dict for {port value} $lifted { unset_case_analysis [get_ports $port] }
     repair_design -slew_margin $post_eco_slew_margin -cap_margin 10
     dict for {port value} $lifted { set_case_analysis $value [get_ports $port] }
@@ -69,11 +74,13 @@ if {[dict size $lifted]} {
 # swaps left -9.56 ps on one clock-gate enable of the miss engine, fed from
 # a partition's output (run 24, runs/top_route_r24.rst), and the route after
 # this stage re-routes every resized cell's nets.
-repair_timing -setup -setup_margin $post_eco_setup_margin -skip_buffering -skip_gate_cloning \
-    -skip_buffer_removal -skip_pin_swap
-puts "post eco $mode: after the setup repair"
-report_worst_slack -max
-report_worst_slack -min
+if {$all_repairs} {
+    repair_timing -setup -setup_margin $post_eco_setup_margin -skip_buffering -skip_gate_cloning \
+        -skip_buffer_removal -skip_pin_swap
+    puts "post eco $mode: after the setup repair"
+    report_worst_slack -max
+    report_worst_slack -min
+}
 
 # Hold, with a margin over the sign-off figure, and setup kept beyond what
 # is timed, since a new cell's output net has no wire yet

@@ -105,4 +105,55 @@ puts "setup swap: after"
 report_worst_slack -max
 report_worst_slack -min
 
+# Slew, by the same swaps, where any cell may swap: the driver of a pin over
+# its limit moves to the next faster flavour if its hold slack allows. On run
+# 28 the second route left one load of a post-route ECO buffer at 369 ps
+# against 320 (wire48717/A), a net that the ECO had timed without its wire.
+if {$swap_cells eq "any"} {
+    if {$eco_pin_slew_limit ne ""} {
+        set_max_transition $eco_pin_slew_limit [current_design]
+    }
+    set slew_swaps 0
+    for {set pass 0} {$pass < 3} {incr pass} {
+        set report $report_dir/setup_swap_slew_$pass.rpt
+        report_check_types -max_slew -violators > $report
+        set drivers {}
+        foreach line [split [read [open $report]] \n] {
+            if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} continue
+            # By the database's names: a flat instance name holds slashes
+            # and brackets that the timer's patterns would read as syntax.
+            # A top-level port has no driver inside the level.
+            if {![regexp {^(.*)/([^/]+)$} $pin_name -> inst_name term_name]} continue
+            set inst [$block findInst $inst_name]
+            if {$inst eq "NULL"} { error "setup swap: no instance $inst_name for slew pin $pin_name" }
+            set iterm [$inst findITerm $term_name]
+            if {$iterm eq "NULL"} { error "setup swap: no pin $term_name on $inst_name" }
+            set net [$iterm getNet]
+            if {$net eq "NULL"} continue
+            foreach driver [$net getITerms] {
+                if {![$driver isOutputSignal]} continue
+                set name [[$driver getInst] getName]
+                if {[lsearch -exact $drivers $name] < 0} { lappend drivers $name }
+            }
+        }
+        set count 0
+        foreach name $drivers {
+            set faster [cell_faster_flavour $name]
+            if {$faster eq ""} continue
+            set master [[[$block findInst $name] getMaster] getName]
+            replace_cell $name $faster
+            if {[cell_slack $name] < $eco_hold_margin} {
+                replace_cell $name $master
+                continue
+            }
+            puts "  $name $master -> $faster for slew"
+            incr count
+        }
+        puts "setup swap: slew pass $pass, [llength $drivers] drivers of pins over the limit, $count swapped"
+        incr slew_swaps $count
+        if {!$count} break
+    }
+    report_check_types -max_slew -violators
+}
+
 write_db $out_dir/$::env(OUTPUT_DB)

@@ -154,3 +154,22 @@ the power figure is run 25's. ``signoff run signoff/rwc_channel.toml
 (bench_read_random_gbps 97.44 to 97.41 with them).
 
 The run marks levels, goals and faults not applicable to the partition.
+
+SLVT clock cells
+----------------
+
+The partition's own tree is most of the insertion that the top's clock
+budget must cover. A scratch session on run 25's final database, extracted
+as the flow's sessions are, swapped every cell that drives a clock net
+(932 buffers, clock gates and the clock muxes' cells) from LVT or RVT to
+SLVT in place and measured the registers' clock arrival at SS::
+
+    before fab_clk: 9227 pins, arrival 236.2 .. 279.2 ps
+    before lnk_full: 2989 pins, arrival 398.1 .. 449.7 ps
+    swapped 932 clock cells to SLVT
+    after fab_clk: 9227 pins, arrival 200.4 .. 237.8 ps
+    after lnk_full: 2989 pins, arrival 335.5 .. 385.2 ps
+
+The partition's tree is built in SLVT from the next layout on
+(flow/rwc_channel/backend.tcl). The kit's BUFx8 leaks 48 nW at TT in SLVT
+against 5 nW in LVT, about 40 uW more for the partition. The top keeps LVT.

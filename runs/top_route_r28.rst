@@ -127,11 +127,88 @@ The same sessions on the final database (ps)::
     mode shift: setup +927.57, hold -35.32 at FF on the one scan input above
     slew: 1 pin over 320 ps (wire48717/A, 369.07 ps)
 
-These are the flow's figures; run 28 has no sign-off run yet, and no flat
-timing or trunk walk, which read the sign-off SPEF.
+These are the flow's figures.
+
+Sign-off of the final database
+------------------------------
+
+``signoff run --only parasitics,slack,electrical,corners,routing,placement,grid,power,ir,lvs``
+on the final database took 1 h 53 min and gives SIGNOFF PARTIAL: lvs,
+placement, grid, power, parasitics, corners, ir and routing pass, slack and
+electrical stay open::
+
+    OPEN  electrical   16 of 19 items passed
+    OPEN  slack        51 of 54 items passed
+    setup/full/SS   0.002226 ns, rtr_out_credit[0] to u_fabric_port/in_credit[0]
+    hold/full/FF    0.004 ns, u_bank1/wr_put_id[0] to u_miss_engine/u_put/order_q[1][14]
+    hold/shift/SS  -0.025755 ns, hold/shift/TT -0.032052 ns, hold/shift/FF -0.030807 ns
+        scan_in[32] to u_bank0/u_resp/g_queue[4].payload_q[27] SI (one endpoint)
+    slew/full/SS    1 pins over; worst wire48717/A 0.3691 ns (at most 0.32), in every mode
+
+    power 218.99 mW, IR drop 1.43% (9.98 mV), die 167,232.6 um2,
+    114,273 placed cells, 1,945,095 um of wire, 0 router violations
+
+Sign-off agrees with the flow's sessions. Setup and hold in modes full and
+half pass at every corner, and the two misses left are the ones the flow
+showed. The shift miss is one buffer from scan_in[32] into a scan input of
+bank 0's response queue, whose clock comes 84 ps after the inputs'
+reference register (u_miss_engine/u_put/wd_pull_id[3]) at FF. The top runs
+no ECO rounds (``ECO_rwc_top`` is 0), and the post-route ECO repairs in mode
+full with the scan inputs held, so nothing repaired shift hold after the
+tree. The slew miss is a load of a buffer that the post-route ECO added,
+timed there without its wire.
+
+Two flow changes follow from this for the next layout. The post-route ECO
+runs a second time in mode shift (``5_8_post_eco_shift``), repairing hold
+alone, and ``5_10_setup_swap`` also swaps the driver of a pin over the slew
+limit to a faster flavour where its hold slack allows. Their trials on this
+run's databases are below.
 
 ``make views-rwc_top`` then wrote the top's hand-off views from run 28's
 final database in about 20 minutes: its LEF, its Liberty at SS, FF and TT
 (one corner a session), its netlist, its SPEF (289 MB) and the SDC of the
 three modes. A CI run of ``.ci/run`` on a fresh clone of this commit's
 parent passed.
+
+Trials of the two flow changes
+------------------------------
+
+Both ran as scratch sessions of the flow's scripts on this run's databases,
+3 threads each, outside ``make``.
+
+``post_eco.tcl`` in mode shift on ``5_8_post_eco.odb`` (hold repair alone,
+new nets without wires, ps)::
+
+    post eco shift: before                           setup +927.85   hold -51.95
+    [INFO RSZ-0046] Found 58 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 44 hold buffers.
+    post eco shift: after the repairs                setup +927.85   hold +8.08
+    post eco shift: 44 cells added or changed, 88 nets to route again
+
+The stage now sits between ``5_8_post_eco`` and the second route, so the
+second route lays these 88 nets with the rest. Its effect on the routed
+figure is not measured: that needs a second route of its own (about 1 h 40
+min), which was not run on run 28.
+
+``setup_swap.tcl`` with ``SWAP_CELLS=any`` on ``5_9_post_route.odb``: the
+setup swaps as before (-25.81 to +2.78 ps), then the slew passes::
+
+    setup swap: slew pass 0, 11 drivers of pins over the limit, 11 swapped
+    setup swap: slew pass 1, 3 drivers of pins over the limit, 2 swapped
+    setup swap: slew pass 2, 3 drivers of pins over the limit, 0 swapped
+
+    u_channel3/rsp_data[110]     320.00  393.49  -73.49 (VIOLATED)
+    wire48717/A                  320.00  339.40  -19.40 (VIOLATED)
+    u_channel3/rsp_snp_line[18]  320.00  333.40  -13.40 (VIOLATED)
+
+The driver of wire48717/A (wire48718, a BUFx2 that the post-route ECO added)
+went from L to SLVT, which took the pin from 369.07 to 339.40 ps in this
+session, still 19.40 ps over. A flavour swap keeps the cell's footprint and
+its wires, and no further flavour is left for these drivers, so the last
+three need a larger cell and a route of their nets. The two partition pins
+read over the limit here, with both corners loaded and the partition's
+Liberty pin limit applied; sign-off's electrical check did not list them.
+The stage keeps the pass, since every swap it makes removes slew that a
+later route would otherwise carry. The cause is that the post-route ECO
+times its new nets without wires, which the flow cannot change in this
+release (EST-0104, noted in flow/rwc_top/backend.tcl).

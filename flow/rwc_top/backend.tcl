@@ -16,6 +16,7 @@ set clock_wire_rc {-layers {M6 M7}}
 # timed without wires and read 158 to 206 and 96 to 123 ps, with offsets of
 # 69 and 60, 45 and 41 ps: runs/channel_views.rst.)
 set partition_tree_offset {slow {22 13} fast {13 8}}
+set cts_flavour L
 set cts_root_buffer BUFx16f_ASAP7_75t_L
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 # Leaves of 30 sinks over 60 um read up to 155.9 ps of clock slew at TT on
