@@ -125,6 +125,7 @@
       "+test=latency",
       "+test=directed",
       "+test=races",
+      "+test=snoops",
       "+test=mixed",
       "+test=mixed +seed=2 +half",
       "+test=reset_link",

@@ -413,7 +413,10 @@ port                   dir   width  function
 
 After fab reset the partition holds 2 request and 2 snoop-response slots per
 bank, with no pulse on ``req_credit`` or ``req_snp_credit``. The top holds no
-snoop slot until the partition's 4 ``rsp_snp_credit`` pulses.
+snoop slot until the partition's 4 ``rsp_snp_credit`` pulses. A snoop that
+must wait behind data of its own line in the tx wide FIFO frees its slot at
+once, so the top can send the channel further snoops while the host
+withholds its wide credits.
 
 The tracker issues a READ only when it has reserved two slots in its tx wide
 FIFO and the skid buffer in front of it (20 slots in all), and a WRITE when it

@@ -65,8 +65,9 @@ unit                   clock         function
                                      link reset
 ``rwc_wdata_buf``      fab           data of up to four WRITEs, sent on ``wd_*`` as four
                                      128-bit beats
-``rwc_snoop_queue``    fab           four snoop slots, each held until earlier data to its
-                                     line has left the tx wide FIFO
+``rwc_snoop_queue``    fab           a count of held snoops on each tracker entry, and four
+                                     snoop slots for snoops that wait only for the tx
+                                     narrow FIFO
 ``rwc_clk_ratemux``    link sources  glitch-free mux between ``lnk_full`` and ``lnk_half``,
                                      then the test mux
 =====================  ============  ======================================================
@@ -79,6 +80,20 @@ never needs back-pressure. A snoop that arrives while data for its line is
 still in the tx wide FIFO waits behind that data. Data that arrives after the
 snoop never holds it back, because that data may belong to a READ ordered
 after the WRITE that sent the snoop (R9).
+
+Such a held snoop takes no snoop slot. It is counted on the tracker entry
+whose data of that line arrived last, and so leaves the tx wide FIFO last,
+and its credit goes back to the top at once. Each entry keeps a bit that
+marks it as the newest of its line, set when its data arrives and cleared
+on every other entry of that line in the same cycle. When the entry's data
+has left, its snoops go into the tx narrow FIFO one per cycle, and the entry
+is not freed while its count is non-zero. A later snoop of the same line
+joins that count, so one line's snoops keep their order. Every other snoop
+waits in one of the four slots only for room in the tx narrow FIFO, so a
+snoop never waits behind data of another line, however many snoops are
+held. A bank has at most one write or invalidation and four victims of a
+line open, each with one snoop per channel, so five snoops can be held on an
+entry, and the count has three bits.
 
 Top
 ~~~

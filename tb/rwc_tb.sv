@@ -716,34 +716,86 @@ module rwc_tb;
         end
     endtask
 
-    // Sustained hits with every link at 1001 ps, so that each phase drifts
-    // through a whole fab cycle every 1 us. The same warm lines are read as
-    // in the workload. A drifting link loses its flits in a few slips, so the
-    // window is 2 us after 500 ns of settling. This run is kept apart from
-    // the workload, whose activity sets the power and IR-drop figures.
-    localparam real DRIFT_PERIOD_NS = 1.001;
+    // Sustained hits with the links at 1000, 1001, 1002 and 1003 ps, so that
+    // the phases of channels 1 to 3 drift through a whole fab cycle every
+    // 1000, 500 and 333 ns. The same warm lines are read as in the workload.
+    // After 500 ns of settling every link is judged in two 1 us windows. The
+    // host counts flits and link cycles at its own edge and both are read
+    // together, so a window edge never splits a cycle from its flit, and a
+    // window passes only with a data flit in every one of its link cycles.
+    // This run is kept apart from the workload, whose activity sets the
+    // power and IR-drop figures.
+    localparam real DRIFT_STEP_NS = 0.001;
     localparam real DRIFT_SETTLE_NS = 500.0;
-    localparam real DRIFT_WINDOW_NS = 2000.0;
+    localparam real DRIFT_WINDOW_NS = 1000.0;
+    localparam int DRIFT_WINDOWS = 2;
 
     task automatic run_drift();
+        int flits [4][DRIFT_WINDOWS];
+        int link [4][DRIFT_WINDOWS];
+        real window_ns [DRIFT_WINDOWS];
+        int flit_start [4];
+        int link_start [4];
+        int flit_sum;
+        int link_sum;
+        real share;
+        real worst;
         real gbps;
         warm_work_lines();
         stop_generators();
         wait_idle();
         for (int h = 0; h < 4; h++) begin
-            full_period_ns[h] = DRIFT_PERIOD_NS;
+            full_period_ns[h] = 1.0 + DRIFT_STEP_NS * h;
         end
         start_streams(1);
         cycles(int'(DRIFT_SETTLE_NS));
-        measure_reads(DRIFT_WINDOW_NS, gbps);
-        $display("links at 1001 ps, stagger 1: %0.2f GB/s at 1 ns a link cycle", gbps);
+
+        // windows
+        for (int w = 0; w < DRIFT_WINDOWS; w++) begin
+            window_ns[w] = now_ns();
+            for (int h = 0; h < 4; h++) begin
+                flit_start[h] = data_flits[h];
+                link_start[h] = link_cycles[h];
+            end
+            #(DRIFT_WINDOW_NS * 1ns);
+            for (int h = 0; h < 4; h++) begin
+                flits[h][w] = data_flits[h] - flit_start[h];
+                link[h][w] = link_cycles[h] - link_start[h];
+            end
+        end
         for (int h = 0; h < 4; h++) begin
             full_period_ns[h] = 1.0;
         end
+
+        // The figure is the worst link's share of cycles with data, times
+        // 128 GB/s, so that one slow link is not averaged away by the others.
+        worst = 1.0;
+        for (int h = 0; h < 4; h++) begin
+            flit_sum = 0;
+            link_sum = 0;
+            for (int w = 0; w < DRIFT_WINDOWS; w++) begin
+                flit_sum += flits[h][w];
+                link_sum += link[h][w];
+                $display("channel %0d at %0.0f ps, window %0d: %0d data flits in %0d link cycles", h,
+                         1000.0 + 1000.0 * DRIFT_STEP_NS * h, w, flits[h][w], link[h][w]);
+            end
+            share = real'(flit_sum) / real'(link_sum);
+            if (share < worst) begin
+                worst = share;
+            end
+        end
+        gbps = real'($rtoi(128.0 * worst * 100.0 + 0.5)) / 100.0;
         $display("FIGURE read_drift_gbps %0.2f", gbps);
-        if (gbps < 128.0) begin
-            fail($sformatf("sustained read hits at 1001 ps reach %0.2f GB/s at 1 ns a link cycle, below 128 GB/s",
-                           gbps));
+
+        // the first window short of 128 GB/s is the error
+        for (int h = 0; h < 4 && errors < max_errors; h++) begin
+            for (int w = 0; w < DRIFT_WINDOWS && errors < max_errors; w++) begin
+                if (flits[h][w] < link[h][w]) begin
+                    fail($sformatf("%s: channel %0d at %0.0f ps carried %0d data flits in %0d link cycles %s %0.0f ns",
+                                   "sustained read hits below 128 GB/s", h, 1000.0 + 1000.0 * DRIFT_STEP_NS * h,
+                                   flits[h][w], link[h][w], "from", window_ns[w]));
+                end
+            end
         end
     endtask
 
@@ -1716,7 +1768,7 @@ module rwc_tb;
 
     // A snoop waits only for wide data that was queued before it. Host h
     // still withholds its wide credits. Four reads of new lines (entries 0
-    // to 3) and their snoops fill the four snoop slots, then six hits take
+    // to 3) and their snoops take four snoop slots, then six hits take
     // entries 4 to 9 and the last 12 tx slots. Once the four lines' data has
     // left, every snoop must go, although the hits' data still waits.
     task automatic snoop_before_later_data(int h, int page, int probe_page);
@@ -1772,7 +1824,7 @@ module rwc_tb;
     endtask
 
     task automatic held_credit_depths(int h);
-        longint probe [4];
+        longint probe [16];
         longint line;
         longint unmapped;
         longint refused [$];
@@ -1792,9 +1844,9 @@ module rwc_tb;
         page = DEPTH_PAGE + 2 * h;
         map_pages(page, 1);
         map_pages(TOP_PAGE | page, 1);
-        for (int b = 0; b < 4; b++) begin
-            probe[b] = line_at(TOP_PAGE | page, b);
-            void'(read_line(h, probe[b], EXPECT_LEGAL));
+        for (int n = 0; n < 16; n++) begin
+            probe[n] = line_at(TOP_PAGE | page, n);
+            void'(read_line(h, probe[n], EXPECT_LEGAL));
         end
         for (int n = 0; n < 16; n++) begin
             void'(read_line((h + 3) % 4, line_at(page, 16 + n), EXPECT_LEGAL));
@@ -1833,7 +1885,8 @@ module rwc_tb;
             snoop_ns[h].delete(line);
             data_ns[h].delete(line);
             for (int n = 0; n < hits; n++) begin
-                void'(read_line(h, probe[n % 4]));
+                data_ns[h].delete(probe[n]);
+                void'(read_line(h, probe[n]));
             end
             foreach (refused[k]) begin
                 void'(read_line(h, refused[k], EXPECT_ERROR));
@@ -1864,23 +1917,28 @@ module rwc_tb;
             end
 
             // Snoops of hit lines whose data still waits take the lowest
-            // slots first, so the swept line's snoop lands in slot depth % 4.
-            held = depth < 0 ? 0 : depth % 4;
-            if (held > hits - released / 2) begin
-                held = hits - released / 2;
-            end
+            // slots first, so the swept line's snoop lands in slot depth %
+            // SNOOP_SLOTS. A partition holds the data of four WRITEs, so
+            // past three held lines the writes move on to the next host.
+            held = depth < 0 ? 0 : depth % SNOOP_SLOTS;
             held_line.delete();
-            for (int k = 0; k < held; k++) begin
-                held_line.push_back(probe[(released / 2 + k) % 4]);
+            for (int n = 0; n < hits && held_line.size() < held; n++) begin
+                if (!data_ns[h].exists(probe[n])) begin
+                    held_line.push_back(probe[n]);
+                end
+            end
+            foreach (held_line[k]) begin
                 snoop_ns[h].delete(held_line[k]);
-                void'(write_line_as((h + 1) % 4, held_line[k], alloc_id(), 0));
+                void'(write_line_as((h + 1 + k / 3) % 4, held_line[k], alloc_id(), 0));
             end
             cycles(60);
 
-            // the snoop of a line whose data waits is held behind it
+            // The snoop of a line whose data waits is held behind it. The
+            // banks issue out of order, so the released credits may already
+            // have taken this line's data, and then its snoop may follow.
             void'(write_line_as((h + 1) % 4, line, alloc_id(), 0));
             cycles(100);
-            if (snoop_ns[h].exists(line)) begin
+            if (snoop_ns[h].exists(line) && !(data_ns[h].exists(line) && data_ns[h][line] <= snoop_ns[h][line])) begin
                 fail($sformatf("%s: the host got the SNOOP of line %08h while its data waits for a credit", label,
                                line));
             end
@@ -1922,6 +1980,126 @@ module rwc_tb;
         write_order();
         changing_lookups();
         one_set_lookups();
+    endtask
+
+    // Snoops held behind data must leave room for the snoop of a line with
+    // no data waiting. Host 0 holds line A of bank 0 and withholds its wide
+    // credits while it reads the lines of bank 1 in turn, so the data of ten
+    // of them waits in channel 0's 20 reserved tx slots. Other hosts write n
+    // of those ten lines, and each SNOOP to host 0 must wait behind its own
+    // line's data. Host 3 then writes A, whose SNOOP must reach host 0 within
+    // SNOOP_PASS_NS and whose WRITE must complete, for n from 0 to 10.
+    localparam int SNOOP_PAGE = 24'h000400;
+    localparam int HELD_LINES = 10;
+
+    task automatic run_snoops();
+        longint line_a [HELD_LINES + 1];
+        longint line_b [16];
+        longint held [$];
+        int first;
+        int answered_start;
+        int id;
+        int write_cmd;
+        real start;
+        real done_bound_ns;
+        string label;
+
+        map_pages(SNOOP_PAGE, 2);
+        for (int n = 0; n <= HELD_LINES; n++) begin
+            line_a[n] = line_at(SNOOP_PAGE, 4 * n);
+            void'(read_line(0, line_a[n], EXPECT_LEGAL));
+        end
+        for (int k = 0; k < 16; k++) begin
+            line_b[k] = line_at(SNOOP_PAGE + 1, 4 * k + 1);
+            void'(read_line(2, line_b[k], EXPECT_LEGAL));
+        end
+        wait_idle();
+
+        // Host 0 spends its wide credits on the first reads. The data of the
+        // next ten waits, starting with the read that has not got DATA1.
+        tx_hold[0] = 1;
+        tx_release[0][1] = 1000;
+        answered_start = answered[0];
+        for (int n = 0; n < 40; n++) begin
+            void'(read_line(0, line_b[n % 16]));
+        end
+        cycles(300);
+        first = answered[0] - answered_start;
+        note($sformatf("host 0 got %0d lines, and the data of the next ten waits", first));
+        if (tx_balance[0][0] != 0) begin
+            fail($sformatf("held snoops: the block still holds %0d of host 0's wide credits", tx_balance[0][0]));
+        end
+
+        // The WRITE's way in and its SNOOP's way out take SNOOP_PASS_NS at
+        // most, the SNOOP_RSP's way in and the WR_CMP's way out as long
+        // again. The PUT goes meanwhile, and the router may hold its
+        // acknowledgement for ack_delay_max cycles.
+        done_bound_ns = 2.0 * SNOOP_PASS_NS + real'(ack_delay_max) * fab_period_ns;
+        for (int n = 0; n <= HELD_LINES; n++) begin
+            label = $sformatf("host 0 withholds credits, %0d snoop%s held behind their data", n, n == 1 ? "" : "s");
+
+            // A partition holds the data of four WRITEs, so hosts 1, 2 and 3 write in turn
+            if (n > 0) begin
+                held.push_back(line_b[(first + n - 1) % 16]);
+                snoop_ns[0].delete(held[n - 1]);
+                void'(write_line_as(1 + (n - 1) / 4, held[n - 1], alloc_id(), 0));
+                cycles(60);
+                foreach (held[k]) begin
+                    if (snoop_ns[0].exists(held[k])) begin
+                        fail($sformatf("%s: the host got the SNOOP of line %08h while its data waits for a credit",
+                                       label, held[k]));
+                    end
+                end
+            end
+
+            snoop_ns[0].delete(line_a[n]);
+            id = alloc_id();
+            write_cmd = write_line_as(3, line_a[n], id, 0);
+            while (host_queue[3].size() != 0) begin
+                @(posedge fab_clk);
+            end
+            start = now_ns();
+            while (!cmd_done[write_cmd] && now_ns() - start < done_bound_ns) begin
+                @(posedge fab_clk);
+            end
+            if (!snoop_ns[0].exists(line_a[n]) || snoop_ns[0][line_a[n]] - start > SNOOP_PASS_NS) begin
+                fail($sformatf("%s: no SNOOP of line %08h at host 0 within %0.0f ns of host 3's WRITE", label,
+                               line_a[n], SNOOP_PASS_NS));
+            end else if (!cmd_done[write_cmd]) begin
+                fail($sformatf("%s: host 3's WRITE of line %08h still open after %0.0f ns", label, line_a[n],
+                               done_bound_ns));
+            end
+            if (snoop_ns[0].exists(line_a[n])) begin
+                note($sformatf("%s: SNOOP of line %08h after %0.1f ns, WR_CMP after %0.1f ns", label, line_a[n],
+                               snoop_ns[0][line_a[n]] - start, now_ns() - start));
+            end
+        end
+
+        // the credits come back, and each held SNOOP follows its line's data
+        foreach (held[k]) begin
+            data_ns[0].delete(held[k]);
+        end
+        tx_release[0][0] = 1000;
+        start = now_ns();
+        while (held.size() != 0 && now_ns() - start < 2000.0) begin
+            @(posedge fab_clk);
+            for (int k = held.size() - 1; k >= 0; k--) begin
+                if (snoop_ns[0].exists(held[k])) begin
+                    if (!data_ns[0].exists(held[k]) || data_ns[0][held[k]] > snoop_ns[0][held[k]]) begin
+                        fail($sformatf("held snoops: host 0 got the SNOOP of line %08h before the line's data",
+                                       held[k]));
+                    end
+                    held.delete(k);
+                end
+            end
+        end
+        foreach (held[k]) begin
+            fail($sformatf("held snoops: no SNOOP of line %08h at host 0 after its credits came back", held[k]));
+        end
+        wait_idle();
+        tx_hold[0] = 0;
+        tx_release[0][0] = 0;
+        tx_release[0][1] = 0;
     endtask
 
     // Random reads and writes on a small set of lines that share cache and
@@ -2487,6 +2665,7 @@ module rwc_tb;
             "latency": watchdog_ns = 8000.0;
             "directed": watchdog_ns = 60000.0;
             "races": watchdog_ns = 50000.0;
+            "snoops": watchdog_ns = 10000.0;
             "mixed": watchdog_ns = 10000.0;
             "reset_link": watchdog_ns = 30000.0;
             "reset_fab": watchdog_ns = 16000.0;
@@ -2510,6 +2689,7 @@ module rwc_tb;
             "latency": run_latency();
             "directed": run_directed();
             "races": run_races();
+            "snoops": run_snoops();
             "mixed": run_mixed();
             "reset_link": run_reset_link();
             "reset_fab": run_reset_fab();

@@ -31,6 +31,9 @@ package rwc_tb_pkg;
     localparam int LINK_CREDITS = 8;
     localparam int FABRIC_CREDITS = 4;
 
+    // snoop slots of a partition, which are also the top's snoop credits for it
+    localparam int SNOOP_SLOTS = 4;
+
     // expected outcome of a request
     localparam int EXPECT_INIT = 0;
     localparam int EXPECT_WRITE = 1;

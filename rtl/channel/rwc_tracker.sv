@@ -390,6 +390,7 @@ module rwc_tracker #(
     logic [1:0] rsp_q_type;
     logic [IW-1:0] rsp_q_id;
     logic rsp_q_written;
+    logic [29:0] rsp_q_line;
     logic rsp_q_read;
     logic err_release;
     logic [ENTRIES-1:0] rsp_data_hit;
@@ -408,6 +409,7 @@ module rwc_tracker #(
         rsp_q_type <= rsp_type;
         rsp_q_id <= rsp_id;
         rsp_q_written <= txw_push;
+        rsp_q_line <= ent_line[rsp_id];
     end
 
     assign rsp_q_read = ~ent_op[rsp_q_id];
@@ -475,10 +477,11 @@ module rwc_tracker #(
     end
 
     // Entry life from allocation to release. A READ with data keeps its entry until
-    // the data has left the tx wide FIFO, for the snoop hold.
+    // the data has left the tx wide FIFO and the snoops held behind it have gone.
     logic [ENTRIES-1:0] release_entry;
     logic [ENTRIES-1:0] drop_entry;
     logic [ENTRIES-1:0] drained;
+    logic [ENTRIES-1:0] snoop_held;
 
     for (genvar i = 0; i < ENTRIES; i++) begin : g_life
         logic [TW-1:0] past_end;
@@ -491,7 +494,7 @@ module rwc_tracker #(
         assign fresh = alloc & (free_id == IW'(i));
         assign answer = rsp_q_valid & (rsp_q_id == IW'(i)) & (rsp_q_type != RSP_DATA0);
         assign drop_entry[i] = valid[i] & ~run & ~issued[i];
-        assign finished = answered[i] & (ent_op[i] ? wd_done[i] : (~in_tx[i] | drained[i] | ~run));
+        assign finished = answered[i] & ~snoop_held[i] & (ent_op[i] ? wd_done[i] : (~in_tx[i] | ~run));
         assign release_entry[i] = drop_entry[i] | (valid[i] & finished);
 
         always_ff @(posedge clk) begin
@@ -518,8 +521,12 @@ module rwc_tracker #(
                 if (wd_done_valid & (wd_done_id == IW'(i))) begin
                     wd_done[i] <= 1'b1;
                 end
+                // Cleared a cycle after the data has left, so that a snoop held
+                // on the entry in that cycle still keeps it
                 if (rsp_data_hit[i]) begin
                     in_tx[i] <= 1'b1;
+                end else if (answered[i] & drained[i]) begin
+                    in_tx[i] <= 1'b0;
                 end
             end
 
@@ -555,10 +562,17 @@ module rwc_tracker #(
         pull_id_q <= wd_pull_id;
     end
 
+    // The pull's line read also gives the line of held snoops as they leave,
+    // in every cycle without a pull.
+    logic [$clog2(ENTRIES)-1:0] snoop_entry;
+    logic [IW-1:0] line_id;
+
+    assign line_id = pull_q ? pull_id_q : IW'(snoop_entry);
+
     assign wd_send_valid = pull_q;
     assign wd_send_slot = ent_slot[pull_id_q];
     assign wd_send_id = pull_id_q;
-    assign wd_send_line = ent_line[pull_id_q];
+    assign wd_send_line = ent_line[line_id];
 
     // Snoops to the host
     logic [ENTRIES-1:0] busy_tx;
@@ -576,6 +590,12 @@ module rwc_tracker #(
         .rsp_snp_credit(rsp_snp_credit),
         .entry_line(ent_line),
         .entry_in_tx(busy_tx),
+        .data_hit(rsp_data_hit),
+        .data_line(rsp_q_line),
+        .entry_held(snoop_held),
+        .release_entry(snoop_entry),
+        .release_stall(pull_q),
+        .release_line(wd_send_line),
         .tx_full(txn_full),
         .tx_push(txn_push),
         .tx_line(txn_line)
