@@ -1,9 +1,10 @@
 // Transaction tracker of one channel, in the fab_clk domain. Host requests take an
-// entry and join the list of their bank, and the four list heads issue round-robin, so
-// banks go out of order while one line keeps its order. Each issue first reserves its
-// slots in the tx wide FIFO and its skid, two for a READ and one for a WRITE, so rsp_*
-// needs no back-pressure. After a link reset the tracker drops what it has not issued
-// and waits for the answers to the rest, which it drops too.
+// entry and join the list of their bank, and the four list heads issue in the order of
+// the banks' slots for this channel, so banks go out of order while one line keeps its
+// order. Each issue first reserves its slots in the tx wide FIFO and its skid, two for
+// a READ and one for a WRITE, so rsp_* needs no back-pressure. After a link reset the
+// tracker drops what it has not issued and waits for the answers to the rest, which it
+// drops too.
 module rwc_tracker #(
     parameter int ENTRIES = 16,
     parameter int TX_DEPTH = 16,
@@ -42,6 +43,7 @@ module rwc_tracker #(
     output logic [29:0]       req_line,
     output logic [IW-1:0]     req_id,
     input  logic [3:0]        req_credit,
+    input  logic [1:0]        req_slot_bank,
 
     output logic              req_snp_valid,
     output logic [29:0]       req_snp_line,
@@ -226,7 +228,10 @@ module rwc_tracker #(
     logic [IW-1:0] peek_next [4];
     logic [3:0] peek_op;
     logic [3:0] eligible;
-    logic [1:0] rr;
+    logic [1:0] slot_bank_q;
+    logic last_grant;
+    logic [1:0] last_bank;
+    logic [1:0] search_bank;
     logic [1:0] grant_bank;
     logic grant_any;
     logic bypass;
@@ -256,12 +261,23 @@ module rwc_tracker #(
         end
     end
 
-    // Round-robin over the list heads
+    // Boundary register for the slot owner, and the last grant
+    always_ff @(posedge clk) begin
+        slot_bank_q <= req_slot_bank;
+        last_grant <= grant_any;
+        last_bank <= grant_bank;
+    end
+
+    // The search starts at the bank whose slot for this channel comes when
+    // the request reaches it, and turns with the slots. A bank starts one
+    // line per slot, so once that bank has its grant the next one goes first.
+    assign search_bank = (last_grant && (last_bank == slot_bank_q)) ? 2'(slot_bank_q + 2'd1) : slot_bank_q;
+
     always_comb begin
-        grant_bank = rr;
+        grant_bank = search_bank;
         for (int k = 3; k >= 0; k--) begin
-            if (eligible[2'(rr + 2'(k))]) begin
-                grant_bank = 2'(rr + 2'(k));
+            if (eligible[2'(search_bank + 2'(k))]) begin
+                grant_bank = 2'(search_bank + 2'(k));
             end
         end
     end
@@ -315,15 +331,6 @@ module rwc_tracker #(
             if (link_valid & (link_from == IW'(i))) begin
                 ent_next[i] <= enq_id;
             end
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (grant_any) begin
-            rr <= grant_bank + 2'd1;
-        end
-        if (!rst_n) begin
-            rr <= 2'd0;
         end
     end
 
@@ -494,7 +501,7 @@ module rwc_tracker #(
         assign fresh = alloc & (free_id == IW'(i));
         assign answer = rsp_q_valid & (rsp_q_id == IW'(i)) & (rsp_q_type != RSP_DATA0);
         assign drop_entry[i] = valid[i] & ~run & ~issued[i];
-        assign finished = answered[i] & ~snoop_held[i] & (ent_op[i] ? wd_done[i] : (~in_tx[i] | ~run));
+        assign finished = answered[i] & ~snoop_held[i] & (ent_op[i] ? wd_done[i] : (~in_tx[i] | drained[i] | ~run));
         assign release_entry[i] = drop_entry[i] | (valid[i] & finished);
 
         always_ff @(posedge clk) begin
@@ -521,8 +528,6 @@ module rwc_tracker #(
                 if (wd_done_valid & (wd_done_id == IW'(i))) begin
                     wd_done[i] <= 1'b1;
                 end
-                // Cleared a cycle after the data has left, so that a snoop held
-                // on the entry in that cycle still keeps it
                 if (rsp_data_hit[i]) begin
                     in_tx[i] <= 1'b1;
                 end else if (answered[i] & drained[i]) begin
@@ -577,7 +582,9 @@ module rwc_tracker #(
     // Snoops to the host
     logic [ENTRIES-1:0] busy_tx;
 
-    assign busy_tx = (valid & in_tx) | rsp_data_hit;
+    // An entry whose data has just left frees in the same cycle, so a snoop
+    // arriving then must not be counted on it
+    assign busy_tx = (valid & in_tx & ~(answered & drained)) | rsp_data_hit;
 
     rwc_snoop_queue #(
         .ENTRIES(ENTRIES)

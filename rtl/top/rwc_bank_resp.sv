@@ -5,10 +5,10 @@
 // flits on a fixed schedule: every pair of cycles is a slot, and in slot s
 // bank b starts a line only for channel b - s, so the four banks always
 // address four different partitions and the read-data crossbar never has to
-// hold one back. A read hit that finds the path idle skips the queue and
-// reads its first half in L1. The crossbar sees each flit as it is captured
-// (out_valid, out_chan, out_type) and pops the buffer head one cycle after
-// its grant.
+// hold one back. A read hit that finds the path free, or its channel's slot
+// starting, skips the queue and reads its first half in L1, or in L2 as it is
+// pushed. The crossbar sees each flit as it is captured (out_valid, out_chan,
+// out_type) and pops the buffer head one cycle after its grant.
 module rwc_bank_resp #(
     parameter int BANK = 0
 ) (
@@ -82,6 +82,7 @@ module rwc_bank_resp #(
     logic [QUEUE-1:0] q_same;
     logic [QUEUE-1:0] q_clk;
     logic [QUEUE-1:0] q_line_match;
+    logic [QUEUE-1:0] q_fast_same;
 
     // Descriptor chosen for the next issue, and channels one-hot
     logic [QUEUE-1:0] pick_q;
@@ -116,6 +117,10 @@ module rwc_bank_resp #(
     logic [2:0]   busy_left;
     logic         busy;
     logic         slot_fits;
+    logic         fast_order;
+    logic         push_fits;
+    logic         push_ok;
+    logic         push_queue;
     logic [3:0]   queued_chans;
     logic         one_stream;
 
@@ -248,14 +253,24 @@ module rwc_bank_resp #(
     // again once the flit has left the port.
     assign room = ({1'b0, b_count} + {1'b0, capture}) < 3'd3;
 
-    // Issue order: the open line's second half, a hit from L1, the queue.
-    // A hit comes from L1 only while the queue is empty, so the queue branch
+    // Issue order: the open line's second half, the hit pushed from L2, a
+    // hit from L1, the queue. A hit goes from L2 or L1 only while nothing is
+    // picked and no older entry of its channel waits, so the queue branch
     // does not wait for the tag compare. While the path is idle the first
     // half of every read in L1 is read, and only the capture waits for its
     // hit, which keeps the tag compare off the macro's enable and address
     // but for the way bit.
     assign slot_fits = !busy || (!cycle_phase[0] && (fast_chan == owner_now));
-    assign fast_ok = !line_open && (q_valid == '0) && !older_push && room && !first_block && slot_fits;
+    for (genvar e = 0; e < QUEUE; e++) begin : g_fast_same
+        assign q_fast_same[e] = q_chan[e] == fast_chan;
+    end
+
+    assign fast_order = ((q_valid & q_fast_same) == '0) && !(older_push && (push_chan == fast_chan));
+    assign push_fits = !busy || (!cycle_phase[0] && (push_chan == owner_now));
+    assign push_ok = older_push && !line_open && !pick_valid && ((q_valid & q_same) == '0) && room
+                   && !first_block && push_fits;
+    assign fast_ok = !line_open && !pick_valid && fast_order && !push_ok && room && !first_block && slot_fits;
+    assign push_queue = push && !push_ok;
     assign pop_q = !line_open && pick_valid && room && !(head_line && first_block);
 
     always_comb begin
@@ -278,6 +293,14 @@ module rwc_bank_resp #(
                 issue_source = SOURCE_SECOND;
                 second_read = 1'b1;
             end
+        end else if (push_ok) begin
+            issue = 1'b1;
+            issue_chan = push_chan;
+            issue_id = push_id;
+            issue_source = SOURCE_FIRST;
+            issue_line = push_payload;
+            first_read = 1'b1;
+            first_addr = push_payload[7:0];
         end else if (fast_ok) begin
             issue = fast_take;
             issue_chan = fast_chan;
@@ -317,10 +340,10 @@ module rwc_bank_resp #(
             cycle_phase <= 3'd0;
             busy_left <= 3'd0;
         end else begin
-            queued <= queued + {2'b00, push} - {2'b00, pop_q};
-            q_valid <= (q_valid & ~q_pop) | (push ? q_slot : '0);
+            queued <= queued + {2'b00, push_queue} - {2'b00, pop_q};
+            q_valid <= (q_valid & ~q_pop) | (push_queue ? q_slot : '0);
             pick_q <= pop_q ? after_pop : after_stay;
-            fresh_q <= (push && fresh_ok) ? q_slot : '0;
+            fresh_q <= (push_queue && fresh_ok) ? q_slot : '0;
             cycle_phase <= next_phase;
             if (issue) begin
                 busy_left <= 3'd7;
@@ -343,7 +366,7 @@ module rwc_bank_resp #(
 
     for (genvar e = 0; e < QUEUE; e++) begin : g_ahead
         always_ff @(posedge clk) begin
-            if (push && q_slot[e]) begin
+            if (push_queue && q_slot[e]) begin
                 q_ahead[e] <= q_valid & q_same;
             end else begin
                 q_ahead[e] <= q_ahead[e] & ~q_left;
@@ -359,7 +382,7 @@ module rwc_bank_resp #(
 
         rwc_clk_gate u_cg (
             .clk(clk),
-            .en(push && q_slot[e]),
+            .en(push_queue && q_slot[e]),
             .scan_en(scan_en),
             .gclk(q_clk[e])
         );

@@ -34,7 +34,10 @@ module rwc_rd_xbar (
     output logic [3:0][255:0] rsp_data,
     output logic [3:0]        rsp_snp_valid,
     output logic [3:0][29:0]  rsp_snp_line,
-    input  logic [3:0]        rsp_snp_credit
+    input  logic [3:0]        rsp_snp_credit,
+
+    // slot owner for each partition's next grant
+    output logic [3:0][1:0]   slot_bank
 );
 
     localparam logic [2:0] TYPE_DATA0 = 3'd0;
@@ -64,6 +67,13 @@ module rwc_rd_xbar (
     // slot count of the flits shown now, one cycle behind the banks' own
     logic [2:0]         shown_phase;
 
+    // The banks' count when a request that a tracker grants as slot_bank
+    // reaches it (two registers on) gets to L2: select and request registers,
+    // spine register, bank queue, L0, L1 and L2 make seven cycles.
+    localparam int SLOT_BANK_DELAY = 2;
+    localparam int GRANT_TO_L2 = 7;
+    logic [2:0]         grant_phase;
+
     logic [3:0]         credit_seen;
     logic [3:0][2:0]    snoop_credits;
     logic [3:0]         snoop_sent;
@@ -85,6 +95,15 @@ module rwc_rd_xbar (
             credit_seen <= '0;
         end else begin
             credit_seen <= rsp_snp_credit;
+        end
+    end
+
+    // owner of each partition's slot at that count
+    assign grant_phase = shown_phase + 3'(1 + SLOT_BANK_DELAY + GRANT_TO_L2);
+
+    always_ff @(posedge clk) begin
+        for (int c = 0; c < 4; c++) begin
+            slot_bank[c] <= 2'(c) + grant_phase[2:1];
         end
     end
 

@@ -107,6 +107,7 @@ module rwc_top (
     logic [3:0][29:0]    ch_req_line;
     logic [3:0][4:0]     ch_req_id;
     logic [3:0][3:0]     ch_req_credit;
+    logic [3:0][1:0]     ch_req_slot_bank;
     logic [3:0]          ch_snp_valid;
     logic [3:0][29:0]    ch_snp_line;
     logic [3:0][3:0]     ch_snp_credit;
@@ -291,6 +292,7 @@ module rwc_top (
         .req_line(ch_req_line[0]),
         .req_id(ch_req_id[0]),
         .req_credit(ch_req_credit[0]),
+        .req_slot_bank(ch_req_slot_bank[0]),
         .req_snp_valid(ch_snp_valid[0]),
         .req_snp_line(ch_snp_line[0]),
         .req_snp_credit(ch_snp_credit[0]),
@@ -343,6 +345,7 @@ module rwc_top (
         .req_line(ch_req_line[1]),
         .req_id(ch_req_id[1]),
         .req_credit(ch_req_credit[1]),
+        .req_slot_bank(ch_req_slot_bank[1]),
         .req_snp_valid(ch_snp_valid[1]),
         .req_snp_line(ch_snp_line[1]),
         .req_snp_credit(ch_snp_credit[1]),
@@ -395,6 +398,7 @@ module rwc_top (
         .req_line(ch_req_line[2]),
         .req_id(ch_req_id[2]),
         .req_credit(ch_req_credit[2]),
+        .req_slot_bank(ch_req_slot_bank[2]),
         .req_snp_valid(ch_snp_valid[2]),
         .req_snp_line(ch_snp_line[2]),
         .req_snp_credit(ch_snp_credit[2]),
@@ -447,6 +451,7 @@ module rwc_top (
         .req_line(ch_req_line[3]),
         .req_id(ch_req_id[3]),
         .req_credit(ch_req_credit[3]),
+        .req_slot_bank(ch_req_slot_bank[3]),
         .req_snp_valid(ch_snp_valid[3]),
         .req_snp_line(ch_snp_line[3]),
         .req_snp_credit(ch_snp_credit[3]),
@@ -729,7 +734,8 @@ module rwc_top (
         .rsp_data(rsp_data),
         .rsp_snp_valid(rsp_snp_valid),
         .rsp_snp_line(rsp_snp_line),
-        .rsp_snp_credit(rsp_snp_credit)
+        .rsp_snp_credit(rsp_snp_credit),
+        .slot_bank(ch_req_slot_bank)
     );
 
     // miss, fill and put engines
