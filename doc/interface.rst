@@ -389,6 +389,7 @@ port                   dir   width  function
 ``req_snp_valid``      out   1      a snoop response for ``req_snp_line``
 ``req_snp_line``       out   30     line that was snooped
 ``req_snp_credit``     in    4      one pulse per freed snoop-response slot, per bank
+``req_slot_bank``      in    2      bank whose slot for this channel meets a request granted now
 ``wd_valid``           out   1      a write-data beat of the WRITE last pulled
 ``wd_ready``           in    1      the top takes the beat in this cycle
 ``wd_beat``            out   2      beat 0 to 3, 16 bytes each, in address order

@@ -74,7 +74,8 @@ unit                   clock         function
 
 The tracker keeps one list per bank. A line maps to exactly one bank, so the
 lists keep the order of requests to a line while the four list heads issue
-round-robin and out of order across banks. Before a READ issues, the tracker
+out of order across banks, in the order of the banks' slots for the channel
+(Throughput). Before a READ issues, the tracker
 reserves two slots in the tx wide FIFO, and one for a WRITE, so ``rsp_*``
 never needs back-pressure. A snoop that arrives while data for its line is
 still in the tx wide FIFO waits behind that data. Data that arrives after the
@@ -681,20 +682,30 @@ change. The crossbar gives each partition first to the bank that owns it in
 the current slot, so a flit sent off the schedule (a hit taken from L1 just as
 its bank becomes busy) is the one that waits.
 
-The schedule costs a wait at the bank instead. A channel that reads
-consecutive lines asks banks 0, 1, 2 and 3 two cycles apart, which is the
-order in which its slots come round, so the tracker settles to a pace that
-matches the slots and its lines wait one or two cycles at the bank. The slot
-loop, from issue to the return of the freed slot, is 12 cycles without the
-spine registers and about 15 with them, and with that wait it uses all but
-about one cycle of the tracker's 20 tx slots (R7): in the workload the
-tracker has exactly the two slots that a READ needs in almost every issue.
-When a link's phase drifts, each cycle that it slips puts its channel one
-cycle behind its slots. The channel cannot take a later slot without taking
-another channel's bank, so its next four lines wait a full round of eight
-cycles, and about three flits are lost. With links at 1001 ps this is 0.3%
-of the link cycles. Closing that gap needs about eight more tx slots or a
-loop about six cycles shorter, and the partition has no area for the slots.
+The schedule costs a wait at the bank instead, unless each channel asks its
+banks in the order in which its slots come round. The tracker therefore
+issues first to the bank whose slot for its channel begins as the request
+gets there. Seven registers lie between the tracker's grant and the bank's
+L2 stage (the tracker's select and request registers, the spine register,
+the bank queue, L0, L1 and L2). The read-data crossbar counts slots as the
+banks do and sends each partition on ``req_slot_bank`` the bank whose slot
+for it is seven cycles ahead, through two registers of its own, so the count
+that it sends leads by ten cycles, since its own count trails the banks' by
+one. The tracker searches its list heads from that bank, and from the next
+one when its last grant already took that bank's slot, because a bank starts
+one line a slot. A hit that reaches L2 in the first cycle of its slot issues
+as it is pushed, and one that reaches it a cycle later has already issued
+from L1 in that first cycle, so a channel meets its slot at either parity.
+
+For example, channel 0 reading lines 0, 1, 2 and 3 asks banks 0 to 3 two
+cycles apart, and each request reaches its bank just as the bank's slot for
+channel 0 begins. When a link's phase drifts and the host's READs come a
+cycle late, the next grant simply goes to the bank whose slot comes next,
+and no line waits a round of eight cycles. The slot loop, from issue to the
+return of the freed slot, is about 15 cycles, against the tracker's 20 tx
+slots (R7), and a READ entry is freed in the cycle in which its data leaves
+the tx wide FIFO, since the tracker's 16 entries are a limit at full rate
+too.
 
 A bank whose queue holds two or more entries, all for one channel, serves
 them at once, off the schedule, so that a host streaming from one bank keeps
@@ -703,11 +714,16 @@ its pace while the other banks are busy.
 The throughput workload lets each channel read consecutive lines, each channel
 starting at a different bank, with hosts that send a READ in every cycle in
 which they hold a wide credit. 128 GB/s must hold for it at every relative
-phase of the link clocks to ``fab_clk``. The testbench prints ``read_gbps``
-for this workload from the data flits per link cycle at the tx pins, the
-worst of eight phase sets and a run with every link at 1001 ps, and the
-target is 128 GB/s, which is data in every link cycle. It also prints the
-figure for random lines, which is recorded beside it without a target.
+phase of the link clocks to ``fab_clk``, including phases that move. The
+testbench measures the data flits per link cycle at the tx pins. The workload
+run prints ``read_gbps``, the worst of eight fixed phase sets, among them
+link edges 145, 95, 309 and 192 ps after ``fab_clk``'s. The drift run runs
+the links at 1000, 1001, 1002 and 1003 ps at once, needs a data flit in
+every link cycle of two 1-us windows a link, and prints ``read_drift_gbps``
+from the worst link. The target of both is 128 GB/s, which is data in every
+link cycle. A link faster than ``fab_clk`` can carry at most one flit per
+``fab_clk`` cycle. The workload run also prints the figure for random lines,
+which is recorded beside it without a target.
 
 Test
 ----
