@@ -234,3 +234,33 @@ took 41.4 s of processor time, 13.2 s of it in the races run. The extra
 snoops cost the races run about 0.9 s, measured as 8.5 s against 9.4 s with
 the same hand-built bench before and after the change.
 
+
+After the held-snoop and slot-order mends
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run --only bench,mutants,coverage`` at both levels on commit
+394d1b5. Every bench run passes (11 runs, 23 of 24 items at the top, the
+one failure being the pending rows that this commit removes)::
+
+    bench_read_gbps=128 bench_read_random_gbps=101.31 bench_read_drift_gbps=128
+    bench_hit_full_ns=17 bench_hit_half_ns=22 bench_sf_one_set_gbps=32
+
+    top        mutants all 26 of 30, control 18 of 20; lines 99.653%, branches 99.174%
+    partition  mutants all 27 of 30, control 20 of 20; lines 99.147%, branches 99.01%
+
+The top's survivors 9, 10 and 14 (all) and 96 and 101 (control) are the
+mutants answered in the table above. Three are new:
+
+- top 3, ``u_bank3.u_snoop.miss_chans[6]`` stuck at 0: a snoop is held for
+  the wrong channel while the fourth miss entry of bank 3 has a fill in
+  flight, so it can reach the requester before its fill;
+- partition 1, ``u_snoop.arrive_newest[2]`` stuck at 0: a snoop of a line
+  whose data two tracker entries hold is counted on the older entry and can
+  leave before the newer entry's data. No run holds two entries' data of one
+  line when a snoop of it arrives;
+- partition 20, ``u_tracker.last_grant`` stuck at 0: the tracker may grant
+  one bank twice in one slot. This costs flits only with a link faster than
+  ``fab_clk``, and the drift run's links are at 1000 to 1003 ps.
+
+Coverage misses the release of held snoops behind snoops already queued
+(rwc_snoop_queue, ``release_wait``), as the Open items of the README list.

@@ -14,56 +14,52 @@ miss and put engines, translation and configuration, in ASAP7 at 1.0 GHz.
 
 The design is **not signed off**.
 
-The RTL at commit 8206189 carries three mends made after the partition's
-run 17 and the top's run 24:
+The RTL at commit 37f2f54 carries two mends made after the last layouts of
+both levels:
 
-- the partition's snoop queue lets a snoop leave ahead of an older snoop of
-  another line that waits for wide data (38d489d);
-- a WRITE snoops its writer too, behind the data of the writer's own READ
-  of the line (ebafb7a);
-- the banks send read data on a slot schedule, so that sustained hits no
-  longer lock into a repeating collision at some clock phases, and a queue
-  that holds one channel's entries alone is served at once (f258cd5,
-  8206189).
+- a snoop held behind data of its own line in the tx wide FIFO takes no
+  snoop slot: it is counted on the tracker entry whose data leaves last and
+  returns its credit at once, so other snoops are never stopped by held ones
+  (b4d3665);
+- each tracker issues first to the bank whose slot for its channel comes
+  next, as the read-data crossbar tells it (`req_slot_bank`), so a channel
+  whose link drifts moves to the next slot instead of waiting a round
+  (37f2f54).
 
-On this RTL the bench passes 9 of its 10 runs at both levels. The workload
-run reads 128.00 GB/s in each of its eight phase sets, and the drift run,
-with every link at 1001 ps, misses: 127.62 GB/s, data in 99.7% of the link
-cycles, against 128 (Plan, Throughput). While one run fails, sign-off cannot
-judge mutants and coverage, which need every run to pass.
+On this RTL all 11 bench runs pass at both levels. The workload run reads
+128.00 GB/s in each of its eight phase sets and the drift run, with links at
+1000 to 1003 ps at once, 128.00 GB/s with a data flit in every link cycle.
+The partition is being laid out again on this RTL (run 29), and the top
+follows on its views. Until then every layout listed below carries the RTL
+before these two mends, at commit 8206189.
 
-The partition was laid out again on this RTL in run 25
+The partition was laid out on that RTL in run 25
 (runs/channel_route_r25.rst), from synthesis to GDS and its hand-off views,
 with the ECO rounds, their full route and setup swaps of eight hold cells.
 Its whole sign-off run passes 22 checks, among them slack (setup +1.5 ps at
 SS, hold +6.2 ps at FF, every mode), clocks, electrical, DRC, LVS, equiv,
 the constraint audits, power (8.85 mW on the workload) and IR drop (0.328%).
-The bench, mutants, coverage and gatesim stay open on the drift run alone.
 
-The top was laid out on this RTL in run 27 (runs/top_route_r27.rst), on the
-partition's views of run 25, through one detailed route and setup swaps,
-without the post-route ECO and its second route. A sign-off run of it with
-`--only` misses setup by 44.7 ps at SS (a partition output into a clock
-gate's enable in the put engine), hold by 28.4 ps at FF on 564 endpoints
-(inside the banks) and by 23.3 ps at SS in shift on one scan input, and
-slew on 174 pins at SS; LVS, grid, placement, parasitics, corners, routing,
-power (218.43 mW) and IR drop (1.44%) pass. Flat timing of the
-two routed levels reads fab_clk at 588.7 to 700.4 ps at SS, and the link
-clocks at 441.0 ps from the top's link pins, against 600 and 420. The
-top's constraint audits (sdc, constrained, exceptions) pass on run 27 in
-every mode (runs/top_signoff.rst). No whole sign-off run of the top has
-finished.
+The top was laid out on that RTL in run 27 (runs/top_route_r27.rst) and
+again in run 28, on the partition's views of run 25. The top's constraint
+audits (sdc, constrained, exceptions) pass on run 27 in every mode
+(runs/top_signoff.rst). No whole sign-off run of the top has finished.
 
 Run 28 (runs/top_route_r28.rst) lays the top out again from run 27's
 placement with three changes to its clock trunk: leaf buffers moved to their
-registers (clock slew at TT on its global routes 55.3 ps, none over 60),
-trunk buffers closer along x, where the trunk runs on M6, and SLVT link
-port buffers. It went through the post-route ECO (1,164 cells for slew,
-capacitance and hold), its second route and setup swaps after it, to GDS.
-The flow's extracted sessions of its final database read setup +2.78 ps and
-hold +4.00 ps in mode full (run 27 after its route: -49.33 and -28.44), one
-pin over the slew limit, and hold -35.32 ps in shift on one scan input. It
-has no sign-off run yet.
+registers, trunk buffers closer along x, where the trunk runs on M6, and
+SLVT link port buffers. It went through the post-route ECO (1,164 cells for
+slew, capacitance and hold), its second route and setup swaps after it, to
+GDS. A sign-off run of it with `--only` passes LVS, placement, grid, power
+(218.99 mW), parasitics, corners, IR drop (1.43%) and routing. Setup (+2.2
+ps at SS) and hold (+4.0 ps at FF) pass in modes full and half; one scan
+input misses hold in shift (-32.1 ps at TT), and one pin misses the slew
+limit (369.1 ps against 320). Flat timing of run 28 with the partition of
+run 25 reads setup -33.2 ps at SS and fab_clk at 605.0 to 707.1 ps against
+600 (runs/top_flat_timing_r28.txt). The flow now repairs shift hold after
+the post-route ECO and swaps slew drivers after the second route, and the
+partition's clock tree is built in SLVT; their trials on run 28 and run 25
+are in the run records.
 
 ![rwc_top routed (run 28, made by flow/picture.py): M4 to M7 and the outlines](runs/rwc_top_route_r28.png)
 
@@ -72,19 +68,20 @@ has no sign-off run yet.
 ## Targets and results
 
 Figures on the current RTL come from the bench and synthesis. Figures of a
-layout name the run that made it, and every layout listed here predates the
-current RTL unless it is run 25 or later. Each figure that rests on the
+layout name the run that made it, and every layout listed here carries the
+RTL of commit 8206189, before the mends of the held snoops and the slot-order
+issue. Each figure that rests on the
 typical-only SRAM models or on the partition's timing views is an estimate.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| sustained read hits, full rate | at least 128 GB/s at every phase of the link clocks | 128.00 GB/s in each of eight phase sets | bench `+test=workload`, commit 8b3640b |
-| sustained read hits, drifting links | data in every link cycle (128 GB/s at 1 ns a cycle) | 127.62 GB/s with every link at 1001 ps, data in 99.7% of the link cycles (miss) | bench `+test=drift`, commit 8b3640b |
-| read hits, random lines | recorded | 97.41 GB/s | bench `+test=workload`, commit 8b3640b |
-| read-hit latency, full rate | at most 18 ns | 17 ns | bench `+test=latency`, commit 8b3640b |
-| read-hit latency, half rate | at most 26 ns | 22 ns | bench `+test=latency`, commit 8b3640b |
-| bench runs on RTL | all pass | 9 of 10 at both levels (the drift run misses) | `signoff run --only bench`, commit 8b3640b |
-| mutants and coverage | 26 of 30 mutants, control 14 of 20; 90% lines and branches | not judged on the committed bench while its drift run misses; on a scratch copy of the bench of commit 062bf43 without the drifting set: top 27 of 30 and 17 of 20, 99.9% lines and 99.6% branches; partition 29 of 30 and 20 of 20, 100% and 100% | `signoff run --only mutants,coverage` on the scratch copy; survivors in runs/bench.rst |
+| sustained read hits, full rate | at least 128 GB/s at every phase of the link clocks | 128.00 GB/s in each of eight phase sets | bench `+test=workload`, commit 37f2f54 |
+| sustained read hits, drifting links | data in every link cycle (128 GB/s at 1 ns a cycle) | 128.00 GB/s with links at 1000, 1001, 1002 and 1003 ps at once, a data flit in every link cycle | bench `+test=drift`, commit 37f2f54 |
+| read hits, random lines | recorded | 101.31 GB/s | bench `+test=workload`, commit 37f2f54 |
+| read-hit latency, full rate | at most 18 ns | 17 ns | bench `+test=latency`, commit 37f2f54 |
+| read-hit latency, half rate | at most 26 ns | 22 ns | bench `+test=latency`, commit 37f2f54 |
+| bench runs on RTL | all pass | 11 of 11 at both levels | `signoff run --only bench,mutants,coverage`, commit 394d1b5 |
+| mutants and coverage | 85% of mutants, 70% in control logic; 90% lines and branches | top 26 of 30 and 18 of 20, 99.65% lines and 99.17% branches; partition 27 of 30 and 20 of 20, 99.15% and 99.01% (pass); survivors in runs/bench.rst | the same run |
 | top cells, own logic | 54,000 at most (1.5 x 36,000) | 80,090 without buffers (miss) | synthesis, commit 8206189 |
 | partition cells | about 23,000 | 29,473 at synthesis, 27,492 without buffers | run 25 |
 | partition setup and hold, run 25 | slack at least 0 | setup +1.5 ps at SS in full (u_tx_wide/rsel[3] to u_link_tx/tx_flit[206]), hold +6.2 ps at FF in full (rx_flit[34] to u_link_rx/narrow_line[12]); half and shift met | sign-off run of run 25 with `--only`, runs/channel_route_r25.rst |
@@ -94,14 +91,14 @@ typical-only SRAM models or on the partition's timing views is an estimate.
 | scan shift, partition, run 25 | every chain | 8 of 8 chains, 1,483 to 1,538 flops | `make scan-shift-rwc_channel CHECK_STAGE=final`, run 25 |
 | rate-mux output phases, run 25 | at least 500 ps | 500 ps shortest over 8 switches (3,582 edges); 433 READs and 866 data flits counted across them | `make rate-switch` on the routed netlist of run 25 |
 | partition sign-off, run 25 | SIGNOFF PASS | 22 checks pass (DRC, LVS, equiv, the constraint audits, slack, clocks, IR drop among them); bench, mutants and coverage open, gatesim failed and record failed on figures recorded before the read-data schedule; gatesim is now listed for the drift run and the record renewed | whole partition sign-off run of run 25, runs/channel_route_r25.rst |
-| top setup and hold, routed, run 27 | slack at least 0 | setup -44.7 ps at SS in full and half (u_channel0's wd_beat[0] into the put engine's clock gate of beat 0, 3 endpoints); hold -28.4 ps at FF in every mode (u_bank1/wr_line[9] into u_bank1/u_snoop/victim_lines[63], 564 endpoints, -4.58 ns in all), -23.3 ps at SS in shift (scan_in[32], 1 endpoint) (miss) | sign-off run of run 27 with `--only`, runs/top_route_r27.rst |
-| top slew and capacitance, routed, run 27 | slew at most 320 ps, the kit's capacitance limits | 174 pins over slew at SS (scan inputs up to 2.619 ns, input buffers of ports up to 0.93 ns), 17 at TT, 7 at FF; 9 scan_in input buffers over capacitance in mode shift (up to 123 fF against 92.16) (miss) | the same sign-off run |
-| fab_clk insertion, run 27 | at most 600 ps, skew at most 100 ps | 588.7 to 700.4 ps at SS, skew 111.8 ps at SS and 104.2 ps at FF (miss) | `make flat-timing CHECK_STAGE=final`, runs/top_flat_timing_r27.txt |
+| top setup and hold, routed, run 28 | slack at least 0 | setup +2.2 ps at SS and hold +4.0 ps at FF in full and half; hold -32.1 ps at TT in shift on one scan input (scan_in[32] into u_bank0/u_resp/g_queue[4].payload_q[27] SI; -25.8 at SS, -30.8 at FF) (miss) | sign-off run of run 28 with `--only`, runs/top_route_r28.rst |
+| top slew and capacitance, routed, run 28 | slew at most 320 ps, the kit's capacitance limits | one pin over slew at SS in every mode (wire48717/A, 369.1 ps, a load of a post-route ECO buffer) (miss); capacitance passes | the same sign-off run |
+| fab_clk insertion, run 28 | at most 600 ps, skew at most 100 ps | 605.0 to 707.1 ps at SS, skew 102.1 ps at SS and 66.1 ps at FF (miss) | `make flat-timing CHECK_STAGE=final`, runs/top_flat_timing_r28.txt |
 | top clock tree, run 21 and run 27 | clock slew at most 60 ps at TT; fab_clk port skew at most 50 ps | run 21: port skew 49.4 ps at SS; clock slew 155.89 ps, 144 of 20,497 pins over (miss). Run 27's global routes at TT: 133.1 ps, 147 of 20,550 over; with leaf buffers moved to their registers (flow change after run 27) 55.3 ps, none over | sign-off run of run 21 with `--only clocks`; the flow's sessions at global route, runs/top_route_r27.rst |
-| flat timing, both levels routed, run 27 | slack at least 0 | setup -49.0 ps at SS in full and half; hold -28.4 ps at FF in every mode, -5.1 ps at SS in shift (miss) | `make flat-timing CHECK_STAGE=final`, runs/top_flat_timing_r27.txt |
-| link clock insertion, run 27 | at most 420 ps from the top's link pins, skew 80 ps | 415.1 to 441.0 ps at SS, skew 25.9 ps; 244.8 to 264.5 ps at FF (miss at SS) | the same flat timing |
-| IR drop and power, top and partition, run 27 | at most 3% with the partition's | 1.44% at the top (10.05 mV), 1.76% with run 25's 0.328% added by hand; 218.43 mW on the workload with the partitions' | sign-off run of run 27 with `--only power,ir` |
-| DRC and LVS, top | clean | run 27: LVS passes (the GDS traced to the cells' pins); DRC not run on it. Run 18: no DRC marker beyond the stock deck's | sign-off run of run 27 with `--only`; whole top sign-off run of run 18, runs/top_signoff.rst |
+| flat timing, both levels routed, run 28 | slack at least 0 | setup -33.2 ps at SS in full and half (into u_channel0/u_wdata/wd_data[5]); hold +4.0 ps at FF in full and half, -22.0 ps at FF in shift (the scan input above) (miss) | `make flat-timing CHECK_STAGE=final`, runs/top_flat_timing_r28.txt |
+| link clock insertion, run 28 | at most 420 ps from the top's link pins, skew 80 ps | 411.7 to 437.8 ps at SS, skew 25.9 ps; 243.6 to 263.7 ps at FF (miss at SS) | the same flat timing |
+| IR drop and power, top and partition, run 28 | at most 3% with the partition's | 1.43% at the top (9.98 mV), 1.76% with run 25's 0.328% added by hand; 218.99 mW on the workload with the partitions' | sign-off run of run 28 with `--only` |
+| DRC and LVS, top | clean | runs 27 and 28: LVS passes (the GDS traced to the cells' pins); DRC not run on them. Run 18: no DRC marker beyond the stock deck's | sign-off runs of runs 27 and 28 with `--only`; whole top sign-off run of run 18, runs/top_signoff.rst |
 | scan shift, top, run 20 | every chain | 40 of 40 chains, 1,483 to 2,563 flops | `make scan-shift-rwc_top CHECK_STAGE=final` |
 
 ## RTL freeze
@@ -117,6 +114,8 @@ changes since:
 | ebafb7a | a WRITE's snoop mask keeps the writer's presence bit | a host that wrote a line while its own READ of it was open kept a stale copy |
 | f258cd5 | banks send read data on a slot schedule, and the crossbar favours each slot's owner | sustained read hits settled at 102.4 GB/s at some clock phases |
 | 8206189 | a queue with one channel's entries alone is served off the schedule | the schedule cut a host streaming from one bank from 18.27 to 8.00 GB/s |
+| b4d3665 | a snoop held behind its line's data is counted on a tracker entry and takes no snoop slot | a snoop waited for the host's wide credits once four held snoops filled the partition's slots |
+| 37f2f54 | trackers issue to the bank whose slot comes next (`req_slot_bank`); a READ entry frees in its drain cycle | sustained read hits lost about three flits each time a link clock slipped against fab_clk |
 
 No ECO patch or metal change stands outside the flow: the ECO rounds, the
 setup swaps and the post-route ECO are stages of `make`.
@@ -166,7 +165,9 @@ outside the checkout, and every result is rebuilt by `make` from committed
 files. The partition's final database comes from the ECO rounds, a full route
 after them and stage `5_7_setup_swap`. The top's comes from its route, the
 setup swaps, a post-route ECO for its last hold and slew misses
-(`5_8_post_eco`) and a route again on the kept guides (`5_9_post_route`).
+(`5_8_post_eco`, then `5_8_post_eco_shift` for hold in mode shift), a route
+again on the kept guides (`5_9_post_route`) and setup and slew swaps on
+those wires (`5_10_setup_swap`).
 Detailed routing repeats exactly only at a fixed thread count, so each route
 stage has its own pinned count in the Makefile. The top's detailed route
 needs about 35 GB, so the two levels must not route at the same time.
@@ -187,23 +188,20 @@ where `signoff/pending` lists it with the measured figure.
 
 `signoff/pending` lists every miss with its figure. The main ones:
 
-- the top of run 27, signed off with `--only`, misses setup by 44.7 ps at
-  SS and hold by 28.4 ps at FF, with 174 pins over the slew limit. Run 28,
-  with the post-route ECO and the leaf-buffer change, is built to GDS and
-  awaits its sign-off run; the flow's sessions leave one scan input 35.32
-  ps short of hold in shift and one pin over slew;
-- with the link clocks drifting against fab_clk the read path loses about
-  0.3% of the link cycles (127.62 GB/s at 1001 ps); closing it needs about
-  eight more tx slots in the partition, which its area does not hold;
+- the top of run 28, signed off with `--only`, misses hold in shift by 32.1
+  ps at TT on one scan input and slew on one pin (369.1 ps against 320);
+- both levels must be laid out and signed off again on the RTL of commit
+  37f2f54 (the partition's run 29, then the top on its views);
 - the top's cell count (80,090 at synthesis against the 54,000 that the
   specification's size allows; about 11,000 in each bank);
-- fab_clk insertion: 700.4 ps at SS in flat timing of run 27 against 600,
-  skew 111.8 ps against 100; the routed trunk reaches the partitions' pins
+- fab_clk insertion: 707.1 ps at SS in flat timing of run 28 against 600,
+  skew 102.1 ps against 100; the routed trunk reaches the partitions' pins
   later than the placement estimate that it is aimed by;
-- link clock insertion from the top's link pins: 415.1 to 441.0 ps at SS
-  against 420;
+- link clock insertion from the top's link pins: 411.7 to 437.8 ps at SS
+  against 420 (run 28);
 - clock slew at TT (run 21: 155.89 ps against 60; with the leaf-buffer
-  change run 28 reads 55.3 ps at global route, not yet signed off);
+  change run 28 reads 55.3 ps at global route; the clocks check was not run
+  on run 28);
 - a whole sign-off run of the top lasts longer than a session allows after a
   route: each mode's constraint audit takes about 1.5 h, one mode after the
   other (runs/top_signoff.rst);
@@ -215,7 +213,20 @@ where `signoff/pending` lists it with the measured figure.
 Weaknesses found and not yet answered:
 
 - A busy bank serves a channel whose lines it shares with other channels only
-  in that channel's slot, once in eight cycles; random lines read 97.41 GB/s in the workload run.
+  in that channel's slot, once in eight cycles; random lines read 101.31 GB/s in the workload run.
+- With links far apart in frequency (999, 1001, 997 and 1003 ps, 3,000 ppm
+  either side) a scratch harness outside the repository read 99.39% of the
+  link cycles at 1003 ps and 99.58% at 997 ps, where one flit per fab_clk
+  cycle allows 99.70%. The drift run covers 1000 to 1003 ps.
+- The tracker's bypass of an idle block ignores the slot order; it matters
+  only while the banks are idle.
+- No bench run holds more than one snoop of a line on one tracker entry, and
+  none reaches the fallback that counts a snoop on the line's first match
+  after its newest entry has left. The bound of five held snoops an entry
+  comes from reading the bank's RTL, and an assertion in the snoop queue
+  checks it in simulation only.
+- Two snoops of one line held on different tracker entries (a host that read
+  the line twice) may leave in either order; they are the same flit.
 - A WRITE from a host whose presence bit is still set costs a snoop round
   trip before WR_CMP, and no run measures write latency.
 - The message model checks the writer's own snoop with one line only; its
