@@ -222,7 +222,8 @@ Weaknesses found and not yet answered:
   only while the banks are idle.
 - No bench run holds more than one snoop of a line on one tracker entry, and
   none reaches the fallback that counts a snoop on the line's first match
-  after its newest entry has left. The bound of five held snoops an entry
+  after its newest entry has left, and none releases held snoops while
+  snoops of other lines wait in the queue (coverage misses those lines). The bound of five held snoops an entry
   comes from reading the bank's RTL, and an assertion in the snoop queue
   checks it in simulation only.
 - Two snoops of one line held on different tracker entries (a host that read
