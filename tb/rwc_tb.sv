@@ -716,84 +716,121 @@ module rwc_tb;
         end
     endtask
 
-    // Sustained hits with the links at 1000, 1001, 1002 and 1003 ps, so that
-    // the phases of channels 1 to 3 drift through a whole fab cycle every
-    // 1000, 500 and 333 ns. The same warm lines are read as in the workload.
-    // After 500 ns of settling every link is judged in two 1 us windows. The
-    // host counts flits and link cycles at its own edge and both are read
-    // together, so a window edge never splits a cycle from its flit, and a
-    // window passes only with a data flit in every one of its link cycles.
-    // This run is kept apart from the workload, whose activity sets the
-    // power and IR-drop figures.
-    localparam real DRIFT_STEP_NS = 0.001;
+    // Sustained hits with the link clocks off fab_clk, so that their phases
+    // drift. The same warm lines are read as in the workload, in two sets
+    // that each start from idle. The first set runs the links at 1000, 1001,
+    // 1002 and 1003 ps, so that the phases of channels 1 to 3 drift through a
+    // whole fab cycle every 1000, 500 and 333 ns. The second runs them faster
+    // than fab_clk, at 997, 998, 999 and 996 ps. After 500 ns of settling
+    // every link is judged in two 1 us windows. The host counts flits and
+    // link cycles at its own edge and both are read together, so a window
+    // edge never splits a cycle from its flit. A link at or slower than
+    // fab_clk passes a window only with a data flit in every link cycle. A
+    // faster link can carry at most one flit per fab_clk cycle, and passes
+    // with the window's fab cycles less one flit for each of its two edges,
+    // because the delay from the tx FIFO write to the host's count moves by
+    // up to a link cycle as the phase drifts. Only the links at or slower
+    // than fab_clk give the figure. This run is kept apart from the workload,
+    // whose activity sets the power and IR-drop figures.
+    localparam int DRIFT_SETS = 2;
     localparam real DRIFT_SETTLE_NS = 500.0;
     localparam real DRIFT_WINDOW_NS = 1000.0;
     localparam int DRIFT_WINDOWS = 2;
+    localparam int DRIFT_EDGE_FLITS = 1;
+
+    // link periods in ps
+    int drift_period_ps [DRIFT_SETS][4] = '{
+        '{1000, 1001, 1002, 1003},
+        '{997, 998, 999, 996}
+    };
 
     task automatic run_drift();
-        int flits [4][DRIFT_WINDOWS];
-        int link [4][DRIFT_WINDOWS];
-        real window_ns [DRIFT_WINDOWS];
+        int flits [DRIFT_SETS][4][DRIFT_WINDOWS];
+        int link [DRIFT_SETS][4][DRIFT_WINDOWS];
+        real window_ns [DRIFT_SETS][DRIFT_WINDOWS];
         int flit_start [4];
         int link_start [4];
+        int fab_ps;
+        int fab_cycles;
         int flit_sum;
         int link_sum;
+        int period;
+        string carried;
         real share;
         real worst;
         real gbps;
         warm_work_lines();
         stop_generators();
         wait_idle();
-        for (int h = 0; h < 4; h++) begin
-            full_period_ns[h] = 1.0 + DRIFT_STEP_NS * h;
-        end
-        start_streams(1);
-        cycles(int'(DRIFT_SETTLE_NS));
-
-        // windows
-        for (int w = 0; w < DRIFT_WINDOWS; w++) begin
-            window_ns[w] = now_ns();
+        fab_ps = $rtoi(fab_period_ns * 1000.0 + 0.5);
+        fab_cycles = $rtoi(DRIFT_WINDOW_NS / fab_period_ns + 0.5);
+        for (int set = 0; set < DRIFT_SETS; set++) begin
             for (int h = 0; h < 4; h++) begin
-                flit_start[h] = data_flits[h];
-                link_start[h] = link_cycles[h];
+                full_period_ns[h] = real'(drift_period_ps[set][h]) / 1000.0;
             end
-            #(DRIFT_WINDOW_NS * 1ns);
-            for (int h = 0; h < 4; h++) begin
-                flits[h][w] = data_flits[h] - flit_start[h];
-                link[h][w] = link_cycles[h] - link_start[h];
+            if (set > 0) begin
+                stop_generators();
+                wait_idle();
+            end
+            start_streams(1);
+            cycles(int'(DRIFT_SETTLE_NS));
+
+            // windows
+            for (int w = 0; w < DRIFT_WINDOWS; w++) begin
+                window_ns[set][w] = now_ns();
+                for (int h = 0; h < 4; h++) begin
+                    flit_start[h] = data_flits[h];
+                    link_start[h] = link_cycles[h];
+                end
+                #(DRIFT_WINDOW_NS * 1ns);
+                for (int h = 0; h < 4; h++) begin
+                    flits[set][h][w] = data_flits[h] - flit_start[h];
+                    link[set][h][w] = link_cycles[h] - link_start[h];
+                end
             end
         end
         for (int h = 0; h < 4; h++) begin
             full_period_ns[h] = 1.0;
         end
 
-        // The figure is the worst link's share of cycles with data, times
-        // 128 GB/s, so that one slow link is not averaged away by the others.
+        // The figure is the worst share of link cycles with data among the
+        // links at or slower than fab_clk, times 128 GB/s, so that one slow
+        // link is not averaged away by the others.
         worst = 1.0;
-        for (int h = 0; h < 4; h++) begin
-            flit_sum = 0;
-            link_sum = 0;
-            for (int w = 0; w < DRIFT_WINDOWS; w++) begin
-                flit_sum += flits[h][w];
-                link_sum += link[h][w];
-                $display("channel %0d at %0.0f ps, window %0d: %0d data flits in %0d link cycles", h,
-                         1000.0 + 1000.0 * DRIFT_STEP_NS * h, w, flits[h][w], link[h][w]);
-            end
-            share = real'(flit_sum) / real'(link_sum);
-            if (share < worst) begin
-                worst = share;
+        for (int set = 0; set < DRIFT_SETS; set++) begin
+            for (int h = 0; h < 4; h++) begin
+                period = drift_period_ps[set][h];
+                flit_sum = 0;
+                link_sum = 0;
+                for (int w = 0; w < DRIFT_WINDOWS; w++) begin
+                    flit_sum += flits[set][h][w];
+                    link_sum += link[set][h][w];
+                    $display("channel %0d at %0d ps, window %0d: %0d data flits in %0d link cycles, %0d fab cycles", h,
+                             period, w, flits[set][h][w], link[set][h][w], fab_cycles);
+                end
+                share = real'(flit_sum) / real'(link_sum);
+                if (period >= fab_ps && share < worst) begin
+                    worst = share;
+                end
             end
         end
         gbps = real'($rtoi(128.0 * worst * 100.0 + 0.5)) / 100.0;
         $display("FIGURE read_drift_gbps %0.2f", gbps);
 
-        // the first window short of 128 GB/s is the error
-        for (int h = 0; h < 4 && errors < max_errors; h++) begin
-            for (int w = 0; w < DRIFT_WINDOWS && errors < max_errors; w++) begin
-                if (flits[h][w] < link[h][w]) begin
-                    fail($sformatf("%s: channel %0d at %0.0f ps carried %0d data flits in %0d link cycles %s %0.0f ns",
-                                   "sustained read hits below 128 GB/s", h, 1000.0 + 1000.0 * DRIFT_STEP_NS * h,
-                                   flits[h][w], link[h][w], "from", window_ns[w]));
+        // the first window short of its limit is the error
+        for (int set = 0; set < DRIFT_SETS; set++) begin
+            for (int h = 0; h < 4; h++) begin
+                period = drift_period_ps[set][h];
+                for (int w = 0; w < DRIFT_WINDOWS && errors < max_errors; w++) begin
+                    carried = $sformatf("channel %0d at %0d ps carried %0d data flits", h, period, flits[set][h][w]);
+                    if (period >= fab_ps && flits[set][h][w] < link[set][h][w]) begin
+                        fail($sformatf("sustained read hits below 128 GB/s: %s in %0d link cycles from %0.0f ns",
+                                       carried, link[set][h][w], window_ns[set][w]));
+                    end
+                    if (period < fab_ps && flits[set][h][w] < fab_cycles - 2 * DRIFT_EDGE_FLITS) begin
+                        fail($sformatf("sustained read hits below one flit per fab_clk cycle: %s in %0d fab cycles %s",
+                                       carried, fab_cycles, $sformatf("from %0.0f ns", window_ns[set][w])));
+                    end
                 end
             end
         end
@@ -1172,6 +1209,90 @@ module rwc_tb;
         get_delay_max = 24;
     endtask
 
+    // A WRITE by another host snoops the requester of a miss while its fill
+    // is still with the router. Four steps of four READs, one line per bank
+    // and one channel per step, keep all four miss registers of every bank
+    // busy, and the channels rotate over the steps from round to round, so
+    // each register serves each channel. Each SNOOP must reach the requester
+    // after its DATA1.
+    localparam int FILL_PAGE = 24'h000C64;
+    localparam int FILL_GET_CYCLES = 400;
+
+    task automatic snoops_behind_fills();
+        longint line;
+        int requester;
+        int writer;
+        int gets;
+        int delay_min;
+        int delay_max;
+        note("a WRITE during the fill of each miss register and channel");
+        map_pages(FILL_PAGE, 4);
+        delay_min = get_delay_min;
+        delay_max = get_delay_max;
+        get_delay_min = FILL_GET_CYCLES;
+        get_delay_max = FILL_GET_CYCLES;
+        for (int round = 0; round < 4; round++) begin
+
+            // misses, one line per bank in each step
+            for (int step = 0; step < 4; step++) begin
+                requester = (step + round) % 4;
+                gets = gets_seen;
+                for (int b = 0; b < 4; b++) begin
+                    line = line_at(FILL_PAGE + round, 4 * step + b);
+                    void'(read_line(requester, line, EXPECT_INIT, rline_of(remote_page(FILL_PAGE + round), line)));
+                end
+                for (int n = 0; n < 200 && gets_seen - gets < 4; n++) begin
+                    @(posedge fab_clk);
+                end
+                if (gets_seen - gets < 4) begin
+                    fail($sformatf("fill sweep: %0d of 4 GETs of step %0d seen", gets_seen - gets, step));
+                end
+                cycles(10);
+            end
+
+            // writes in step order, fills still out
+            for (int step = 0; step < 4; step++) begin
+                requester = (step + round) % 4;
+                writer = (requester + 1 + round % 3) % 4;
+                for (int b = 0; b < 4; b++) begin
+                    void'(write_line_as(writer, line_at(FILL_PAGE + round, 4 * step + b), alloc_id(), 0));
+                end
+                cycles(16);
+            end
+
+            // no SNOOP while its READ is unanswered
+            for (int n = 0; n < 4000 && !all_idle() && errors == 0; n++) begin
+                for (int step = 0; step < 4; step++) begin
+                    requester = (step + round) % 4;
+                    for (int b = 0; b < 4; b++) begin
+                        line = line_at(FILL_PAGE + round, 4 * step + b);
+                        if (snoop_ns[requester].exists(line) && !data_ns[requester].exists(line)) begin
+                            fail($sformatf("fill sweep: host %0d got the SNOOP of line %08h before its READ's data",
+                                           requester, line));
+                        end
+                    end
+                end
+                @(posedge fab_clk);
+            end
+            wait_idle();
+
+            for (int step = 0; step < 4; step++) begin
+                requester = (step + round) % 4;
+                for (int b = 0; b < 4; b++) begin
+                    line = line_at(FILL_PAGE + round, 4 * step + b);
+                    check_snoop_after_data(requester, line,
+                                           $sformatf("fill sweep bank %0d step %0d", b, step));
+                    if (host_copy[requester].exists(line)) begin
+                        fail($sformatf("fill sweep: host %0d keeps %s of line %08h after its WRITE completed",
+                                       requester, ident_text(host_copy[requester][line]), line));
+                    end
+                end
+            end
+        end
+        get_delay_min = delay_min;
+        get_delay_max = delay_max;
+    endtask
+
     task automatic run_directed();
         map_pages(PROBE_PAGE, 1);
         set_probe_lines(PROBE_PAGE);
@@ -1185,6 +1306,7 @@ module rwc_tb;
         victim_stream();
         write_over_own_read();
         same_set_writes();
+        snoops_behind_fills();
         probe_cfg_credits();
     endtask
 
@@ -1962,12 +2084,123 @@ module rwc_tb;
         wait_idle();
     endtask
 
+    // A snoop follows all data of its line queued before it, also when two
+    // READs of the line hold data. Host h withholds its wide credits and
+    // reads lines of one bank, so their data queues in request order: hits
+    // ahead, then the swept line twice. Requests take the lowest free entry,
+    // so the hits ahead put the second READ in entry k and the first in
+    // entry k - 1. For k = 0 one hit leaves first and frees entry 0 for the
+    // second READ. Once the data of the first READ has left, the snoop must
+    // still wait for the second.
+    localparam int TWICE_PAGE = RACE_PAGE + 16;
+
+    task automatic snoop_behind_second_read(int h);
+        longint filler [14];
+        longint line;
+        int balance;
+        int reads;
+        int ahead;
+        int early;
+        int first_cmd;
+        int second_cmd;
+        string label;
+        note($sformatf("snoops of lines that host %0d read twice, the second READ in every tracker entry", h));
+        map_pages(TWICE_PAGE, 2);
+        for (int n = 0; n < 14; n++) begin
+            filler[n] = line_at(TWICE_PAGE + 1, 4 * n + 1);
+            void'(read_line(h, filler[n], EXPECT_LEGAL));
+        end
+        for (int k = 0; k < 16; k++) begin
+            void'(read_line((h + 3) % 4, line_at(TWICE_PAGE, 4 * k + 1), EXPECT_LEGAL));
+        end
+        wait_idle();
+
+        // spend every wide credit
+        tx_hold[h] = 1;
+        tx_release[h][1] = 1000;
+        balance = tx_balance[h][0];
+        reads = (balance + 1) / 2;
+        for (int n = 0; n < reads; n++) begin
+            void'(read_line(h, filler[n % 4]));
+            if (n % 4 == 3) begin
+                cycles(100);
+            end
+        end
+        cycles(200);
+        tx_release[h][0] = 2 * reads - balance;
+        wait_idle();
+
+        for (int k = 0; k < 16; k++) begin
+            line = line_at(TWICE_PAGE, 4 * k + 1);
+            label = $sformatf("host %0d withholds credits, line read twice, second READ in entry %0d", h, k);
+            snoop_ns[h].delete(line);
+            data_ns[h].delete(line);
+            ahead = k == 0 ? 1 : k - 1;
+            for (int n = 0; n < ahead; n++) begin
+                void'(read_line(h, filler[n]));
+            end
+            first_cmd = read_line(h, line);
+            early = 0;
+            if (k == 0) begin
+                while (host_queue[h].size() != 0) begin
+                    @(posedge fab_clk);
+                end
+                cycles(40);
+                early = 2;
+                tx_release[h][0] = early;
+                cycles(40);
+            end
+            second_cmd = read_line(h, line);
+            while (host_queue[h].size() != 0) begin
+                @(posedge fab_clk);
+            end
+
+            // the tx slots take ten READs, so the first hits leave for the rest
+            cycles(40);
+            if (ahead + 2 > 10) begin
+                early = 2 * (ahead + 2 - 10);
+                tx_release[h][0] = early;
+            end
+            cycles(60);
+
+            void'(write_line_as((h + 1) % 4, line, alloc_id(), 0));
+            cycles(100);
+            if (snoop_ns[h].exists(line)) begin
+                fail($sformatf("%s: the host got the SNOOP of line %08h while its data waits for a credit", label,
+                               line));
+            end
+
+            // the hits ahead and the first READ leave
+            tx_release[h][0] = 2 * ahead - early + 2;
+            cycles(60);
+            if (!cmd_done[first_cmd] || cmd_done[second_cmd]) begin
+                fail($sformatf("%s: the data of the first READ of line %08h did not leave alone on its credits",
+                               label, line));
+            end
+            if (snoop_ns[h].exists(line)) begin
+                fail($sformatf("%s: the host got the SNOOP of line %08h while its data waits for a credit", label,
+                               line));
+            end
+            tx_release[h][0] = 2;
+            wait_idle();
+            check_snoop_after_data(h, line, label);
+            if (tx_balance[h][0] != 0 || tx_release[h][0] != 0) begin
+                fail($sformatf("%s: the host has %0d wide credits left and %0d unused, expected none", label,
+                               tx_balance[h][0], tx_release[h][0]));
+            end
+        end
+        tx_hold[h] = 0;
+        tx_release[h][1] = 0;
+        wait_idle();
+    endtask
+
     task automatic run_races();
         map_pages(RACE_PAGE, 6);
         set_probe_lines(RACE_PAGE + 2);
         for (int h = 0; h < 4; h++) begin
             held_credit_depths(h);
         end
+        snoop_behind_second_read(2);
         crossed_writes();
         reset_during_snoop();
         reset_behind_write();
@@ -2661,10 +2894,10 @@ module rwc_tb;
         end
         case (test_name)
             "workload": watchdog_ns = 24000.0;
-            "drift": watchdog_ns = 10000.0;
+            "drift": watchdog_ns = 12000.0;
             "latency": watchdog_ns = 8000.0;
             "directed": watchdog_ns = 60000.0;
-            "races": watchdog_ns = 50000.0;
+            "races": watchdog_ns = 60000.0;
             "snoops": watchdog_ns = 10000.0;
             "mixed": watchdog_ns = 10000.0;
             "reset_link": watchdog_ns = 30000.0;
