@@ -722,7 +722,8 @@ the links at 1000, 1001, 1002 and 1003 ps at once, needs a data flit in
 every link cycle of two 1-us windows a link, and prints ``read_drift_gbps``
 from the worst link. The target of both is 128 GB/s, which is data in every
 link cycle. A link faster than ``fab_clk`` can carry at most one flit per
-``fab_clk`` cycle. The workload run also prints the figure for random lines,
+``fab_clk`` cycle, so the drift run's second set, with every link at 996 to
+999 ps, needs that many in each window, less one flit for each window edge. The workload run also prints the figure for random lines,
 which is recorded beside it without a target.
 
 Test

@@ -214,10 +214,13 @@ Weaknesses found and not yet answered:
 
 - A busy bank serves a channel whose lines it shares with other channels only
   in that channel's slot, once in eight cycles; random lines read 101.31 GB/s in the workload run.
-- With links far apart in frequency (999, 1001, 997 and 1003 ps, 3,000 ppm
-  either side) a scratch harness outside the repository read 99.39% of the
-  link cycles at 1003 ps and 99.58% at 997 ps, where one flit per fab_clk
-  cycle allows 99.70%. The drift run covers 1000 to 1003 ps.
+- With links both faster and slower than fab_clk at once the slower links
+  lose flits: a scratch copy of the drift run with links at 997, 1001, 1002
+  and 1003 ps read 996 to 998 data flits in 999 link cycles at 1001 ps
+  (127.72 GB/s), and a scratch harness with 999, 1001, 997 and 1003 ps read
+  99.39% of the link cycles at 1003 ps. The committed drift run has all
+  links slower (1000 to 1003 ps) or all faster (996 to 999 ps), and both
+  sets pass. The cause has not been traced.
 - The tracker's bypass of an idle block ignores the slot order; it matters
   only while the banks are idle.
 - No bench run holds more than one snoop of a line on one tracker entry, and
