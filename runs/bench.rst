@@ -264,3 +264,20 @@ mutants answered in the table above. Three are new:
 
 Coverage misses the release of held snoops behind snoops already queued
 (rwc_snoop_queue, ``release_wait``), as the Open items of the README list.
+
+The three new survivors now fail runs of the bench (commit a3ff658): the
+races run holds a line's data from two READs in tracker entries k-1 and k
+for every k, the drift run adds a set with every link faster than
+``fab_clk``, and the directed run fills all four miss registers of every
+bank from each channel with the router's GETs held 400 cycles while other
+hosts write the lines. ``signoff run --only bench,mutants,coverage`` on
+commit aab2188::
+
+    top        bench 23 of 23; mutants all 27 of 30, control 18 of 20; lines 99.653%, branches 99.174%
+    partition  bench 17 of 17; mutants all 29 of 30, control 20 of 20; lines 99.147%, branches 99.01%
+    note: the runs took 44 s in all; over 40 s makes gatesim and mutants slow
+
+The survivors left are top 9, 10 and 14 and control 96, and partition 3 (the
+link reset hold), all answered in the tables above. The 44 s was measured
+with the partition's detailed route running on eight threads beside it; the
+same runs took 41.4 s of processor time in a hand-built bench.

@@ -75,13 +75,13 @@ typical-only SRAM models or on the partition's timing views is an estimate.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| sustained read hits, full rate | at least 128 GB/s at every phase of the link clocks | 128.00 GB/s in each of eight phase sets | bench `+test=workload`, commit 37f2f54 |
+| sustained read hits, full rate | at least 128 GB/s at every phase of the link clocks | 128.00 GB/s in each of eight phase sets | bench `+test=workload`, commit aab2188 |
 | sustained read hits, drifting links | data in every link cycle (128 GB/s at 1 ns a cycle) | 128.00 GB/s with links at 1000, 1001, 1002 and 1003 ps at once, a data flit in every link cycle | bench `+test=drift`, commit 37f2f54 |
 | read hits, random lines | recorded | 101.31 GB/s | bench `+test=workload`, commit 37f2f54 |
 | read-hit latency, full rate | at most 18 ns | 17 ns | bench `+test=latency`, commit 37f2f54 |
 | read-hit latency, half rate | at most 26 ns | 22 ns | bench `+test=latency`, commit 37f2f54 |
-| bench runs on RTL | all pass | 11 of 11 at both levels | `signoff run --only bench,mutants,coverage`, commit 394d1b5 |
-| mutants and coverage | 85% of mutants, 70% in control logic; 90% lines and branches | top 26 of 30 and 18 of 20, 99.65% lines and 99.17% branches; partition 27 of 30 and 20 of 20, 99.15% and 99.01% (pass); survivors in runs/bench.rst | the same run |
+| bench runs on RTL | all pass | 11 of 11 at both levels | `signoff run --only bench,mutants,coverage`, commit aab2188 |
+| mutants and coverage | 85% of mutants, 70% in control logic; 90% lines and branches | top 27 of 30 and 18 of 20, 99.65% lines and 99.17% branches; partition 29 of 30 and 20 of 20, 99.15% and 99.01% (pass); survivors in runs/bench.rst | the same run |
 | top cells, own logic | 54,000 at most (1.5 x 36,000) | 80,090 without buffers (miss) | synthesis, commit 8206189 |
 | partition cells | about 23,000 | 29,473 at synthesis, 27,492 without buffers | run 25 |
 | partition setup and hold, run 25 | slack at least 0 | setup +1.5 ps at SS in full (u_tx_wide/rsel[3] to u_link_tx/tx_flit[206]), hold +6.2 ps at FF in full (rx_flit[34] to u_link_rx/narrow_line[12]); half and shift met | sign-off run of run 25 with `--only`, runs/channel_route_r25.rst |
