@@ -76,7 +76,7 @@ typical-only SRAM models or on the partition's timing views is an estimate.
 | target | specification | measured | source |
 |---|---|---|---|
 | sustained read hits, full rate | at least 128 GB/s at every phase of the link clocks | 128.00 GB/s in each of eight phase sets | bench `+test=workload`, commit aab2188 |
-| sustained read hits, drifting links | data in every link cycle (128 GB/s at 1 ns a cycle) | 128.00 GB/s with links at 1000, 1001, 1002 and 1003 ps at once, a data flit in every link cycle | bench `+test=drift`, commit 37f2f54 |
+| sustained read hits, drifting links | data in every link cycle (128 GB/s at 1 ns a cycle) | 128.00 GB/s with links at 1000, 1001, 1002 and 1003 ps at once, a data flit in every link cycle; with every link at 996 to 999 ps, one flit per fab_clk cycle in every window. Links faster and slower at once lose up to 0.4% on a slow link (miss, Open items) | bench `+test=drift`, commit aab2188 |
 | read hits, random lines | recorded | 101.31 GB/s | bench `+test=workload`, commit 37f2f54 |
 | read-hit latency, full rate | at most 18 ns | 17 ns | bench `+test=latency`, commit 37f2f54 |
 | read-hit latency, half rate | at most 26 ns | 22 ns | bench `+test=latency`, commit 37f2f54 |
