@@ -79,6 +79,7 @@ module rate_switch_tb;
     logic         rate_half = 1'b0;
     logic [3:0]   req_credit = '0;
     logic [3:0]   req_snp_credit = '0;
+    logic [2:0]   slot_count = '0;
     logic         rsp_valid = 1'b0;
     logic [1:0]   rsp_type = '0;
     logic [4:0]   rsp_id = '0;
@@ -138,6 +139,7 @@ module rate_switch_tb;
         .req_snp_valid(req_snp_valid),
         .req_snp_line(req_snp_line),
         .req_snp_credit(req_snp_credit),
+        .req_slot_bank(slot_count[2:1]),
         .wd_valid(wd_valid),
         .wd_ready(1'b1),
         .wd_beat(wd_beat),
@@ -157,6 +159,9 @@ module rate_switch_tb;
         .scan_in(8'd0),
         .scan_out(scan_out)
     );
+
+    // the top's slot order, a bank every two fab cycles
+    always @(posedge fab_clk) slot_count <= slot_count + 3'd1;
 
     // Failing cases for the runner's own test: the link side is never warned
     // of a stop, or lnk_half reaches the OR cell ungated.

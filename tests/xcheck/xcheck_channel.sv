@@ -119,6 +119,7 @@ module xcheck_channel;
         .req_snp_valid(req_snp_valid),
         .req_snp_line(req_snp_line),
         .req_snp_credit(req_snp_credit),
+        .req_slot_bank(2'd0),
         .wd_valid(wd_valid),
         .wd_ready(wd_ready),
         .wd_beat(wd_beat),
