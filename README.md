@@ -156,8 +156,10 @@ needed only for `make model`.
 levels, the partition through placement with its checks, `signoff run --early`
 on the placed partition and on the top's netlist, the floorplan check on the
 placed partition and on bad inputs, and the four-state and rate-switch
-simulations with their failing inputs. On a fresh clone it took 9 min 47 s
-with four jobs on this machine (commit 9b93925).
+simulations with their failing inputs. On a fresh clone of commit d07489c it
+passed in 18 min 43 s with four jobs on this machine, with the partition's
+detailed route running on 14 threads beside it (9 min 47 s alone at commit
+9b93925).
 
 Each stage saves its database under `build/LEVEL/`, and a stage reruns only
 when the content of one of its inputs changed. `build/` is a link to a folder
