@@ -222,7 +222,9 @@ Weaknesses found and not yet answered:
   (127.72 GB/s), and a scratch harness with 999, 1001, 997 and 1003 ps read
   99.39% of the link cycles at 1003 ps. The committed drift run has all
   links slower (1000 to 1003 ps) or all faster (996 to 999 ps), and both
-  sets pass. The cause has not been traced.
+  sets pass. The cause has not been traced; a scratch build without the
+  rule that serves a one-channel queue off the schedule lost the same
+  flits (996 in 999 link cycles at 1001 ps), so that rule is not it.
 - The tracker's bypass of an idle block ignores the slot order; it matters
   only while the banks are idle.
 - No bench run holds more than one snoop of a line on one tracker entry, and
