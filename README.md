@@ -8,7 +8,7 @@ as PUTs. The block is four identical channel partitions (`rwc_channel`) along
 the north edge and a shared top (`rwc_top`) with four banks, the crossbars, the
 miss and put engines, translation and configuration, in ASAP7 at 1.0 GHz.
 
-![rwc_channel routed (run 25, made by flow/picture.py): the partition's wires and outline](runs/rwc_channel_route.png)
+![rwc_channel routed (run 29, made by flow/picture.py): the partition's wires and outline](runs/rwc_channel_route.png)
 
 ## Status
 
@@ -29,19 +29,21 @@ both levels:
 On this RTL all 11 bench runs pass at both levels. The workload run reads
 128.00 GB/s in each of its eight phase sets and the drift run, with links at
 1000 to 1003 ps at once, 128.00 GB/s with a data flit in every link cycle.
-The partition is being laid out again on this RTL (run 29), and the top
-follows on its views. Until then every layout listed below carries the RTL
-before these two mends, at commit 8206189.
+The partition was laid out on this RTL in run 29
+(runs/channel_route_r29.rst), from synthesis to GDS and its LEF and
+Liberty, with an SLVT clock tree, the ECO rounds, their full route and setup
+swaps of four hold cells. Its whole sign-off run passes 25 checks, among
+them slack (setup +2.1 ps at SS, hold +3.8 ps at FF, every mode), clocks,
+electrical, DRC, LVS, equiv, gatesim on the new netlists, the constraint
+audits, power (8.78 mW on the workload) and IR drop (0.355%); record failed
+on the figures recorded from run 25, and a run with `--record` renews them.
+The top has not yet been laid out on this partition: every layout of the
+top listed below carries the RTL before the two mends, at commit 8206189,
+on the partition of run 25.
 
-The partition was laid out on that RTL in run 25
-(runs/channel_route_r25.rst), from synthesis to GDS and its hand-off views,
-with the ECO rounds, their full route and setup swaps of eight hold cells.
-Its whole sign-off run passes 22 checks, among them slack (setup +1.5 ps at
-SS, hold +6.2 ps at FF, every mode), clocks, electrical, DRC, LVS, equiv,
-the constraint audits, power (8.85 mW on the workload) and IR drop (0.328%).
-
-The top was laid out on that RTL in run 27 (runs/top_route_r27.rst) and
-again in run 28, on the partition's views of run 25. The top's constraint
+The top was laid out on the RTL of commit 8206189 in run 27
+(runs/top_route_r27.rst) and again in run 28, on the partition's views of
+run 25. The top's constraint
 audits (sdc, constrained, exceptions) pass on run 27 in every mode
 (runs/top_signoff.rst). No whole sign-off run of the top has finished.
 
@@ -68,9 +70,9 @@ are in the run records.
 ## Targets and results
 
 Figures on the current RTL come from the bench and synthesis. Figures of a
-layout name the run that made it, and every layout listed here carries the
-RTL of commit 8206189, before the mends of the held snoops and the slot-order
-issue. Each figure that rests on the
+layout name the run that made it. The partition's run 29 carries the current
+RTL; every other layout listed here carries the RTL of commit 8206189, before
+the mends of the held snoops and the slot-order issue. Each figure that rests on the
 typical-only SRAM models or on the partition's timing views is an estimate.
 
 | target | specification | measured | source |
@@ -83,14 +85,14 @@ typical-only SRAM models or on the partition's timing views is an estimate.
 | bench runs on RTL | all pass | 11 of 11 at both levels | `signoff run --only bench,mutants,coverage`, commit aab2188 |
 | mutants and coverage | 85% of mutants, 70% in control logic; 90% lines and branches | top 27 of 30 and 18 of 20, 99.65% lines and 99.17% branches; partition 29 of 30 and 20 of 20, 99.15% and 99.01% (pass); survivors in runs/bench.rst | the same run |
 | top cells, own logic | 54,000 at most (1.5 x 36,000) | 80,090 without buffers (miss) | synthesis, commit 8206189 |
-| partition cells | about 23,000 | 29,473 at synthesis, 27,492 without buffers | run 25 |
-| partition setup and hold, run 25 | slack at least 0 | setup +1.5 ps at SS in full (u_tx_wide/rsel[3] to u_link_tx/tx_flit[206]), hold +6.2 ps at FF in full (rx_flit[34] to u_link_rx/narrow_line[12]); half and shift met | sign-off run of run 25 with `--only`, runs/channel_route_r25.rst |
-| partition clocks, run 25 | clock slew at most 60 ps at TT, port-register skew at most 50 ps | clock slew 57.3 ps; port skew 15.7 ps (fab_clk) and 12.2 ps (lnk_full) at SS | the same run |
-| partition slew, capacitance and routing rules, run 25 | the kit's limits and the LEF's rules | pass (electrical 19 of 19 items, routing 6 of 6) | the same run |
-| IR drop and power, partition, run 25 | IR drop at most 0.5% | 0.328% (VSS), 0.316% (VDD); 8.85 mW on the workload | sign-off run of run 25 with `--only power,ir` after the drift run was split off (commit 8b3640b) |
+| partition cells | about 23,000 | 31,311 at synthesis, 29,169 without buffers | run 29 |
+| partition setup and hold, run 29 | slack at least 0 | setup +2.1 ps at SS in full (rx_flit[38] to u_link_rx/narrow_line[16]), hold +3.8 ps at FF in full and half (rx_flit[121] to u_link_rx/wide_data[121]), +4.8 ps in shift | whole sign-off run of run 29, runs/channel_route_r29.rst |
+| partition clocks, run 29 | clock slew at most 60 ps at TT, port-register skew at most 50 ps | clock slew 47.2 ps; port skew 11.8 ps (fab_clk) and 11.8 ps (lnk_full) at SS; port registers' fab_clk arrival 206.8 ps on average at SS | the same run |
+| partition slew, capacitance and routing rules, run 29 | the kit's limits and the LEF's rules | pass (electrical 19 of 19 items, routing 6 of 6) | the same run |
+| IR drop and power, partition, run 29 | IR drop at most 0.5% | 0.355%; 8.78 mW on the workload | the same run |
 | scan shift, partition, run 25 | every chain | 8 of 8 chains, 1,483 to 1,538 flops | `make scan-shift-rwc_channel CHECK_STAGE=final`, run 25 |
 | rate-mux output phases, run 25 | at least 500 ps | 500 ps shortest over 8 switches (3,582 edges); 433 READs and 866 data flits counted across them | `make rate-switch` on the routed netlist of run 25 |
-| partition sign-off, run 25 | SIGNOFF PASS | 22 checks pass (DRC, LVS, equiv, the constraint audits, slack, clocks, IR drop among them); bench, mutants and coverage open, gatesim failed and record failed on figures recorded before the read-data schedule; gatesim is now listed for the drift run and the record renewed | whole partition sign-off run of run 25, runs/channel_route_r25.rst |
+| partition sign-off, run 29 | SIGNOFF PASS | 25 checks pass (DRC, LVS, equiv, gatesim, the constraint audits, slack, clocks, IR drop among them); record failed on the figures of run 25 | whole partition sign-off run of run 29, runs/channel_route_r29.rst |
 | top setup and hold, routed, run 28 | slack at least 0 | setup +2.2 ps at SS and hold +4.0 ps at FF in full and half; hold -32.1 ps at TT in shift on one scan input (scan_in[32] into u_bank0/u_resp/g_queue[4].payload_q[27] SI; -25.8 at SS, -30.8 at FF) (miss) | sign-off run of run 28 with `--only`, runs/top_route_r28.rst |
 | top slew and capacitance, routed, run 28 | slew at most 320 ps, the kit's capacitance limits | one pin over slew at SS in every mode (wire48717/A, 369.1 ps, a load of a post-route ECO buffer) (miss); capacitance passes | the same sign-off run |
 | fab_clk insertion, run 28 | at most 600 ps, skew at most 100 ps | 605.0 to 707.1 ps at SS, skew 102.1 ps at SS and 66.1 ps at FF (miss) | `make flat-timing CHECK_STAGE=final`, runs/top_flat_timing_r28.txt |
@@ -192,8 +194,9 @@ where `signoff/pending` lists it with the measured figure.
 
 - the top of run 28, signed off with `--only`, misses hold in shift by 32.1
   ps at TT on one scan input and slew on one pin (369.1 ps against 320);
-- both levels must be laid out and signed off again on the RTL of commit
-  37f2f54 (the partition's run 29, then the top on its views);
+- the top must be laid out and signed off again on the current RTL and
+  the views of the partition's run 29, after its clock-tree offsets for the
+  partition (`partition_tree_offset`) are measured again on run 29;
 - the top's cell count (80,090 at synthesis against the 54,000 that the
   specification's size allows; about 11,000 in each bank);
 - fab_clk insertion: 707.1 ps at SS in flat timing of run 28 against 600,
