@@ -340,6 +340,12 @@ $(BUILD)/rwc_top/reports/final_layout.png: $(BUILD)/rwc_top/final/rwc_top.odb $(
 	@$(KLAYOUT) -zz -r flow/picture.py -rd def_file=$(BUILD)/rwc_top/final/rwc_top.def -rd image_file=$@ -rd wires_only=1 \
 	    > $(BUILD)/rwc_top/logs/final_picture.log 2>&1 || { tail -20 $(BUILD)/rwc_top/logs/final_picture.log; exit 1; }
 
+# The routed partition's late clock arrival at SS and FF, which
+# partition_tree_offset in flow/rwc_top/backend.tcl is taken from
+$(BUILD)/rwc_channel/reports/clock_arrival_%.txt: $(CHANNEL_VIEW_DB) $(CHANNEL_VIEWS) $(call hashes,$(OPEN) flow/partition_clock_arrival.tcl flow/extract.tcl constraints/rwc_channel_full.sdc)
+	$(call openroad,rwc_channel,flow/partition_clock_arrival.tcl,clock_arrival_$*,INPUT_DB=$< CORNER=$*)
+	@grep 'late arrival' $(BUILD)/rwc_channel/logs/clock_arrival_$*.log > $@
+
 # The top's fab_clk arrivals by group after the tree, at SS and FF
 $(BUILD)/rwc_top/reports/clock_groups_%.rpt: $(BUILD)/rwc_top/4_1_tree.odb $(rwc_top_settings) $(rwc_top_backend) $(call hashes,flow/clock_groups.tcl constraints/rwc_top_full.sdc)
 	$(call openroad,rwc_top,flow/clock_groups.tcl,clock_groups_$*,INPUT_DB=$< SDC=constraints/rwc_top_full.sdc CORNER=$*)

@@ -87,3 +87,21 @@ the mends, and a second whole run with ``--record`` renews them. Hold at FF
 is 3.8 ps on a north input, within the 4 to 6 ps by which hold inside a
 partition can read worse in flat timing than alone, so flat timing of the
 top on this partition must be read for it.
+
+Clock offsets for the top
+-------------------------
+
+The top aims its trunk at the partition's register latency, which it reads
+from the view's clock tree path of ``fab_clk`` plus ``partition_tree_offset``
+(flow/rwc_top/backend.tcl). ``make
+build/rwc_channel/reports/clock_arrival_slow.txt`` (and ``_fast``) times the
+routed partition with its own parasitics and the views' constraints::
+
+    slow fab_clk: 9239 registers, late arrival 204.0 to 224.9 ps
+    fast fab_clk: 9239 registers, late arrival 134.4 to 153.6 ps
+    slow lnk_full: 2989 registers, late arrival 326.5 to 354.1 ps
+
+The views give 183.8 to 214.2 ps at SS and 122.1 to 146.3 ps at FF, so the
+offsets are 20 and 11 ps at SS and 12 and 7 ps at FF (run 25: 22 and 13, 13
+and 8). Measured the same way, the latest register at SS moved from 267 ps
+on run 25 to 224.9 ps, mostly from the SLVT tree.

@@ -7,15 +7,15 @@
 # the leaves are routed on M6 and M7 (12 ohm/um against 20 on M4).
 set clock_layers M6-M7
 set clock_wire_rc {-layers {M6 M7}}
-# The partition's view gives 206 to 254 ps from its fab_clk pin to its
-# registers at SS and 127 to 158 ps at FF: its least path early-derated and
-# its greatest underated. The routed partition timed with its own parasitics
-# reads 228 to 267 ps and 141 to 166 ps of late arrival past a sharp pin edge
-# (9,198 registers, 5% derate), so the trunk's aim and the clock reports add
-# the difference to each end, in ps by corner. (The views before run 21 were
-# timed without wires and read 158 to 206 and 96 to 123 ps, with offsets of
-# 69 and 60, 45 and 41 ps: runs/channel_views.rst.)
-set partition_tree_offset {slow {22 13} fast {13 8}}
+# The partition's view gives 184 to 214 ps from its fab_clk pin to its
+# registers at SS and 122 to 146 ps at FF: its least path early-derated and
+# its greatest underated. The routed partition of run 29 timed with its own
+# parasitics reads 204 to 225 ps and 134 to 154 ps of late arrival past the
+# pin with no driving cell (9,239 registers, 5% derate), so the trunk's aim
+# and the clock reports add the difference to each end, in ps by corner.
+# (Run 25's partition, in LVT, read 206 to 254 ps in its view and 228 to
+# 267 ps routed, offsets 22 and 13 ps; runs/channel_views.rst.)
+set partition_tree_offset {slow {20 11} fast {12 7}}
 set cts_flavour L
 set cts_root_buffer BUFx16f_ASAP7_75t_L
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
