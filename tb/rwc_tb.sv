@@ -1945,13 +1945,32 @@ module rwc_tb;
         end
     endtask
 
+    // Host h holds its wide credits and spends them on reads of four hit
+    // lines, four reads at a time, then takes back the odd flit's credit.
+    // Narrow credits keep coming back.
+    task automatic spend_wide_credits(int h, longint lines [4]);
+        int balance;
+        int reads;
+        tx_hold[h] = 1;
+        tx_release[h][1] = 1000;
+        balance = tx_balance[h][0];
+        reads = (balance + 1) / 2;
+        for (int n = 0; n < reads; n++) begin
+            void'(read_line(h, lines[n % 4]));
+            if (n % 4 == 3) begin
+                cycles(100);
+            end
+        end
+        cycles(200);
+        tx_release[h][0] = 2 * reads - balance;
+        wait_idle();
+    endtask
+
     task automatic held_credit_depths(int h);
         longint probe [16];
         longint line;
         longint unmapped;
         longint refused [$];
-        int balance;
-        int reads;
         int hits;
         int requests;
         int released;
@@ -1977,19 +1996,7 @@ module rwc_tb;
 
         // Spend every wide credit, four reads at a time so that few entries
         // are used before the sweep. Narrow credits keep coming back.
-        tx_hold[h] = 1;
-        tx_release[h][1] = 1000;
-        balance = tx_balance[h][0];
-        reads = (balance + 1) / 2;
-        for (int n = 0; n < reads; n++) begin
-            void'(read_line(h, probe[n % 4]));
-            if (n % 4 == 3) begin
-                cycles(100);
-            end
-        end
-        cycles(200);
-        tx_release[h][0] = 2 * reads - balance;
-        wait_idle();
+        spend_wide_credits(h, probe[0:3]);
 
         for (int depth = -1; depth < 15; depth++) begin
             line = line_at(page, 17 + depth);
@@ -2097,8 +2104,6 @@ module rwc_tb;
     task automatic snoop_behind_second_read(int h);
         longint filler [14];
         longint line;
-        int balance;
-        int reads;
         int ahead;
         int early;
         int first_cmd;
@@ -2115,20 +2120,7 @@ module rwc_tb;
         end
         wait_idle();
 
-        // spend every wide credit
-        tx_hold[h] = 1;
-        tx_release[h][1] = 1000;
-        balance = tx_balance[h][0];
-        reads = (balance + 1) / 2;
-        for (int n = 0; n < reads; n++) begin
-            void'(read_line(h, filler[n % 4]));
-            if (n % 4 == 3) begin
-                cycles(100);
-            end
-        end
-        cycles(200);
-        tx_release[h][0] = 2 * reads - balance;
-        wait_idle();
+        spend_wide_credits(h, filler[0:3]);
 
         for (int k = 0; k < 16; k++) begin
             line = line_at(TWICE_PAGE, 4 * k + 1);
