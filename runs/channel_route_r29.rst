@@ -105,3 +105,16 @@ The views give 183.8 to 214.2 ps at SS and 122.1 to 146.3 ps at FF, so the
 offsets are 20 and 11 ps at SS and 12 and 7 ps at FF (run 25: 22 and 13, 13
 and 8). Measured the same way, the latest register at SS moved from 267 ps
 on run 25 to 224.9 ps, mostly from the SLVT tree.
+
+``signoff run signoff/rwc_channel.toml -j 10 --record`` on the same final
+database, after the gatesim row went (commit 0a79620), 21 minutes::
+
+    PASS  gatesim      22 of 22 items passed
+    PASS  mutants      2 of 2 items passed
+    N/A   record       22 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS rwc_channel: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+Every other check read as in the first run. The figures written replace
+run 25's (cell area 6,851 to 7,047 um2, synthesis cells 29,280 to 31,311,
+wire 275,428 to 291,659 um, power 8.85 to 8.78 mW), and the next whole run
+compares against them.

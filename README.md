@@ -32,11 +32,12 @@ On this RTL all 11 bench runs pass at both levels. The workload run reads
 The partition was laid out on this RTL in run 29
 (runs/channel_route_r29.rst), from synthesis to GDS and its LEF and
 Liberty, with an SLVT clock tree, the ECO rounds, their full route and setup
-swaps of four hold cells. Its whole sign-off run passes 25 checks, among
-them slack (setup +2.1 ps at SS, hold +3.8 ps at FF, every mode), clocks,
-electrical, DRC, LVS, equiv, gatesim on the new netlists, the constraint
-audits, power (8.78 mW on the workload) and IR drop (0.355%); record failed
-on the figures recorded from run 25, and a run with `--record` renews them.
+swaps of four hold cells. It is signed off: a whole sign-off run with
+`--record` gives SIGNOFF PASS, 26 checks, among them slack (setup +2.1 ps
+at SS, hold +3.8 ps at FF, every mode), clocks, electrical, DRC, LVS,
+equiv, gatesim on the new netlists, the bench, mutants and coverage, the
+constraint audits, power (8.78 mW on the workload) and IR drop (0.355%).
+The record check wrote the new figures in that run and compared none.
 The top has not yet been laid out on this partition: every layout of the
 top listed below carries the RTL before the two mends, at commit 8206189,
 on the partition of run 25.
@@ -92,7 +93,7 @@ typical-only SRAM models or on the partition's timing views is an estimate.
 | IR drop and power, partition, run 29 | IR drop at most 0.5% | 0.355%; 8.78 mW on the workload | the same run |
 | scan shift, partition, run 25 | every chain | 8 of 8 chains, 1,483 to 1,538 flops | `make scan-shift-rwc_channel CHECK_STAGE=final`, run 25 |
 | rate-mux output phases, run 25 | at least 500 ps | 500 ps shortest over 8 switches (3,582 edges); 433 READs and 866 data flits counted across them | `make rate-switch` on the routed netlist of run 25 |
-| partition sign-off, run 29 | SIGNOFF PASS | 25 checks pass (DRC, LVS, equiv, gatesim, the constraint audits, slack, clocks, IR drop among them); record failed on the figures of run 25 | whole partition sign-off run of run 29, runs/channel_route_r29.rst |
+| partition sign-off, run 29 | SIGNOFF PASS | SIGNOFF PASS, 26 checks (DRC, LVS, equiv, gatesim, the constraint audits, slack, clocks, IR drop among them); record wrote the figures and compared none | whole partition sign-off run of run 29 with `--record`, runs/channel_route_r29.rst |
 | top setup and hold, routed, run 28 | slack at least 0 | setup +2.2 ps at SS and hold +4.0 ps at FF in full and half; hold -32.1 ps at TT in shift on one scan input (scan_in[32] into u_bank0/u_resp/g_queue[4].payload_q[27] SI; -25.8 at SS, -30.8 at FF) (miss) | sign-off run of run 28 with `--only`, runs/top_route_r28.rst |
 | top slew and capacitance, routed, run 28 | slew at most 320 ps, the kit's capacitance limits | one pin over slew at SS in every mode (wire48717/A, 369.1 ps, a load of a post-route ECO buffer) (miss); capacitance passes | the same sign-off run |
 | fab_clk insertion, run 28 | at most 600 ps, skew at most 100 ps | 605.0 to 707.1 ps at SS, skew 102.1 ps at SS and 66.1 ps at FF (miss) | `make flat-timing CHECK_STAGE=final`, runs/top_flat_timing_r28.txt |
@@ -195,8 +196,8 @@ where `signoff/pending` lists it with the measured figure.
 - the top of run 28, signed off with `--only`, misses hold in shift by 32.1
   ps at TT on one scan input and slew on one pin (369.1 ps against 320);
 - the top must be laid out and signed off again on the current RTL and
-  the views of the partition's run 29, after its clock-tree offsets for the
-  partition (`partition_tree_offset`) are measured again on run 29;
+  the views of the partition's run 29 (run 30, started through global route
+  at commit 8dc1bb6; `partition_tree_offset` is measured on run 29);
 - the top's cell count (80,090 at synthesis against the 54,000 that the
   specification's size allows; about 11,000 in each bank);
 - fab_clk insertion: 707.1 ps at SS in flat timing of run 28 against 600,
