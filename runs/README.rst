@@ -311,13 +311,23 @@ produce the figure.
      - top_route_r27.rst
    * - 28
      - rwc_top
-     - run 27's placement with leaf buffers moved to their registers, trunk buffers at most 80 um apart along x and SLVT link port buffers; route (1 h 47 min on 10 threads), 47 setup swaps, post-route ECO (1,164 cells), second route (1 h 38 min), 28 setup swaps, GDS; figures from the flow's extracted sessions of the final database, not from sign-off: shift hold -35.32 ps on one scan input, 1 pin over slew
-     - +2.78
+     - run 27's placement with leaf buffers moved to their registers, trunk buffers at most 80 um apart along x and SLVT link port buffers; route (1 h 47 min on 10 threads), 47 setup swaps, post-route ECO (1,164 cells), second route (1 h 38 min), 28 setup swaps, GDS; sign-off with --only: setup +2.2 ps at SS, hold +4.0 ps at FF in full and half, -32.1 ps at TT in shift on one scan input, 1 pin over slew, LVS pass; flat timing: setup -33.2 ps, fab_clk 707.1 ps
+     - +2.2
      - 0
-     - +4.00 (SS and FF)
+     - -32.1 (TT, shift; +4.0 at FF in full and half)
      - 0
      - 0 (router, second route)
      - 89,850 with macros (55%) at global route
      - top_route_r28.rst
+   * - 29
+     - rwc_channel
+     - current RTL (held snoops, slot-order issue) from synthesis to GDS and views, SLVT clock tree: route (1 h 30 min on 8 threads), ECO rounds, their full route (1 h 25 min on 14 threads), setup swaps of 4 hold cells; whole sign-off run SIGNOFF PASS
+     - +2.1
+     - 0
+     - +3.8 (FF)
+     - 0
+     - 0 (router)
+     - 7,047 (67%)
+     - channel_route_r29.rst
 
 Bench runs on the RTL are recorded in bench.rst.
