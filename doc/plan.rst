@@ -110,7 +110,9 @@ Top
        next to it and queues them at every bank, with two request and two
        snoop-response slots per partition and bank. Each bank takes one
        request per cycle, round-robin, with the configuration decoder as a
-       fifth requester.
+       fifth requester. A READ that meets its channel's slot at the bank
+       goes first, unless the round-robin's choice was passed over twice
+       running.
    * - ``rwc_rd_xbar``
      - Gives each partition one wide flit and one snoop per cycle. A launch
        register by each bank and a register by each partition put every bus
@@ -707,6 +709,23 @@ slots (R7), and a READ entry is freed in the cycle in which its data leaves
 the tx wide FIFO, since the tracker's 16 entries are a limit at full rate
 too.
 
+Requests of other channels reach the bank as well. A channel whose link is
+faster than ``fab_clk`` has tx slots to spare, so when the bank whose slot
+comes next has nothing for it, its tracker issues to another bank. There its
+READ can reach the queue heads in the same cycle as the READ of the channel
+whose slot is about to start. If the bank's round-robin took the first one,
+the slot owner's READ would reach L1 and L2 after its slot's first cycle,
+wait a round in the response queue and then take the channel's next slot at
+that bank, so that every later line of the channel there would leave a round
+late for as long as the stream lasts. The request crossbar therefore counts
+slots as the banks do. A READ granted in a bank's request arbiter is in L1
+two cycles later and in L2 three cycles later, so in every pair of cycles one
+channel's slot at that bank starts as its READ reaches L1 or L2, and that
+channel's READ at the head of its queue is granted ahead of the round-robin.
+A bank full of slot owners' READs would then never serve an INVAL, so the
+round-robin's choice is passed over at most twice running and then granted.
+An INVAL is thus granted within 15 requests that the bank takes.
+
 A bank whose queue holds two or more entries, all for one channel, serves
 them at once, off the schedule, so that a host streaming from one bank keeps
 its pace while the other banks are busy.
@@ -719,12 +738,16 @@ testbench measures the data flits per link cycle at the tx pins. The workload
 run prints ``read_gbps``, the worst of eight fixed phase sets, among them
 link edges 145, 95, 309 and 192 ps after ``fab_clk``'s. The drift run runs
 the links at 1000, 1001, 1002 and 1003 ps at once, needs a data flit in
-every link cycle of two 1-us windows a link, and prints ``read_drift_gbps``
+every link cycle of four 1-us windows a link, and prints ``read_drift_gbps``
 from the worst link. The target of both is 128 GB/s, which is data in every
 link cycle. A link faster than ``fab_clk`` can carry at most one flit per
-``fab_clk`` cycle, so the drift run's second set, with every link at 996 to
-999 ps, needs that many in each window, less one flit for each window edge. The workload run also prints the figure for random lines,
-which is recorded beside it without a target.
+``fab_clk`` cycle, so a faster link needs that many in each window, less one
+flit for each window edge. The drift run's other sets run every link at 996
+to 999 ps, and faster and slower links at once (997, 1001, 1002 and 1003 ps,
+and 999, 1001, 997 and 1003 ps). The workload run also prints the figure for
+random lines, which is recorded beside it without a target. The directed run
+maps and unmaps a page while every host reads lines of that page in one
+bank, and each command must be answered within 2 us.
 
 Test
 ----

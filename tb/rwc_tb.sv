@@ -717,31 +717,35 @@ module rwc_tb;
     endtask
 
     // Sustained hits with the link clocks off fab_clk, so that their phases
-    // drift. The same warm lines are read as in the workload, in two sets
+    // drift. The same warm lines are read as in the workload, in four sets
     // that each start from idle. The first set runs the links at 1000, 1001,
     // 1002 and 1003 ps, so that the phases of channels 1 to 3 drift through a
-    // whole fab cycle every 1000, 500 and 333 ns. The second runs them faster
-    // than fab_clk, at 997, 998, 999 and 996 ps. After 500 ns of settling
-    // every link is judged in two 1 us windows. The host counts flits and
-    // link cycles at its own edge and both are read together, so a window
-    // edge never splits a cycle from its flit. A link at or slower than
-    // fab_clk passes a window only with a data flit in every link cycle. A
-    // faster link can carry at most one flit per fab_clk cycle, and passes
-    // with the window's fab cycles less one flit for each of its two edges,
-    // because the delay from the tx FIFO write to the host's count moves by
-    // up to a link cycle as the phase drifts. Only the links at or slower
-    // than fab_clk give the figure. This run is kept apart from the workload,
-    // whose activity sets the power and IR-drop figures.
-    localparam int DRIFT_SETS = 2;
+    // whole fab cycle every 1000, 500 and 333 ns. The second runs them all
+    // faster than fab_clk, at 997, 998, 999 and 996 ps. The other two mix
+    // faster and slower links, whose phases drift in opposite directions at
+    // once. A loss in those sets can skip a whole microsecond, so each set is
+    // judged over four 1 us windows after 500 ns of settling. The host
+    // counts flits and link cycles at its own edge and both are read
+    // together, so a window edge never splits a cycle from its flit. A link
+    // at or slower than fab_clk passes a window only with a data flit in
+    // every link cycle. A faster link can carry at most one flit per fab_clk
+    // cycle, and passes with the window's fab cycles less one flit for each
+    // of its two edges, because the delay from the tx FIFO write to the
+    // host's count moves by up to a link cycle as the phase drifts. Only the
+    // links at or slower than fab_clk give the figure. This run is kept apart
+    // from the workload, whose activity sets the power and IR-drop figures.
+    localparam int DRIFT_SETS = 4;
     localparam real DRIFT_SETTLE_NS = 500.0;
     localparam real DRIFT_WINDOW_NS = 1000.0;
-    localparam int DRIFT_WINDOWS = 2;
+    localparam int DRIFT_WINDOWS = 4;
     localparam int DRIFT_EDGE_FLITS = 1;
 
     // link periods in ps
     int drift_period_ps [DRIFT_SETS][4] = '{
         '{1000, 1001, 1002, 1003},
-        '{997, 998, 999, 996}
+        '{997, 998, 999, 996},
+        '{997, 1001, 1002, 1003},
+        '{999, 1001, 997, 1003}
     };
 
     task automatic run_drift();
@@ -1293,6 +1297,69 @@ module rwc_tb;
         get_delay_max = delay_max;
     endtask
 
+    // MAP and UNMAP while every host reads the 16 lines of one page that
+    // share bank 0, as fast as it can, first with READs only and then with
+    // one WRITE in ten. Slot precedence must still leave the decoder's INVALs
+    // their turn at the bank, so each MAP that moves the page and each UNMAP
+    // is answered within REMAP_BOUND_NS. A full bank takes a request every
+    // other cycle, so its 16 INVALs, each behind at most one round-robin turn
+    // of the four channels, need about 160 cycles, and the snoops of the
+    // hosts' copies and the WRITEs' PUTs add a few hundred ns.
+    localparam int REMAP_PAGE = 24'h000A37;
+    localparam real REMAP_BOUND_NS = 2000.0;
+
+    task automatic timed_config(int op, logic [35:0] rpage, string label);
+        int cmd;
+        real start;
+        start = now_ns();
+        cmd = config_op(op, 48'(REMAP_PAGE), rpage, 0);
+        while (!cmd_done[cmd] && now_ns() - start < REMAP_BOUND_NS) begin
+            @(posedge fab_clk);
+        end
+        if (!cmd_done[cmd]) begin
+            fail($sformatf("%s not answered within %0.0f ns", label, REMAP_BOUND_NS));
+            return;
+        end
+        note($sformatf("%s answered after %0.0f ns", label, now_ns() - start));
+    endtask
+
+    task automatic remaps_under_reads();
+        string traffic;
+        note("MAP and UNMAP while every host reads one bank");
+        map_pages(REMAP_PAGE, 1);
+        pool.delete();
+        for (int k = 0; k < 16; k++) begin
+            pool.push_back(line_at(REMAP_PAGE, 4 * k));
+        end
+        for (int write_pct = 0; write_pct <= 10; write_pct += 10) begin
+            traffic = write_pct == 0 ? "READs" : "READs and WRITEs";
+            for (int h = 0; h < 4; h++) begin
+                max_outstanding[h] = 48;
+                write_over_read[h] = 1;
+                gen_write_pct[h] = write_pct;
+                gen_limit[h] = -1;
+                gen_mode[h] = 3;
+            end
+            cycles(200);
+            timed_config(CFG_MAP, remote_page(REMAP_PAGE) ^ 36'h0_0020_0000,
+                         $sformatf("MAP of page %06h to a new remote page under %s to bank 0", REMAP_PAGE, traffic));
+            timed_config(CFG_MAP, remote_page(REMAP_PAGE),
+                         $sformatf("MAP of page %06h back to its remote page under %s to bank 0", REMAP_PAGE, traffic));
+            timed_config(CFG_UNMAP, '0, $sformatf("UNMAP of page %06h under %s to bank 0", REMAP_PAGE, traffic));
+
+            // The scoreboard judges an ERR_CMP by the mapping at its arrival,
+            // so the READs sent while the page is unmapped drain before the
+            // page is mapped again.
+            stop_generators();
+            wait_idle();
+            map_pages(REMAP_PAGE, 1);
+        end
+        for (int h = 0; h < 4; h++) begin
+            write_over_read[h] = 0;
+            gen_write_pct[h] = 0;
+        end
+    endtask
+
     task automatic run_directed();
         map_pages(PROBE_PAGE, 1);
         set_probe_lines(PROBE_PAGE);
@@ -1307,6 +1374,7 @@ module rwc_tb;
         write_over_own_read();
         same_set_writes();
         snoops_behind_fills();
+        remaps_under_reads();
         probe_cfg_credits();
     endtask
 
@@ -2886,7 +2954,7 @@ module rwc_tb;
         end
         case (test_name)
             "workload": watchdog_ns = 24000.0;
-            "drift": watchdog_ns = 12000.0;
+            "drift": watchdog_ns = 30000.0;
             "latency": watchdog_ns = 8000.0;
             "directed": watchdog_ns = 60000.0;
             "races": watchdog_ns = 60000.0;

@@ -5,7 +5,9 @@
 // slots and two snoop-response slots per partition and bank, which the
 // partition's credits guard. Each bank takes one request per cycle, round-robin
 // over the four partitions and the configuration decoder's INVAL, and one snoop
-// response per cycle. A freed slot returns its credit through a register at
+// response per cycle. A READ that meets its channel's slot at the bank goes
+// ahead of the round-robin, which is passed over at most twice running (slot
+// precedence, below). A freed slot returns its credit through a register at
 // each end.
 module rwc_req_xbar (
     input  logic             clk,
@@ -66,6 +68,20 @@ module rwc_req_xbar (
     logic [3:0][3:0]        req_freed;
     logic [3:0][3:0]        snp_freed;
 
+    // Slot precedence. A READ granted here is in L1 two cycles later and in
+    // L2 three, and issues without queueing only if one of them is the first
+    // cycle of its channel's slot at the bank (rwc_bank_resp). A slot owner
+    // that lost that cycle to the round-robin would hold every later line of
+    // its channel at the bank a round late, so its READ goes first. The
+    // round-robin's choice is passed over at most SLOT_PASSES times running
+    // and then granted, so INVALs and other requests are never starved by a
+    // bank full of slot owners' READs. The slot count runs as the banks'
+    // from reset.
+    localparam int SLOT_PASSES = 2;
+    logic [2:0]             slot_count;
+    logic [3:0][3:0]        slot_turn;
+    logic [3:0][1:0]        slot_passed;
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             spine_req_valid <= '0;
@@ -76,6 +92,26 @@ module rwc_req_xbar (
         end
     end
 
+    // the banks' slot count, and each bank's slot channel for the count
+    // after it, one-hot
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            slot_count <= 3'd0;
+            for (int b = 0; b < 4; b++) begin
+                slot_turn[b] <= 4'b0001 << 2'(2'(b) - 2'd1);
+            end
+        end else begin
+            slot_count <= slot_count + 3'd1;
+            for (int b = 0; b < 4; b++) begin
+                slot_turn[b] <= 4'b0001 << slot_chan(2'(b), slot_count + 3'd1);
+            end
+        end
+    end
+
+    function automatic logic [1:0] slot_chan(input logic [1:0] bank, input logic [2:0] count);
+        slot_chan = bank - (count[2:1] + 2'd1 + 2'(count[0]));
+    endfunction
+
     always_ff @(posedge clk) begin
         spine_req_op <= ch_req_op;
         spine_req_line <= ch_req_line;
@@ -85,6 +121,11 @@ module rwc_req_xbar (
 
     for (genvar b = 0; b < 4; b++) begin : g_bank
         logic [4:0]  request;
+        logic [4:0]  rr_grant;
+        logic [3:0]  head_read;
+        logic [3:0]  slot_read;
+        logic        slot_first;
+        logic        slot_over;
         logic        req_fire;
         logic [33:0] req_picked;
         logic [27:0] snp_picked;
@@ -119,6 +160,7 @@ module rwc_req_xbar (
             );
 
             assign req_pick[b][c] = {34{req_grant[b][c]}} & req_head[b][c];
+            assign head_read[c] = req_head_valid[b][c] && !req_head[b][c][33];
             assign snp_pick[b][c] = {28{snp_grant[b][c]}} & snp_head[b][c];
 
             // credit return, registered by the bank and again by the partition
@@ -141,15 +183,31 @@ module rwc_req_xbar (
         assign request = {inval_valid[b], req_head_valid[b]};
         assign req_fire = req_valid[b] && req_ready[b];
 
+        // the slot channel's READ, unless the round-robin's choice was
+        // passed over already
+        assign slot_read = slot_turn[b] & head_read;
+        assign slot_first = (slot_read != 4'b0000) && (slot_passed[b] < SLOT_PASSES);
+        assign slot_over = slot_first && (rr_grant[3:0] != slot_read);
+
         rwc_top_rr_arb #(
             .N(5)
         ) u_req_arb (
             .clk(clk),
             .rst_n(rst_n),
             .request(request),
-            .advance(req_fire),
-            .grant(req_grant[b])
+            .advance(req_fire && !slot_over),
+            .grant(rr_grant)
         );
+
+        assign req_grant[b] = slot_first ? {1'b0, slot_read} : rr_grant;
+
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                slot_passed[b] <= '0;
+            end else if (req_fire) begin
+                slot_passed[b] <= slot_over ? slot_passed[b] + 2'd1 : 2'd0;
+            end
+        end
 
         assign req_valid[b] = |request;
         assign req_pop[b] = req_grant[b][3:0] & {4{req_ready[b]}};
