@@ -329,5 +329,25 @@ produce the figure.
      - 0 (router)
      - 7,047 (67%)
      - channel_route_r29.rst
+   * - 30
+     - rwc_top
+     - the RTL of 37f2f54 on run 29's views, stopped at the power grid when its machine was replaced; no figure was read
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - 31
+     - rwc_channel
+     - run 29 rebuilt from committed files on a new machine: the same cell count at synthesis and the same slack at global route and after the setup swaps, 291,534 and 291,658 um of wire after the two routes as in run 29; route 52 min on 8 threads, full route after the ECO rounds 43 min on 14 threads
+     - +2.1
+     - 0
+     - +3.8 (FF)
+     - 0
+     - 0 (router)
+     - 7,047 (67%)
+     - channel_route_r29.rst
 
 Bench runs on the RTL are recorded in bench.rst.
