@@ -28,11 +28,6 @@ set_case_analysis 0 [get_ports scan_en]
 # so the lnk_half pins are held.
 set_case_analysis 0 [get_ports lnk_half*]
 
-# The partitions count request ids up to TRACKER_ENTRIES, which is 16, so
-# their req_id[4] is constant 0 and their timing view has no arc from it. The
-# spine registers behind it take the value as case analysis.
-set_case_analysis 0 [get_pins {u_channel*/req_id[4]}]
-
 # Derates
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

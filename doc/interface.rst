@@ -421,7 +421,8 @@ withholds its wide credits.
 
 The tracker issues a READ only when it has reserved two slots in its tx wide
 FIFO and the skid buffer in front of it (20 slots in all), and a WRITE when it
-has one, so ``rsp_*`` has no back-pressure. The top presents no new snoop on
+has one, so ``rsp_*`` has no back-pressure. Request ids run from 0 to
+``TRACKER_ENTRIES`` - 1 (19). The top presents no new snoop on
 ``rsp_snp_*`` more than 8 cycles after ``lnk_up`` falls. ``lnk_up`` rises at
 least 16 ``fab_clk`` cycles after the cycle in which ``rsp_*`` carried the
 channel's last answer, and ``ready`` rises only after it.

@@ -30,14 +30,14 @@ so every copy has the same pins and the same clock tree. Utilization counts
 placed standard cells and taps (no fill) plus macros over the core area. At the
 top the SRAMs and the four partition outlines count as macros.
 
-The partition has one sizing parameter, ``TRACKER_ENTRIES`` (16 planned, 12 to
+The partition has one sizing parameter, ``TRACKER_ENTRIES``, set to 20 (12 to
 24 accepted). Function sets the lower end. A channel needs about eight READs in
 flight to keep its tx wide FIFO full (16 slots, two per READ, over a slot loop
 of 12 to 15 cycles), plus room for WRITEs that wait for their snoops and their
-PUT_ACK, so 12 is the least we accept. The parameter is set once, after the
-first synthesis, to the value that brings the partition nearest 23,000 cells.
-If no value in the range comes close, the cell estimate is corrected rather
-than the design padded or cut. The first synthesis sets this figure.
+PUT_ACK, so 12 is the least we accept. A link slower than ``fab_clk`` also
+needs READs waiting in every bank list, and 16 entries proved too few for that
+(see Throughput), so the parameter is 20 and the partition's cell count
+follows from it.
 
 Units
 -----
@@ -702,12 +702,22 @@ from L1 in that first cycle, so a channel meets its slot at either parity.
 For example, channel 0 reading lines 0, 1, 2 and 3 asks banks 0 to 3 two
 cycles apart, and each request reaches its bank just as the bank's slot for
 channel 0 begins. When a link's phase drifts and the host's READs come a
-cycle late, the next grant simply goes to the bank whose slot comes next,
-and no line waits a round of eight cycles. The slot loop, from issue to the
-return of the freed slot, is about 15 cycles, against the tracker's 20 tx
-slots (R7), and a READ entry is freed in the cycle in which its data leaves
-the tx wide FIFO, since the tracker's 16 entries are a limit at full rate
-too.
+cycle late, the next grant simply goes to the bank whose slot comes next.
+
+A link slower than ``fab_clk`` takes lines less often than its slots come,
+so the tracker's entries stay in use and a host's READ enters in the cycle in
+which an entry frees. The slot loop, from issue to the return of the freed
+slot, is about 15 cycles, against the tracker's 20 tx slots (R7), and a READ
+entry is freed in the cycle in which its data leaves the tx wide FIFO, so
+about ten entries are on the loop and the rest wait in the bank lists. With
+16 entries the lists held one or two READs, and after a slip of the link the
+list of the bank whose slot came next could be empty. That line then waited
+a round, the tx wide FIFO ran dry, and each idle link cycle freed no tx slot
+for the slots that followed, so a 1001 ps link lost two to six flits in a
+1-us window at about two starting phases in 100. With 20 entries four more
+READs wait, one for each bank in a stream of consecutive lines, and the
+drift sweep finds no short window.
+
 
 Requests of other channels reach the bank as well. A channel whose link is
 faster than ``fab_clk`` has tx slots to spare, so when the bank whose slot

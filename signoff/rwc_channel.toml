@@ -137,9 +137,3 @@ reason = "link reset, asserted asynchronously and released through the link-side
 scheme = "qualified"
 from = ["u_rx_narrow.g_entry[*].word*", "u_rx_wide.g_entry[*].word*", "u_tx_narrow.g_entry[*].word*", "u_tx_wide.g_entry[*].word*"]
 reason = "FIFO words, written at least two reader cycles before the synchronized write pointer lets the reader select them"
-
-# With 16 tracker entries the top bit of a request id is never set
-[[allow]]
-what = "constant_output"
-names = ["req_id[4]"]
-reason = "request ids count tracker entries, and TRACKER_ENTRIES is 16, so bit 4 stays 0; the port is five bits wide so that the top carries up to 24 entries"

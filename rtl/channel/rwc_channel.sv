@@ -2,7 +2,7 @@
 // The link side runs on the rate mux output and the fab side on fab_clk. They meet only
 // in the four async FIFOs, the FIFO reset handshake and two status synchronizers.
 module rwc_channel #(
-    parameter int TRACKER_ENTRIES = 16
+    parameter int TRACKER_ENTRIES = 20
 ) (
     input  logic [255:0] rx_flit,
     input  logic         rx_valid,
