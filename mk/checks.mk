@@ -1,7 +1,7 @@
 # Own checks: scan shift, flat timing and the level targets
 
 .PHONY: own-checks own-checks-fails scan-shift scan-shift-rwc_channel scan-shift-rwc_top scan-shift-fails \
-        flat-timing flat-timing-fails level-report level-report-fails check-floorplan-pending-fails
+        flat-timing flat-timing-fails level-report level-report-fails check-floorplan-pending-fails drift-sweep
 
 CHECKS_OUT ?= $(BUILD)/checks
 SIGNOFF_OUT ?= $(BUILD)/signoff
@@ -159,3 +159,8 @@ check-floorplan-pending-fails: $(BUILD)/rwc_channel/3_3_place.odb
 	@! $(call CHECK_FLOORPLAN,$(FLOORPLAN_CASES)/no_such_file,$<,no_pending)
 	@grep '^FAIL no $(FLOORPLAN_CASES)/no_such_file$$' $(FLOORPLAN_CASES)/no_pending.txt
 	@echo "check_floorplan fails on a chain miss left out of signoff/pending or listed with another figure, and without the file, as it must"
+
+# The testbench's drift run from 200 starting phases of each set, on a bench
+# binary built elsewhere: make drift-sweep BENCH=path/to/rwc_tb
+drift-sweep:
+	tests/drift_sweep/run $(BENCH) --out $(CHECKS_OUT)/drift_sweep

@@ -10,6 +10,7 @@ module rwc_tb;
     real  full_stretch_ns [4] = '{0.0, 0.0, 0.0, 0.0};
     real  full_period_ns [4] = '{1.0, 1.0, 1.0, 1.0};
     real  fab_edge_ns = 0.0;
+    longint fab_count = 0;
     real  half_stretch_ns [4] = '{0.0, 0.0, 0.0, 0.0};
     logic fab_clk = 0;
     logic scan_clk = 0;
@@ -64,6 +65,7 @@ module rwc_tb;
         forever begin
             #(fab_period_ns * 0.5 * 1ns) fab_clk = 1;
             fab_edge_ns = now_ns();
+            fab_count++;
             #(fab_period_ns * 0.5 * 1ns) fab_clk = 0;
         end
     end
@@ -717,15 +719,15 @@ module rwc_tb;
     endtask
 
     // Sustained hits with the link clocks off fab_clk, so that their phases
-    // drift. The same warm lines are read as in the workload, in four sets
+    // drift. The same warm lines are read as in the workload, in five sets
     // that each start from idle. The first set runs the links at 1000, 1001,
     // 1002 and 1003 ps, so that the phases of channels 1 to 3 drift through a
     // whole fab cycle every 1000, 500 and 333 ns. The second runs them all
-    // faster than fab_clk, at 997, 998, 999 and 996 ps. The other two mix
-    // faster and slower links, whose phases drift in opposite directions at
-    // once. A loss in those sets can skip a whole microsecond, so each set is
-    // judged over four 1 us windows after 500 ns of settling. The host
-    // counts flits and link cycles at its own edge and both are read
+    // faster than fab_clk, at 997, 998, 999 and 996 ps. The third and fourth
+    // mix faster and slower links, whose phases drift in opposite directions
+    // at once, and the fifth runs every link at 1001 ps. A loss in those sets
+    // can skip a whole microsecond, so each set is judged over 1 us windows.
+    // The host counts flits and link cycles at its own edge and both are read
     // together, so a window edge never splits a cycle from its flit. A link
     // at or slower than fab_clk passes a window only with a data flit in
     // every link cycle. A faster link can carry at most one flit per fab_clk
@@ -734,63 +736,212 @@ module rwc_tb;
     // host's count moves by up to a link cycle as the phase drifts. Only the
     // links at or slower than fab_clk give the figure. This run is kept apart
     // from the workload, whose activity sets the power and IR-drop figures.
-    localparam int DRIFT_SETS = 4;
+    //
+    // A loss shows at only a few starting phases of the links, so the run
+    // can also start each set at many phases: +drift_phases=N phases from
+    // index +drift_first=P, drawn from +drift_seed=S, of every set or of set
+    // +drift_set=K alone. Each phase settles for 3 us and is judged over 20
+    // windows. Without +drift_phases each set runs once from the phases that
+    // the previous set left, and the fixed cases follow.
+    localparam int DRIFT_SETS = 5;
     localparam real DRIFT_SETTLE_NS = 500.0;
     localparam real DRIFT_WINDOW_NS = 1000.0;
     localparam int DRIFT_WINDOWS = 4;
     localparam int DRIFT_EDGE_FLITS = 1;
+    localparam real DRIFT_PHASE_SETTLE_NS = 3000.0;
+    localparam int DRIFT_PHASE_WINDOWS = 20;
 
     // link periods in ps
     int drift_period_ps [DRIFT_SETS][4] = '{
         '{1000, 1001, 1002, 1003},
         '{997, 998, 999, 996},
         '{997, 1001, 1002, 1003},
-        '{999, 1001, 997, 1003}
+        '{999, 1001, 997, 1003},
+        '{1001, 1001, 1001, 1001}
     };
 
-    task automatic run_drift();
-        int flits [DRIFT_SETS][4][DRIFT_WINDOWS];
-        int link [DRIFT_SETS][4][DRIFT_WINDOWS];
-        real window_ns [DRIFT_SETS][DRIFT_WINDOWS];
+    // Starting phases at which links lost flits in the first or second
+    // window after 3 us (phases 11, 12 and 76 of seed 1 in sets 0, 3 and 4):
+    // the set, each link's rising edge after fab_clk's in ps, and the windows
+    localparam int DRIFT_CASES = 3;
+    int drift_case_set [DRIFT_CASES] = '{0, 3, 4};
+    int drift_case_edge_ps [DRIFT_CASES][4] = '{
+        '{780, 901, 784, 373},
+        '{203, 968, 185, 423},
+        '{972, 690, 644, 980}
+    };
+    int drift_case_windows [DRIFT_CASES] = '{2, 2, 2};
+
+    int drift_phases = 0;
+    int drift_first = 0;
+    int drift_set = -1;
+    longint unsigned drift_seed = 1;
+
+    typedef struct {
+        string span;
+        int channel;
+        int period_ps;
+        int window;
+        int flits;
+        int link_count;
+        real from_ns;
+    } drift_window_t;
+
+    drift_window_t drift_log [$];
+
+    function automatic real drift_watchdog_ns();
+        int sets;
+        sets = drift_set >= 0 ? 1 : DRIFT_SETS;
+        if (drift_phases > 0) begin
+            return 5000.0 + real'(sets * drift_phases)
+                * (DRIFT_PHASE_SETTLE_NS + DRIFT_PHASE_WINDOWS * DRIFT_WINDOW_NS + 2000.0);
+        end
+        return 60000.0;
+    endfunction
+
+    // link edge of phase P of a set, in ps after fab_clk's edge
+    function automatic int drift_phase_ps(int set, int phase, int h);
+        longint unsigned mix;
+        mix = drift_seed * 64'h9E3779B97F4A7C15 ^ (64'(set) << 48) ^ (64'(phase) << 8) ^ 64'(h);
+        mix = (mix ^ (mix >> 30)) * 64'hBF58476D1CE4E5B9;
+        mix = (mix ^ (mix >> 27)) * 64'h94D049BB133111EB;
+        mix = mix ^ (mix >> 31);
+        return int'(mix % 64'($rtoi(fab_period_ns * 1000.0 + 0.5)));
+    endfunction
+
+    // Each link's next edge but one is moved so that an edge falls edge_ps[h]
+    // after the fab_clk edge at which the task returns. That edge is at a
+    // count of fab cycles divisible by 64, because the banks count slots
+    // from reset and a phase must meet the same slot round wherever it runs.
+    task automatic place_link_edges(int edge_ps [4]);
+        longint start_ps;
+        longint now_ps;
+        longint period_ps;
+        longint ahead_ps;
+        @(posedge fab_clk);
+        while (fab_count % 64 != 0) begin
+            @(posedge fab_clk);
+        end
+        start_ps = longint'(now_ns() * 1000.0) + 64 * longint'(fab_period_ns * 1000.0);
+        for (int h = 0; h < 4; h++) begin
+            period_ps = longint'(full_period_ns[h] * 1000.0);
+            link_edge(h);
+            now_ps = longint'(now_ns() * 1000.0);
+            ahead_ps = start_ps + edge_ps[h] - now_ps - period_ps;
+            full_stretch_ns[h] = real'(ahead_ps % period_ps) / 1000.0;
+        end
+        @(posedge fab_clk);
+        while (fab_count % 64 != 0) begin
+            @(posedge fab_clk);
+        end
+    endtask
+
+    task automatic measure_drift(string span, int set, int windows);
+        drift_window_t entry;
         int flit_start [4];
         int link_start [4];
+        real from_ns;
+        for (int w = 0; w < windows; w++) begin
+            from_ns = now_ns();
+            for (int h = 0; h < 4; h++) begin
+                flit_start[h] = data_flits[h];
+                link_start[h] = link_cycles[h];
+            end
+            #(DRIFT_WINDOW_NS * 1ns);
+            for (int h = 0; h < 4; h++) begin
+                entry.span = span;
+                entry.channel = h;
+                entry.period_ps = drift_period_ps[set][h];
+                entry.window = w;
+                entry.flits = data_flits[h] - flit_start[h];
+                entry.link_count = link_cycles[h] - link_start[h];
+                entry.from_ns = from_ns;
+                drift_log.push_back(entry);
+            end
+        end
+    endtask
+
+    task automatic drift_from_phase(string span, int set, int edge_ps [4], int windows);
+        note(span);
+        stop_generators();
+        wait_idle();
+        for (int h = 0; h < 4; h++) begin
+            full_period_ns[h] = real'(drift_period_ps[set][h]) / 1000.0;
+        end
+        place_link_edges(edge_ps);
+        start_streams(1);
+        cycles(int'(DRIFT_PHASE_SETTLE_NS));
+        measure_drift(span, set, windows);
+    endtask
+
+    function automatic string edge_list(int edge_ps [4]);
+        return $sformatf("edges %0d/%0d/%0d/%0d ps", edge_ps[0], edge_ps[1], edge_ps[2], edge_ps[3]);
+    endfunction
+
+    task automatic run_drift();
+        int edge_ps [4];
+        int flit_sum [string];
+        int link_sum [string];
         int fab_ps;
         int fab_cycles;
-        int flit_sum;
-        int link_sum;
-        int period;
-        string carried;
+        bit started;
+        bit below [$];
+        string key;
+        string limit;
         real share;
         real worst;
         real gbps;
+        if (drift_set >= DRIFT_SETS || drift_phases < 0 || drift_first < 0) begin
+            fail($sformatf("drift: no set %0d, or phases %0d from %0d", drift_set, drift_phases, drift_first));
+            return;
+        end
         warm_work_lines();
         stop_generators();
         wait_idle();
-        fab_ps = $rtoi(fab_period_ns * 1000.0 + 0.5);
-        fab_cycles = $rtoi(DRIFT_WINDOW_NS / fab_period_ns + 0.5);
-        for (int set = 0; set < DRIFT_SETS; set++) begin
-            for (int h = 0; h < 4; h++) begin
-                full_period_ns[h] = real'(drift_period_ps[set][h]) / 1000.0;
-            end
-            if (set > 0) begin
-                stop_generators();
-                wait_idle();
-            end
-            start_streams(1);
-            cycles(int'(DRIFT_SETTLE_NS));
 
-            // windows
-            for (int w = 0; w < DRIFT_WINDOWS; w++) begin
-                window_ns[set][w] = now_ns();
-                for (int h = 0; h < 4; h++) begin
-                    flit_start[h] = data_flits[h];
-                    link_start[h] = link_cycles[h];
+        // starting phases of the sweep
+        if (drift_phases > 0) begin
+            for (int set = 0; set < DRIFT_SETS; set++) begin
+                if (drift_set >= 0 && set != drift_set) begin
+                    continue;
                 end
-                #(DRIFT_WINDOW_NS * 1ns);
-                for (int h = 0; h < 4; h++) begin
-                    flits[set][h][w] = data_flits[h] - flit_start[h];
-                    link[set][h][w] = link_cycles[h] - link_start[h];
+                for (int p = drift_first; p < drift_first + drift_phases; p++) begin
+                    for (int h = 0; h < 4; h++) begin
+                        edge_ps[h] = drift_phase_ps(set, p, h);
+                    end
+                    drift_from_phase($sformatf("set %0d phase %0d seed %0d, %s", set, p, drift_seed,
+                                               edge_list(edge_ps)), set, edge_ps, DRIFT_PHASE_WINDOWS);
                 end
+            end
+        end else begin
+
+            // each set from where the last one left the phases
+            started = 0;
+            for (int set = 0; set < DRIFT_SETS; set++) begin
+                if (drift_set >= 0 && set != drift_set) begin
+                    continue;
+                end
+                for (int h = 0; h < 4; h++) begin
+                    full_period_ns[h] = real'(drift_period_ps[set][h]) / 1000.0;
+                end
+                if (started) begin
+                    stop_generators();
+                    wait_idle();
+                end
+                started = 1;
+                start_streams(1);
+                cycles(int'(DRIFT_SETTLE_NS));
+                measure_drift($sformatf("set %0d", set), set, DRIFT_WINDOWS);
+            end
+
+            // fixed cases
+            for (int c = 0; c < DRIFT_CASES; c++) begin
+                if (drift_set >= 0 && drift_case_set[c] != drift_set) begin
+                    continue;
+                end
+                drift_from_phase($sformatf("set %0d case %0d, %s", drift_case_set[c], c,
+                                           edge_list(drift_case_edge_ps[c])),
+                                 drift_case_set[c], drift_case_edge_ps[c], drift_case_windows[c]);
             end
         end
         for (int h = 0; h < 4; h++) begin
@@ -800,20 +951,27 @@ module rwc_tb;
         // The figure is the worst share of link cycles with data among the
         // links at or slower than fab_clk, times 128 GB/s, so that one slow
         // link is not averaged away by the others.
+        fab_ps = $rtoi(fab_period_ns * 1000.0 + 0.5);
+        fab_cycles = $rtoi(DRIFT_WINDOW_NS / fab_period_ns + 0.5);
+        foreach (drift_log[i]) begin
+            key = $sformatf("%s, channel %0d", drift_log[i].span, drift_log[i].channel);
+            if (!flit_sum.exists(key)) begin
+                flit_sum[key] = 0;
+                link_sum[key] = 0;
+            end
+            if (drift_log[i].period_ps >= fab_ps) begin
+                flit_sum[key] += drift_log[i].flits;
+                link_sum[key] += drift_log[i].link_count;
+            end
+            $display("%s: channel %0d at %0d ps, window %0d: %0d data flits in %0d link cycles, %0d fab cycles",
+                     drift_log[i].span, drift_log[i].channel, drift_log[i].period_ps, drift_log[i].window,
+                     drift_log[i].flits, drift_log[i].link_count, fab_cycles);
+        end
         worst = 1.0;
-        for (int set = 0; set < DRIFT_SETS; set++) begin
-            for (int h = 0; h < 4; h++) begin
-                period = drift_period_ps[set][h];
-                flit_sum = 0;
-                link_sum = 0;
-                for (int w = 0; w < DRIFT_WINDOWS; w++) begin
-                    flit_sum += flits[set][h][w];
-                    link_sum += link[set][h][w];
-                    $display("channel %0d at %0d ps, window %0d: %0d data flits in %0d link cycles, %0d fab cycles", h,
-                             period, w, flits[set][h][w], link[set][h][w], fab_cycles);
-                end
-                share = real'(flit_sum) / real'(link_sum);
-                if (period >= fab_ps && share < worst) begin
+        foreach (flit_sum[key]) begin
+            if (link_sum[key] > 0) begin
+                share = real'(flit_sum[key]) / real'(link_sum[key]);
+                if (share < worst) begin
                     worst = share;
                 end
             end
@@ -821,22 +979,34 @@ module rwc_tb;
         gbps = real'($rtoi(128.0 * worst * 100.0 + 0.5)) / 100.0;
         $display("FIGURE read_drift_gbps %0.2f", gbps);
 
-        // the first window short of its limit is the error
-        for (int set = 0; set < DRIFT_SETS; set++) begin
-            for (int h = 0; h < 4; h++) begin
-                period = drift_period_ps[set][h];
-                for (int w = 0; w < DRIFT_WINDOWS && errors < max_errors; w++) begin
-                    carried = $sformatf("channel %0d at %0d ps carried %0d data flits", h, period, flits[set][h][w]);
-                    if (period >= fab_ps && flits[set][h][w] < link[set][h][w]) begin
-                        fail($sformatf("sustained read hits below 128 GB/s: %s in %0d link cycles from %0.0f ns",
-                                       carried, link[set][h][w], window_ns[set][w]));
-                    end
-                    if (period < fab_ps && flits[set][h][w] < fab_cycles - 2 * DRIFT_EDGE_FLITS) begin
-                        fail($sformatf("sustained read hits below one flit per fab_clk cycle: %s in %0d fab cycles %s",
-                                       carried, fab_cycles, $sformatf("from %0.0f ns", window_ns[set][w])));
-                    end
-                end
+        // every window short of its limit is an error
+        below.delete();
+        foreach (drift_log[i]) begin
+            if (drift_log[i].period_ps >= fab_ps) begin
+                below.push_back(drift_log[i].flits < drift_log[i].link_count);
+            end else begin
+                below.push_back(drift_log[i].flits < fab_cycles - 2 * DRIFT_EDGE_FLITS);
             end
+        end
+        $display("drift: %0d windows judged, %0d short", drift_log.size(), below.sum() with (int'(item)));
+        foreach (drift_log[i]) begin
+            if (errors >= max_errors) begin
+                break;
+            end
+            if (!below[i]) begin
+                continue;
+            end
+            if (drift_log[i].period_ps >= fab_ps) begin
+                limit = $sformatf("128 GB/s: channel %0d at %0d ps carried %0d data flits in %0d link cycles",
+                                  drift_log[i].channel, drift_log[i].period_ps, drift_log[i].flits,
+                                  drift_log[i].link_count);
+            end else begin
+                limit = $sformatf("one flit per fab_clk cycle: channel %0d at %0d ps carried %0d data flits in %s",
+                                  drift_log[i].channel, drift_log[i].period_ps, drift_log[i].flits,
+                                  $sformatf("%0d fab cycles", fab_cycles));
+            end
+            fail($sformatf("sustained read hits below %s, window %0d from %0.0f ns (%s)", limit,
+                           drift_log[i].window, drift_log[i].from_ns, drift_log[i].span));
         end
     endtask
 
@@ -2941,6 +3111,10 @@ module rwc_tb;
         void'($value$plusargs("trace_host=%d", trace_host));
         void'($value$plusargs("trace_from=%f", trace_from_ns));
         void'($value$plusargs("trace_to=%f", trace_to_ns));
+        void'($value$plusargs("drift_phases=%d", drift_phases));
+        void'($value$plusargs("drift_first=%d", drift_first));
+        void'($value$plusargs("drift_set=%d", drift_set));
+        void'($value$plusargs("drift_seed=%d", drift_seed));
         if ($test$plusargs("quiet")) begin
             quiet = 1;
         end
@@ -2954,7 +3128,7 @@ module rwc_tb;
         end
         case (test_name)
             "workload": watchdog_ns = 24000.0;
-            "drift": watchdog_ns = 30000.0;
+            "drift": watchdog_ns = drift_watchdog_ns();
             "latency": watchdog_ns = 8000.0;
             "directed": watchdog_ns = 60000.0;
             "races": watchdog_ns = 60000.0;
