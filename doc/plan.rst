@@ -716,7 +716,11 @@ a round, the tx wide FIFO ran dry, and each idle link cycle freed no tx slot
 for the slots that followed, so a 1001 ps link lost two to six flits in a
 1-us window at about two starting phases in 100. With 20 entries four more
 READs wait, one for each bank in a stream of consecutive lines, and the
-drift sweep finds no short window.
+drift sweep finds no short window. That holds up to 0.3% (1003 ps), the
+drift run's range. Links slower still lose flits at most starting phases
+(1004 to 1008 ps: up to 11 flits in a window of 996 link cycles; 1040 ps:
+about 1.4%). The link clocks run nominally at fab_clk's frequency, and the
+design is not built for a larger offset.
 
 
 Requests of other channels reach the bank as well. A channel whose link is
