@@ -722,7 +722,6 @@ drift run's range. Links slower still lose flits at most starting phases
 about 1.4%). The link clocks run nominally at fab_clk's frequency, and the
 design is not built for a larger offset.
 
-
 Requests of other channels reach the bank as well. A channel whose link is
 faster than ``fab_clk`` has tx slots to spare, so when the bank whose slot
 comes next has nothing for it, its tracker issues to another bank. There its
