@@ -759,10 +759,12 @@ flit for each window edge. The drift run's other sets run every link at 996
 to 999 ps, faster and slower links at once (997, 1001, 1002 and 1003 ps,
 and 999, 1001, 997 and 1003 ps), and every link at 1001 ps. It then starts
 three sets again from fixed link edges at which 16 tracker entries lost
-flits, each with 3 us of settling and two windows. A loss shows at only a
+flits, each with 3 us of settling and two windows, and a sixth set (998,
+994 and 999 ps against channel 3 at 1001 ps) from edges at which channel 3
+loses flits at bank 1 without the slot precedence. A loss shows at only a
 few starting phases, so the drift sweep (``make drift-sweep``) runs the
-drift run's four sets with slower links from 200 starting phases each,
-every phase with 3 us of settling and 20 windows. The workload run also prints the figure for
+five sets with a slower link from 200 starting phases each, every phase
+with 3 us of settling and 20 windows. The workload run also prints the figure for
 random lines, which is recorded beside it without a target. The directed run
 maps and unmaps a page while every host reads lines of that page in one
 bank, and each command must be answered within 2 us.

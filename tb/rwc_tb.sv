@@ -741,9 +741,15 @@ module rwc_tb;
     // can also start each set at many phases: +drift_phases=N phases from
     // index +drift_first=P, drawn from +drift_seed=S, of every set or of set
     // +drift_set=K alone. Each phase settles for 3 us and is judged over 20
-    // windows. Without +drift_phases each set runs once from the phases that
-    // the previous set left, and the fixed cases follow.
-    localparam int DRIFT_SETS = 5;
+    // windows. Without +drift_phases sets 0 to 4 each run once from the
+    // phases that the previous set left, and the fixed cases follow.
+    //
+    // Set 5 runs channels 0 to 2 at 998, 994 and 999 ps against channel 3 at
+    // 1001 ps. The fast links issue READs out of slot order, and these meet
+    // channel 3's READs at the banks. Without +drift_phases it runs only in
+    // a fixed case, to keep the run short.
+    localparam int DRIFT_SETS = 6;
+    localparam int DRIFT_RUN_SETS = 5;
     localparam real DRIFT_SETTLE_NS = 500.0;
     localparam real DRIFT_WINDOW_NS = 1000.0;
     localparam int DRIFT_WINDOWS = 4;
@@ -757,20 +763,24 @@ module rwc_tb;
         '{997, 998, 999, 996},
         '{997, 1001, 1002, 1003},
         '{999, 1001, 997, 1003},
-        '{1001, 1001, 1001, 1001}
+        '{1001, 1001, 1001, 1001},
+        '{998, 994, 999, 1001}
     };
 
     // Starting phases at which links lost flits in the first or second
-    // window after 3 us (phases 11, 12 and 76 of seed 1 in sets 0, 3 and 4):
-    // the set, each link's rising edge after fab_clk's in ps, and the windows
-    localparam int DRIFT_CASES = 3;
-    int drift_case_set [DRIFT_CASES] = '{0, 3, 4};
+    // window after 3 us (phases 11, 12 and 76 of seed 1 in sets 0, 3 and 4),
+    // and one in set 5 at which channel 3 loses flits in its first window if
+    // bank 1 lets another channel's READ take its slot: the set, each link's
+    // rising edge after fab_clk's in ps, and the windows
+    localparam int DRIFT_CASES = 4;
+    int drift_case_set [DRIFT_CASES] = '{0, 3, 4, 5};
     int drift_case_edge_ps [DRIFT_CASES][4] = '{
         '{780, 901, 784, 373},
         '{203, 968, 185, 423},
-        '{972, 690, 644, 980}
+        '{972, 690, 644, 980},
+        '{915, 298, 17, 97}
     };
-    int drift_case_windows [DRIFT_CASES] = '{2, 2, 2};
+    int drift_case_windows [DRIFT_CASES] = '{2, 2, 2, 1};
 
     int drift_phases = 0;
     int drift_first = 0;
@@ -917,7 +927,7 @@ module rwc_tb;
 
             // each set from where the last one left the phases
             started = 0;
-            for (int set = 0; set < DRIFT_SETS; set++) begin
+            for (int set = 0; set < DRIFT_RUN_SETS; set++) begin
                 if (drift_set >= 0 && set != drift_set) begin
                     continue;
                 end
