@@ -160,7 +160,9 @@ check-floorplan-pending-fails: $(BUILD)/rwc_channel/3_3_place.odb
 	@grep '^FAIL no $(FLOORPLAN_CASES)/no_such_file$$' $(FLOORPLAN_CASES)/no_pending.txt
 	@echo "check_floorplan fails on a chain miss left out of signoff/pending or listed with another figure, and without the file, as it must"
 
-# The testbench's drift run from 200 starting phases of each set, on a bench
-# binary built elsewhere: make drift-sweep BENCH=path/to/rwc_tb
+# The testbench's drift run from 200 starting phases of each set, on the
+# bench that the top's sign-off run built (or BENCH=path/to/binary)
+BENCH ?= $(SIGNOFF_OUT)/rwc_top/bench/obj/bench
+
 drift-sweep:
 	tests/drift_sweep/run $(BENCH) --out $(CHECKS_OUT)/drift_sweep
