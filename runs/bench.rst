@@ -281,3 +281,53 @@ The survivors left are top 9, 10 and 14 and control 96, and partition 3 (the
 link reset hold), all answered in the tables above. The 44 s was measured
 with the partition's detailed route running on eight threads beside it; the
 same runs took 41.4 s of processor time in a hand-built bench.
+
+
+After the slot precedence and the tracker's 20 entries
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run --only lock,design,bench,mutants,coverage`` at the top, on
+commit e109750 (slot precedence) and on commit 526b45d (20 tracker entries,
+the drift run's fifth set and fixed starting phases)::
+
+    e109750  bench 23 of 23; mutants all 26 of 30, control 18 of 20; lines 99.656%, branches 99.184%
+    526b45d  bench 23 of 23; mutants all 26 of 30, control 18 of 20; lines 99.656%, branches 99.184%
+             read_gbps 128, read_random_gbps 105.57 (96.70 on e109750), read_drift_gbps 128,
+             hit_full_ns 17, hit_half_ns 22
+    note: the runs took 57 s in all; over 40 s makes gatesim and mutants slow
+
+The drift run now takes about 12 s of the 57, against 4 s before, for its
+fifth set and its three fixed starting phases; the machine was loaded by a
+detailed route on eight threads at the time.
+
+The survivors are top 9, 10 and 15 and control 96 and 102, which repeat
+top 9, 10 and 14 and control 96 and 101 of the table above (15 hits the
+same SEC-DED comparator as 14, in bank 2's decoder for way 1), and one new
+survivor:
+
+- top 13, ``u_req_xbar.slot_turn[7]`` stuck at 0: bank 1 never gives
+  channel 3's READ the slot precedence, so a READ of a faster link issued
+  out of slot order can push channel 3's line there a round late.
+
+The drift sweep on commit 526b45d (``make drift-sweep``, four sets, 200
+starting phases each, 20 windows of 1 us after 3 us of settling, four jobs)
+read no short window in 1,383 s; on the RTL of e109750 the same sweep read
+23 short windows at 19 phases::
+
+    set   links (ps)              e109750                 526b45d
+    0     1000/1001/1002/1003     3 windows, 3 phases     0
+    2     997/1001/1002/1003      5 windows, 5 phases     0
+    3     999/1001/997/1003       4 windows, 4 phases     0
+    4     1001 on every link      11 windows, 7 phases    0
+
+Survivor 13 now fails the drift run's sixth set (commit e76ce42): links at
+998, 994 and 999 ps against channel 3 at 1001 ps, started from edges
+915/298/17/97 ps after ``fab_clk``'s, where the mutant's channel 3 carries
+996 data flits in 999 link cycles in the first window and the RTL 999. The
+same run on commit e76ce42::
+
+    top  bench 23 of 23; mutants all 27 of 30 (90%), control 18 of 20; lines 99.656%, branches 99.184%
+    note: the runs took 63 s in all; over 40 s makes gatesim and mutants slow
+
+The survivors left are top 9, 10 and 15 and control 96 and 102, answered
+above.
