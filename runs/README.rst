@@ -349,5 +349,35 @@ produce the figure.
      - 0 (router)
      - 7,047 (67%)
      - channel_route_r29.rst
+   * - 32
+     - rwc_top
+     - the RTL of e109750 on run 31's views, stopped in global placement when the session ended; no figure was read
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - 33
+     - rwc_channel
+     - the RTL of 6555288 (20 tracker entries) from synthesis: route (2 h 28 min on 8 threads, 0 violations), ECO rounds (full, half, shift: setup +0.58 ps, hold +5.66 ps before their route); the full route after the rounds was in its second pass at the end of the session
+     - +0.6 (before the rounds' route)
+     - \-
+     - +5.66 (before the rounds' route)
+     - 0
+     - 0 (first route)
+     - 7,493 (71%) at global route
+     - channel_route_r33.rst
+   * - 34
+     - rwc_top
+     - trial on views of run 33's placed partition (``CHANNEL_VIEW_DB``), which have no clock tree: after the top's tree, setup -480 ps at the partitions' ``ready`` outputs and hold -493 ps at their ``rx_flit`` inputs, with 15,485 hold cells inserted, figures of the untreed views rather than of the design; stopped at the trunk stage to free its threads
+     - -480
+     - -18,059
+     - -493 (before hold repair)
+     - \-
+     - \-
+     - 91,018 with macros (56%)
+     - \-
 
 Bench runs on the RTL are recorded in bench.rst.

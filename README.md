@@ -14,8 +14,8 @@ miss and put engines, translation and configuration, in ASAP7 at 1.0 GHz.
 
 The design is **not signed off**.
 
-The RTL at commit 37f2f54 carries two mends made after the last layouts of
-both levels:
+The RTL at commit 6555288 carries four mends made after the last finished
+layout of the top:
 
 - a snoop held behind data of its own line in the tx wide FIFO takes no
   snoop slot: it is counted on the tracker entry whose data leaves last and
@@ -24,23 +24,45 @@ both levels:
 - each tracker issues first to the bank whose slot for its channel comes
   next, as the read-data crossbar tells it (`req_slot_bank`), so a channel
   whose link drifts moves to the next slot instead of waiting a round
-  (37f2f54).
+  (37f2f54);
+- each bank's request arbiter grants first the READ that meets its
+  channel's slot at the bank, and passes the round-robin's choice over at
+  most twice running, so a READ of a faster link issued out of slot order no
+  longer pushes a slot owner's line a round late (e109750);
+- the tracker has 20 entries instead of 16, so that with a link slower than
+  fab_clk every bank list still holds a READ when its slot comes after a
+  slip of the link (6555288).
 
-On this RTL all 11 bench runs pass at both levels. The workload run reads
-128.00 GB/s in each of its eight phase sets and the drift run, with links at
-1000 to 1003 ps at once, 128.00 GB/s with a data flit in every link cycle.
-The partition was laid out on this RTL in run 29
-(runs/channel_route_r29.rst), from synthesis to GDS and its LEF and
-Liberty, with an SLVT clock tree, the ECO rounds, their full route and setup
-swaps of four hold cells. It is signed off: a whole sign-off run with
-`--record` gives SIGNOFF PASS, 26 checks, among them slack (setup +2.1 ps
-at SS, hold +3.8 ps at FF, every mode), clocks, electrical, DRC, LVS,
-equiv, gatesim on the new netlists, the bench, mutants and coverage, the
-constraint audits, power (8.78 mW on the workload) and IR drop (0.355%).
-The record check wrote the new figures in that run and compared none.
-The top has not yet been laid out on this partition: every layout of the
-top listed below carries the RTL before the two mends, at commit 8206189,
-on the partition of run 25.
+On this RTL all 11 bench runs pass at the top (`signoff run --only
+lock,design,bench,mutants,coverage`, commit e76ce42). The workload run reads
+128.00 GB/s in each of its eight phase sets. The drift run reads 128.00 GB/s
+with a data flit in every link cycle of every window, in five sets (links at
+1000 to 1003 ps, at 996 to 999 ps, faster and slower at once, and all at
+1001 ps) and from four fixed starting phases: three at which the RTL of
+e109750 lost flits, and one at which a slow channel 3 loses flits without
+the slot precedence at bank 1. The drift sweep (`make drift-sweep`) starts
+each set with a slower link from 200 link phases. It found no short window
+in the four sets of commit 526b45d (800 phases, where the RTL of e109750 had
+23 short windows at 19 phases) nor in 200 phases of the set added after.
+
+The partition's RTL changed with the tracker's entries. Run 33 lays it out
+again from synthesis on commit 6555288 (runs/channel_route_r33.rst): 34,348
+cells at synthesis, 71% of the core at global route with no overflow, a
+first route with no violation, and ECO rounds that leave setup +0.58 ps and
+hold +5.66 ps before their route. The full route after the rounds was still
+running when this was written, so run 33 has no GDS, views or sign-off run
+yet. The last signed-off partition is run 29, on the partition RTL of
+37f2f54 with 16 tracker entries: a whole sign-off run with `--record` gave
+SIGNOFF PASS, 26 checks, among them slack (setup +2.1 ps at SS, hold +3.8 ps
+at FF, every mode), clocks, electrical, DRC, LVS, equiv, gatesim, the bench,
+mutants and coverage, the constraint audits, power (8.78 mW) and IR drop
+(0.355%). Run 31 rebuilt run 29 from committed files with the same figures
+at every stage compared.
+
+The last finished layout of the top is run 28, of the RTL of commit 8206189
+on the partition of run 25: it has none of the four mends above. The top on
+the current RTL and the views of run 33 is run 35, which waits for those
+views (`make final-rwc_top`, then `make views-rwc_top`).
 
 The top was laid out on the RTL of commit 8206189 in run 27
 (runs/top_route_r27.rst) and again in run 28, on the partition's views of
@@ -71,22 +93,24 @@ are in the run records.
 ## Targets and results
 
 Figures on the current RTL come from the bench and synthesis. Figures of a
-layout name the run that made it. The partition's run 29 carries the current
-RTL; every other layout listed here carries the RTL of commit 8206189, before
-the mends of the held snoops and the slot-order issue. Each figure that rests on the
-typical-only SRAM models or on the partition's timing views is an estimate.
+layout name the run that made it. The partition's run 29 carries the
+partition RTL of 37f2f54, with 16 tracker entries, and run 33 on the current
+RTL has not yet reached GDS. Every finished layout of the top listed here
+carries the RTL of commit 8206189, before the four mends of the Status. Each
+figure that rests on the typical-only SRAM models or on the partition's
+timing views is an estimate.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| sustained read hits, full rate | at least 128 GB/s at every phase of the link clocks | 128.00 GB/s in each of eight phase sets | bench `+test=workload`, commit aab2188 |
-| sustained read hits, drifting links | data in every link cycle (128 GB/s at 1 ns a cycle) | 128.00 GB/s with links at 1000, 1001, 1002 and 1003 ps at once, a data flit in every link cycle; with every link at 996 to 999 ps, one flit per fab_clk cycle in every window. Links faster and slower at once lose up to 0.4% on a slow link (miss, Open items) | bench `+test=drift`, commit aab2188 |
-| read hits, random lines | recorded | 101.31 GB/s | bench `+test=workload`, commit 37f2f54 |
-| read-hit latency, full rate | at most 18 ns | 17 ns | bench `+test=latency`, commit 37f2f54 |
-| read-hit latency, half rate | at most 26 ns | 22 ns | bench `+test=latency`, commit 37f2f54 |
-| bench runs on RTL | all pass | 11 of 11 at both levels | `signoff run --only bench,mutants,coverage`, commit aab2188 |
-| mutants and coverage | 85% of mutants, 70% in control logic; 90% lines and branches | top 27 of 30 and 18 of 20, 99.65% lines and 99.17% branches; partition 29 of 30 and 20 of 20, 99.15% and 99.01% (pass); survivors in runs/bench.rst | the same run |
-| top cells, own logic | 54,000 at most (1.5 x 36,000) | 80,090 without buffers (miss) | synthesis, commit 8206189 |
-| partition cells | about 23,000 | 31,311 at synthesis, 29,169 without buffers | run 29 |
+| sustained read hits, full rate | at least 128 GB/s at every phase of the link clocks | 128.00 GB/s in each of eight phase sets | bench `+test=workload`, commit 526b45d |
+| sustained read hits, drifting links | data in every link cycle (128 GB/s at 1 ns a cycle) | 128.00 GB/s, a data flit in every link cycle of every 1 us window, with links at 1000 to 1003 ps, faster and slower at once (997, 1001, 1002 and 1003 ps; 999, 1001, 997 and 1003 ps) and all at 1001 ps, and from four fixed starting phases; with every link at 996 to 999 ps, one flit per fab_clk cycle in every window. No short window in 1,000 starting phases of five sets, 20 windows each | bench `+test=drift`, commit e76ce42; `make drift-sweep` on the RTL of 6555288 |
+| read hits, random lines | recorded | 105.57 GB/s | bench `+test=workload`, commit 526b45d |
+| read-hit latency, full rate | at most 18 ns | 17 ns | bench `+test=latency`, commit 526b45d |
+| read-hit latency, half rate | at most 26 ns | 22 ns | bench `+test=latency`, commit 526b45d |
+| bench runs on RTL | all pass | 11 of 11 at the top (23 of 23 items) | `signoff run --only lock,design,bench,mutants,coverage`, commit e76ce42 |
+| mutants and coverage | 85% of mutants, 70% in control logic; 90% lines and branches | top 27 of 30 and 18 of 20, 99.66% lines and 99.18% branches (pass); survivors in runs/bench.rst | the same run |
+| top cells, own logic | 54,000 at most (1.5 x 36,000) | 80,585 without buffers (miss) | synthesis, commit 6555288 |
+| partition cells | about 23,000 | 34,348 at synthesis, 31,982 without buffers (20 tracker entries; 31,311 with 16 in run 29) | run 33 |
 | partition setup and hold, run 29 | slack at least 0 | setup +2.1 ps at SS in full (rx_flit[38] to u_link_rx/narrow_line[16]), hold +3.8 ps at FF in full and half (rx_flit[121] to u_link_rx/wide_data[121]), +4.8 ps in shift | whole sign-off run of run 29, runs/channel_route_r29.rst |
 | partition clocks, run 29 | clock slew at most 60 ps at TT, port-register skew at most 50 ps | clock slew 47.2 ps; port skew 11.8 ps (fab_clk) and 11.8 ps (lnk_full) at SS; port registers' fab_clk arrival 206.8 ps on average at SS | the same run |
 | partition slew, capacitance and routing rules, run 29 | the kit's limits and the LEF's rules | pass (electrical 19 of 19 items, routing 6 of 6) | the same run |
@@ -119,6 +143,8 @@ changes since:
 | 8206189 | a queue with one channel's entries alone is served off the schedule | the schedule cut a host streaming from one bank from 18.27 to 8.00 GB/s |
 | b4d3665 | a snoop held behind its line's data is counted on a tracker entry and takes no snoop slot | a snoop waited for the host's wide credits once four held snoops filled the partition's slots |
 | 37f2f54 | trackers issue to the bank whose slot comes next (`req_slot_bank`); a READ entry frees in its drain cycle | sustained read hits lost about three flits each time a link clock slipped against fab_clk |
+| e109750 | a bank's request arbiter grants first the READ that meets its channel's slot, passing the round-robin over at most twice running | with links faster and slower than fab_clk at once, a slower link lost 1 to 9 flits in each 1 us |
+| 6555288 | the tracker has 20 entries (16 before) | with a link slower than fab_clk a bank list could be empty when its slot came after a slip, and a 1001 ps link lost 2 to 6 flits in 1 us at about two starting phases in 100 |
 
 No ECO patch or metal change stands outside the flow: the ECO rounds, the
 setup swaps and the post-route ECO are stages of `make`.
@@ -152,6 +178,7 @@ needed only for `make model`.
     make signoff            # both levels to GDS, the sign-off command on each, the hand-off views, then the own checks
     make own-checks         # scan shift through every chain, flat timing, level targets
     make own-checks-fails   # each of them on a bad input
+    make drift-sweep        # the drift run from 200 starting phases of each set, on the bench of the top's sign-off run (about 25 min on four jobs)
     make model              # the Murphi protocol models (not in CI)
     make ci                 # the test command, run by .ci/run
 
@@ -195,10 +222,15 @@ where `signoff/pending` lists it with the measured figure.
 
 - the top of run 28, signed off with `--only`, misses hold in shift by 32.1
   ps at TT on one scan input and slew on one pin (369.1 ps against 320);
+- the partition's run 33, on the current RTL, must be finished (the full
+  route after the ECO rounds, setup swaps, GDS and views) and signed off;
 - the top must be laid out and signed off again on the current RTL and
-  the views of the partition's run 29 (run 30, started through global route
-  at commit 8dc1bb6; `partition_tree_offset` is measured on run 29);
-- the top's cell count (80,090 at synthesis against the 54,000 that the
+  the views of run 33 (run 35; see Status), after `partition_tree_offset`
+  is measured again on run 33 (`make
+  build/rwc_channel/reports/clock_arrival_slow.txt`, and `_fast`);
+- the placed partition fills 66.2% of its core against the floorplan's
+  60%, since the tracker's 20 entries added about 3,000 cells;
+- the top's cell count (80,585 at synthesis against the 54,000 that the
   specification's size allows; about 11,000 in each bank);
 - fab_clk insertion: 707.1 ps at SS in flat timing of run 28 against 600,
   skew 102.1 ps against 100; the routed trunk reaches the partitions' pins
@@ -219,16 +251,20 @@ where `signoff/pending` lists it with the measured figure.
 Weaknesses found and not yet answered:
 
 - A busy bank serves a channel whose lines it shares with other channels only
-  in that channel's slot, once in eight cycles; random lines read 101.31 GB/s in the workload run.
-- With links both faster and slower than fab_clk at once the slower links
-  lose flits: a scratch copy of the drift run with links at 997, 1001, 1002
-  and 1003 ps read 996 to 998 data flits in 999 link cycles at 1001 ps
-  (127.72 GB/s), and a scratch harness with 999, 1001, 997 and 1003 ps read
-  99.39% of the link cycles at 1003 ps. The committed drift run has all
-  links slower (1000 to 1003 ps) or all faster (996 to 999 ps), and both
-  sets pass. The cause has not been traced; a scratch build without the
-  rule that serves a one-channel queue off the schedule lost the same
-  flits (996 in 999 link cycles at 1001 ps), so that rule is not it.
+  in that channel's slot, once in eight cycles. Random lines read 105.57 GB/s
+  in the workload run.
+- The drift run and sweep hold hosts that send a READ whenever they hold a
+  wide credit, as the plan's workload does. Hosts that paced their READs,
+  one every other link cycle, at 1001 ps lost 3 to 7 flits a link in the
+  first 9 us and none after, in a scratch run on the RTL of e109750 with 16
+  tracker entries; it was not repeated with 20.
+- Links more than 0.3% slower than fab_clk lose flits at most starting
+  phases: a scratch sweep on the current RTL read up to 11 flits short in a
+  window of 996 link cycles at 1004 to 1008 ps, and about 1.4% short at
+  1040 ps. The drift run and sweep stop at 1003 ps.
+- A trial with the tx skid buffer at 8 entries instead of 4 stopped one
+  channel's data for a whole 500-cycle window of the workload run; the
+  cause was not traced, and the skid stays at 4.
 - The tracker's bypass of an idle block ignores the slot order; it matters
   only while the banks are idle.
 - No bench run holds more than one snoop of a line on one tracker entry, and
