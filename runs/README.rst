@@ -361,10 +361,10 @@ produce the figure.
      - \-
    * - 33
      - rwc_channel
-     - the RTL of 6555288 (20 tracker entries) from synthesis: route (2 h 28 min on 8 threads, 0 violations), ECO rounds (full, half, shift: setup +0.58 ps, hold +5.66 ps before their route); the full route after the rounds was in its second pass at the end of the session
-     - +0.6 (before the rounds' route)
+     - the RTL of 6555288 (20 tracker entries) from synthesis to GDS: route (2 h 28 min on 8 threads, 0 violations), ECO rounds, their full route (1 h 46 min on 14 threads, 0 violations), 10 setup swaps; the flow's session reads setup -0.66 ps at SS; sign-off with --record cut off by the session's end after 18 checks, slack failing on one endpoint (-0.66 ps at SS in full and half)
+     - -0.66 (flow)
      - \-
-     - +5.66 (before the rounds' route)
+     - +5.30 (flow)
      - 0
      - 0 (first route)
      - 7,493 (71%) at global route

@@ -331,3 +331,14 @@ same run on commit e76ce42::
 
 The survivors left are top 9, 10 and 15 and control 96 and 102, answered
 above.
+
+The partition's own check on commit 9ea43ba (20 tracker entries)::
+
+    partition  bench 17 of 17; mutants all 28 of 30 (93.3%), control 20 of 20; lines 99.147%, branches 99.01%
+    note: the runs took 58 s in all; over 40 s makes gatesim and mutants slow
+
+Survivor 3 (``u_link_reset.phase[0]``) repeats the link-reset hold answered
+above. Survivor 28 is new in this draw: bit 3 of ``u_tracker.wd_release``
+stuck at 0, so write-data slot 3 never comes back once used and a channel
+holds the data of three WRITEs at once instead of four. Every WRITE still
+completes, and no run checks that four WRITEs of one channel wait together.

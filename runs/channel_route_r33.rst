@@ -44,8 +44,39 @@ with extracted parasitics::
     shift round:                   hold -7.82, then +5.66 (1 hold buffer)
 
 Run 29 read -27.02 and -16.41 on its route and +1.22 and +5.32 after the
-rounds. The full route after the rounds (``5_6_eco_route``, 14 threads)
-had reached its second optimization pass with 2,996 violations after 1 h
-when the session's time ran out, so the setup swaps, GDS, views and the
-sign-off run of this partition are still to come. Nothing of run 33 beyond
-the rounds is measured yet.
+rounds. The full route after the rounds (``5_6_eco_route``, 14 threads) took
+1 h 46 min (peak 19.6 GB), through 20,188, 2,996, 2,435, 73, 8, 3, 3 and 0
+violations; 310,153 um of wire. On its wires the setup swaps read::
+
+    setup swap: before      worst slack max -8.86     worst slack min +5.30
+    setup swap: pass 0 moved 10 hold cells to a faster flavour
+    setup swap: after       worst slack max -0.66     worst slack min +5.30
+
+So the flow's own session leaves setup 0.66 ps short at SS in mode full,
+where run 29's read +2.10. The swaps ran out of hold cells on failing paths
+to move; no other stage repairs setup on the final wires.
+
+The picture (runs/rwc_channel_route.png, flow/picture.py with ``wires_only=1`` on the
+final DEF) replaces run 29's.
+
+Sign-off
+--------
+
+``signoff run signoff/rwc_channel.toml -j 10 --record`` on the final
+database, beside ``make views-rwc_channel``, was cut off by the end of the
+session after 18 checks::
+
+    PASS  lock, placement, size, structure, design, grid, equiv, parasitics
+    PASS  electrical (19 of 19), corners, lvs, crossings, bench (17 of 17)
+    FAIL  slack        43 of 45 items passed
+            fail setup/full/SS: -0.000656 ns, u_fab_reset/ack$_DFF_P_/QN to
+                 u_tracker/u_snoop/owed[1]$_SDFF_PN0_/D; 1 of 25049 endpoints
+            fail setup/half/SS: the same path
+
+Coverage, power, IR drop, DRC, routing, clocks, mutants, gatesim, the
+constraint audits and record did not report, so nothing was recorded and
+the run must be repeated. The one setup miss is a path from the fab-side
+reset handshake into the snoop queue's owed count; it is listed in
+signoff/pending. The partition's
+function check alone (``--only lock,design,bench,mutants,coverage``) passed
+on the same RTL (runs/bench.rst).

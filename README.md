@@ -8,7 +8,7 @@ as PUTs. The block is four identical channel partitions (`rwc_channel`) along
 the north edge and a shared top (`rwc_top`) with four banks, the crossbars, the
 miss and put engines, translation and configuration, in ASAP7 at 1.0 GHz.
 
-![rwc_channel routed (run 29, made by flow/picture.py): the partition's wires and outline](runs/rwc_channel_route.png)
+![rwc_channel routed (run 33, made by flow/picture.py): the partition's wires and outline](runs/rwc_channel_route.png)
 
 ## Status
 
@@ -48,16 +48,22 @@ in the four sets of commit 526b45d (800 phases, where the RTL of e109750 had
 The partition's RTL changed with the tracker's entries. Run 33 lays it out
 again from synthesis on commit 6555288 (runs/channel_route_r33.rst): 34,348
 cells at synthesis, 71% of the core at global route with no overflow, a
-first route with no violation, and ECO rounds that leave setup +0.58 ps and
-hold +5.66 ps before their route. The full route after the rounds was still
-running when this was written, so run 33 has no GDS, views or sign-off run
-yet. The last signed-off partition is run 29, on the partition RTL of
-37f2f54 with 16 tracker entries: a whole sign-off run with `--record` gave
-SIGNOFF PASS, 26 checks, among them slack (setup +2.1 ps at SS, hold +3.8 ps
-at FF, every mode), clocks, electrical, DRC, LVS, equiv, gatesim, the bench,
-mutants and coverage, the constraint audits, power (8.78 mW) and IR drop
-(0.355%). Run 31 rebuilt run 29 from committed files with the same figures
-at every stage compared.
+route to no violation, the ECO rounds, their full route (no violation) and
+setup swaps, to GDS. The flow's last session reads setup -0.66 ps at SS in
+mode full and hold +5.30 ps. A whole sign-off run with `--record` on it was
+cut off by the end of the session after 18 checks: lock, placement, size,
+structure, design, grid, equiv, parasitics, electrical (19 of 19), corners,
+LVS, crossings and the bench (17 of 17) pass, and slack fails on one
+endpoint (setup -0.66 ps at SS in modes full and half, `u_fab_reset/ack` to
+`u_tracker/u_snoop/owed[1]`; hold passes). Coverage, power, IR drop, DRC,
+routing, clocks, mutants, gatesim, the constraint audits and record did not
+report, and no figure was recorded. The last signed-off partition is run 29,
+on the partition RTL of 37f2f54 with 16 tracker entries: a whole sign-off
+run with `--record` gave SIGNOFF PASS, 26 checks, among them slack (setup
++2.1 ps at SS, hold +3.8 ps at FF, every mode), clocks, electrical, DRC,
+LVS, equiv, gatesim, the bench, mutants and coverage, the constraint audits,
+power (8.78 mW) and IR drop (0.355%). Run 31 rebuilt run 29 from committed
+files with the same figures at every stage compared.
 
 The last finished layout of the top is run 28, of the RTL of commit 8206189
 on the partition of run 25: it has none of the four mends above. The top on
@@ -95,7 +101,7 @@ are in the run records.
 Figures on the current RTL come from the bench and synthesis. Figures of a
 layout name the run that made it. The partition's run 29 carries the
 partition RTL of 37f2f54, with 16 tracker entries, and run 33 on the current
-RTL has not yet reached GDS. Every finished layout of the top listed here
+RTL reached GDS, with a sign-off run cut off after 18 checks (Status). Every finished layout of the top listed here
 carries the RTL of commit 8206189, before the four mends of the Status. Each
 figure that rests on the typical-only SRAM models or on the partition's
 timing views is an estimate.
@@ -222,8 +228,8 @@ where `signoff/pending` lists it with the measured figure.
 
 - the top of run 28, signed off with `--only`, misses hold in shift by 32.1
   ps at TT on one scan input and slew on one pin (369.1 ps against 320);
-- the partition's run 33, on the current RTL, must be finished (the full
-  route after the ECO rounds, setup swaps, GDS and views) and signed off;
+- the partition's run 33, on the current RTL, reached GDS and misses setup by 0.66 ps at SS on one endpoint in
+  sign-off; its whole sign-off run must be run again to the end;
 - the top must be laid out and signed off again on the current RTL and
   the views of run 33 (run 35; see Status), after `partition_tree_offset`
   is measured again on run 33 (`make
