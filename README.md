@@ -113,8 +113,8 @@ timing views is an estimate.
 | read hits, random lines | recorded | 105.57 GB/s | bench `+test=workload`, commit 526b45d |
 | read-hit latency, full rate | at most 18 ns | 17 ns | bench `+test=latency`, commit 526b45d |
 | read-hit latency, half rate | at most 26 ns | 22 ns | bench `+test=latency`, commit 526b45d |
-| bench runs on RTL | all pass | 11 of 11 at the top (23 of 23 items) | `signoff run --only lock,design,bench,mutants,coverage`, commit e76ce42 |
-| mutants and coverage | 85% of mutants, 70% in control logic; 90% lines and branches | top 27 of 30 and 18 of 20, 99.66% lines and 99.18% branches (pass); survivors in runs/bench.rst | the same run |
+| bench runs on RTL | all pass | 11 of 11 at the top (23 of 23 items, commit e76ce42) and at the partition (17 of 17, commit 9ea43ba) | `signoff run --only lock,design,bench,mutants,coverage` |
+| mutants and coverage | 85% of mutants, 70% in control logic; 90% lines and branches | top 27 of 30 and 18 of 20, 99.66% lines and 99.18% branches (commit e76ce42); partition 28 of 30 and 20 of 20, 99.15% and 99.01% (commit 9ea43ba) (pass); survivors in runs/bench.rst | `signoff run --only lock,design,bench,mutants,coverage` at each level |
 | top cells, own logic | 54,000 at most (1.5 x 36,000) | 80,585 without buffers (miss) | synthesis, commit 6555288 |
 | partition cells | about 23,000 | 34,348 at synthesis, 31,982 without buffers (20 tracker entries; 31,311 with 16 in run 29) | run 33 |
 | partition setup and hold, run 29 | slack at least 0 | setup +2.1 ps at SS in full (rx_flit[38] to u_link_rx/narrow_line[16]), hold +3.8 ps at FF in full and half (rx_flit[121] to u_link_rx/wide_data[121]), +4.8 ps in shift | whole sign-off run of run 29, runs/channel_route_r29.rst |
